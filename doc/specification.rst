@@ -1,0 +1,682 @@
+=========================
+Skimmer-CAL specification
+=========================
+
+Skimmer-CAL calibrates the 64 transmit chains of a massive-MIMO radio from live
+traffic. The observation receiver returns the coupled sum of all chains, and the
+block identifies each chain's response (8 complex taps) from that sum and from the
+baseband samples that pass through it on their way from the DFE to the converters.
+No pilot is needed.
+
+The block is built in ASAP7 at 1.35 GHz as the top level ``skimmer_cal``, which
+holds eight copies (``u_group0`` to ``u_group7``) of one hardened partition,
+``chain_group``. Each partition serves 8 chains, so chain ``8p + c`` is chain ``c``
+of partition ``p``. The ports, the register map and the partition's interface are
+given in the interface specification.
+
+Function
+========
+
+The block models the feedback as::
+
+    y[n] = sum over chains m = 0..63 and taps k = 0..7 of h_m[k] x_m[n - k]
+
+where ``x_m`` is the transmit baseband of chain ``m`` and ``h_m`` its response. The
+estimates adapt by block least mean squares over blocks of 16 samples. Before each
+update a partition decorrelates its gradient across its 8 chains with an 8x8 complex
+matrix ``D``, which you write. The update is exact block LMS. All 64 updates of a
+block use that block's gradients, and the next block is filtered with the updated
+coefficients.
+
+One calibration step has two parts:
+
+1. A capture stores 256 consecutive transmit samples of all 64 chains in the
+   partitions and a window of 512 feedback samples at the top.
+2. The block then runs ``CONFIG.PASSES`` passes over the stored capture. A pass runs
+   16 blocks over samples 0 to 255 and starts from the coefficients left by the
+   previous pass. After every pass the 64 coefficients of each partition are
+   published as a snapshot, and the top streams each new snapshot set on the
+   coefficient port.
+
+For each sample ``n`` of a pass, partition ``p`` sends its partial estimate
+``yhat_p[n]`` (64 complex MACs) to the top. The top returns the error::
+
+    e[n] = y[n + d'] - sum over p of yhat_p[n]
+
+where ``d'`` is the feedback offset chosen for the capture. Each partition then
+accumulates the gradient ``g_c[k] += e[n] conj(x_c[n - k])`` (64 MACs). At the end of
+a block it forms ``g'_c[k] = sum over c' of D[c][c'] g_c'[k]`` (512 MACs) and updates
+``h_c[k] += mu g'_c[k]``, with ``mu = 2^-MU_SHIFT``.
+
+Samples before the capture
+--------------------------
+
+The capture holds samples 0 to 255 only, so the first seven samples of a capture lack
+part of their history. Reads of negative sample indices return zero. The feedback,
+however, still contains the response's tail from those missing samples, so ``e[0]``
+to ``e[6]`` would carry that tail into the gradient on every pass and the estimate
+would settle away from the true response. The top therefore forces ``e[n] = 0`` for
+``n < 7``. Every pass adapts on samples 7 to 255, and the early samples still take
+their slots in the schedule.
+
+Number formats
+==============
+
+All quantities are two's complement, with I and Q held separately. A value is the
+stored integer divided by its scale.
+
++-------------------------------------+------+-------+-------------------------------+
+| Quantity                            | Bits | Scale | Range                         |
++=====================================+======+=======+===============================+
+| ``x_c[m]``, transmit sample         | 16   | 2^15  | [-1, 1)                       |
++-------------------------------------+------+-------+-------------------------------+
+| ``y[j]``, feedback sample           | 16   | 2^15  | [-1, 1)                       |
++-------------------------------------+------+-------+-------------------------------+
+| ``h_c[k]``, coefficient             | 24   | 2^22  | [-2, 2)                       |
++-------------------------------------+------+-------+-------------------------------+
+| ``yhat_p[n]``, partial estimate     | 24   | 2^15  | [-256, 256)                   |
+| (psum)                              |      |       |                               |
++-------------------------------------+------+-------+-------------------------------+
+| ``e[n]``, error                     | 18   | 2^15  | [-4, 4)                       |
++-------------------------------------+------+-------+-------------------------------+
+| ``g_c[k]``, gradient accumulator    | 24   | 2^15  | [-256, 256)                   |
++-------------------------------------+------+-------+-------------------------------+
+| ``D[c][c']``, decorrelation entry   | 18   | 2^16  | [-2, 2)                       |
++-------------------------------------+------+-------+-------------------------------+
+| ``MU_SHIFT``                        | 4    |       | 0 to 15, ``mu = 2^-MU_SHIFT`` |
++-------------------------------------+------+-------+-------------------------------+
+
+``sat_N(v)`` clamps ``v`` to ``[-2^(N-1), 2^(N-1) - 1]``, and ``>>>`` is an arithmetic
+shift. Sums marked exact are formed at full width with no rounding.
+
+Filter, partition ``p``, sample ``n``::
+
+    aI = sum over c, k of ( hI_c[k] xI_c[n-k] - hQ_c[k] xQ_c[n-k] )     exact
+    aQ = sum over c, k of ( hI_c[k] xQ_c[n-k] + hQ_c[k] xI_c[n-k] )     exact
+    psumI = sat_24( (aI + 2^21) >>> 22 )                                 Q likewise
+
+Error, top, sample ``n``::
+
+    n < 7:   eI = eQ = 0
+    n >= 7:  eI = sat_18( yI[n + d'] - sum over p of psumI_p[n] )        sum exact, Q likewise
+
+Gradient, every ``c`` and ``k``, with ``t`` exact::
+
+    tI = eI xI_c[n-k] + eQ xQ_c[n-k]
+    tQ = eQ xI_c[n-k] - eI xQ_c[n-k]
+    first sample of a block:  g_c[k] = (t + 2^14) >>> 15                 I and Q separately
+    other samples:            g_c[k] = g_c[k] + ((t + 2^14) >>> 15)
+
+Because ``|t| <= 2^33``, each term fits 20 bits and 16 terms fit 24 bits, so the
+accumulator never saturates.
+
+Decorrelation and update, end of every block, every ``c`` and ``k``::
+
+    sI = sum over c' of ( DI[c][c'] gI_c'[k] - DQ[c][c'] gQ_c'[k] )     exact
+    sQ = sum over c' of ( DI[c][c'] gQ_c'[k] + DQ[c][c'] gI_c'[k] )     exact
+    h_c[k] = sat_24( h_c[k] + ((s + 2^(8 + MU_SHIFT)) >>> (9 + MU_SHIFT)) )
+
+The shift of ``9 + MU_SHIFT`` converts ``s`` (scale 2^31) to the coefficient scale
+(2^22) and applies ``mu``.
+
+Capture and feedback window
+===========================
+
+You start a capture by writing ``CTRL.START`` while ``STATUS.BUSY`` is 0. The
+capture runs as follows:
+
+1. The top sends ARM to all partitions, then sends the start into ``smp_clk`` once,
+   as a toggle through one synchronizer.
+2. In ``smp_clk`` the capture controller drives ``tap_capture`` high for 256
+   consecutive cycles, through pipelines of equal depth, so every partition takes the
+   same 256 samples. It latches its free-running sample counter, which counts
+   ``smp_clk`` cycles since ``smp_rst_n`` ended, at the first captured sample
+   (``TX_POSITION``), and holds a capture level high for the 256 cycles.
+3. Each partition writes the 256 words through its sample FIFO into its capture
+   buffer at addresses 0 to 255.
+4. The capture level crosses into ``fb_clk`` through one synchronizer. Its rising
+   edge there opens the feedback window, which is the 512 ``fb_clk`` cycles that
+   follow. ``FB_POSITION`` latches the feedback sample counter, which counts ``fb_clk``
+   cycles since ``fb_rst_n`` ended, in the window's first cycle.
+5. Every cycle of the window pushes ``fb_valid`` and ``fb_data`` into the feedback
+   FIFO, and the core side writes the 512 words into the two feedback SRAMs
+   (word ``j`` to macro ``j / 256``).
+
+The window is fixed by the synchronized start alone, and ``fb_valid`` does not move
+it. If ``fb_valid`` is low in any of the 512 cycles, the first cycle included, the
+capture is discarded. A late first word would otherwise be taken as the window's
+start, and the capture would be accepted misaligned by several samples, beyond what
+the choice between ``d`` and ``d + 1`` can correct.
+
+The top decides when the window's last word is in. A capture is accepted when every
+partition has written its 256 words and the window is complete with ``fb_valid``
+high throughout. An accepted capture sets ``IRQ_STATUS`` bit 0, updates the stamp and
+position registers and, if ``CONFIG.PASSES`` is not 0, starts the passes. A
+discarded capture increments the discard count in ``COUNTS``, sets ``STATUS`` bit 9
+and ``IRQ_STATUS`` bit 1, and returns the block to idle.
+
+A capture also ends if it is not complete 2,816 core cycles (1,024 samples) after
+``CTRL.START``. It is then discarded and counted in the same way, and the top sends
+ABORT to the partitions. This covers a feedback or sample clock that is stopped or
+held in reset. An ordinary capture completes in about 520 samples (the start
+crossing, the synchronizer into ``fb_clk`` and the 512 window samples), or 1,430 core
+cycles, and a window opened late by a reset ends before the timeout.
+
+Feedback offset
+===============
+
+``smp_clk`` and ``fb_clk`` run at the same rate with a fixed, unknown phase. Because
+the start reaches ``fb_clk`` from the ``smp_clk`` capture level through one
+synchronizer, the window opens a fixed number of samples after the first captured
+sample. The offset ``d`` in ``FB_OFFSET`` absorbs this distance together with the
+latency of the radio path.
+
+When the phase falls inside the synchronizer's aperture, the window can open one
+sample later in some captures than in others. The top detects this by stamping two
+events with a free-running core cycle counter: the write of capture word 0 in
+``u_group0`` (tx stamp) and the write of feedback word 0 (fb stamp). The stamp
+difference is::
+
+    diff = tx stamp - fb stamp                              signed 16 bits
+    d'   = FB_OFFSET.D + 1    if diff > STAMP_THRESH
+    d'   = FB_OFFSET.D        otherwise
+
+A window that opens early holds the echo of each transmit sample at an index one
+higher, so it needs ``d + 1``. Its fb stamp is earlier, so its difference is larger. The
+reset value of ``STAMP_THRESH`` (0x7FFF) never selects ``d + 1``. The chosen offset
+is fixed when the capture is accepted and applies to all its passes. ``STATUS`` bit
+10 shows whether it was ``d + 1``.
+
+Stamp spread
+------------
+
+One sample is ``1350 / 491.52``, about 2.75 core cycles. ``core_clk`` is asynchronous to
+both sample clocks, so a stamp difference whose true value is, for example, -7.37
+cycles reads -8 in 37% of captures and -7 in the rest. At a fixed phase outside the
+aperture every reading therefore falls on two adjacent values. Inside the aperture
+the readings form two such clusters, one sample (2.75 cycles) apart, for example
+-10 and -9 for the late window and -7 and -6 for the early one. The clusters never
+share a value, but they can be adjacent.
+
+No fixed threshold serves every phase. A threshold between the two clusters of one
+phase falls inside the single cluster of another phase, and there it would switch
+between ``d`` and ``d + 1`` at random although nothing moved. You must therefore
+set ``d`` and the threshold together, from captures at the phase that the clocks
+actually have.
+
+Setting the offset and the threshold
+------------------------------------
+
+Repeat this procedure after every start of ``smp_clk`` or ``fb_clk`` and after every
+``smp_rst_n`` or ``fb_rst_n``, because each of these changes the phase or the sample
+counters. A ``core_rst_n`` alone changes neither, so you only write back the values
+found before.
+
+You need the latency ``K`` of the radio path in counter terms. The echo of the
+transmit sample that the ``smp_clk`` counter numbers ``s`` arrives on ``fb_data`` in
+the ``fb_clk`` cycle that the feedback counter numbers ``s + K`` (modulo 2^16). ``K``
+depends on the radio's latency and on when each reset ended. The block cannot measure
+it, so the SoC provides it.
+
+1. Write ``CONFIG.PASSES = 0``, so that captures run without passes, write
+   ``STAMP_THRESH = 0x7FFF`` and write ``CTRL.CLEAR_STAMPS``.
+2. Run at least 32 captures. After each accepted one, read ``STAMP_LAST``,
+   ``TX_POSITION`` and ``FB_POSITION``. The position difference
+   ``P = FB_POSITION - TX_POSITION`` (modulo 2^16) counts whole samples and has no
+   core-clock spread.
+3. If every capture gives the same ``P``, the phase is outside the aperture. Leave
+   ``STAMP_THRESH`` at 0x7FFF and write ``FB_OFFSET.D = K - P``. A ``STAMP_LAST``
+   spread over two adjacent values is normal here and must not be split by a
+   threshold.
+4. If ``P`` takes two values, ``P0`` and ``P0 + 1``, the captures with ``P0 + 1`` had
+   the late window. Write ``FB_OFFSET.D = K - P0 - 1`` and set ``STAMP_THRESH`` to
+   the largest ``STAMP_LAST`` of the late captures. Check that every early capture
+   read above it.
+5. Restore ``CONFIG.PASSES``.
+
+``D`` must lie between 0 and 255 and, when a threshold is set, ``D + 1`` may reach
+256, which the 512-sample window still covers. With 32 captures a late or early
+cluster that occurs in 10% of captures is seen with a probability of 97%. While you
+run passes, watch ``STAMP_RANGE`` (after ``CTRL.CLEAR_STAMPS``). A spread beyond the
+clusters found, or beyond two adjacent values with the threshold at 0x7FFF, means
+that the phase has moved, and you must repeat the procedure.
+
+Pass schedule
+=============
+
+A partition has ``L`` complex MAC lanes (``L = 4``, and the design also works at
+``L = 2``). A slot is one sample's 64 MACs and takes ``64 / L`` cycles, 16 at
+``L = 4``. The filter runs two samples ahead of the gradient, and each block ends
+with the decorrelation (DEC, 512 MACs)::
+
+    F0 F1 F2 G0 F3 G1 F4 G2 ... F15 G13 G14 G15 DEC
+
+A block takes ``2560 / L`` cycles and a pass ``40960 / L`` cycles. The passes of one
+capture run back to back with no idle lane cycle.
+
+The orders inside the slots are:
+
+* F and G slots are k-major. The lanes share ``k`` and differ in ``c``, so each
+  cycle reads one capture-buffer word of one macro (word ``a`` of the first macro
+  holds chains 0 to 3, of the second chains 4 to 7).
+* DEC visits the taps in ascending groups of ``k``. Within a group the lanes share
+  ``c`` and ``c'``, so each cycle reads one register-file word ``D[c][c']``, and they
+  differ in ``k``. The next block's filter also starts at ``k = 0``, so it meets the
+  taps that were updated first. At ``L = 4`` the first filter read of the last
+  updated tap (``h_7[4]``) comes 10 cycles after its last DEC MAC, enough for an
+  update pipeline of 7 cycles with 3 to spare.
+
+The schedule check in the reference model (``model/schedule.py``) verifies these
+orders cycle by cycle at 2 to 5 lanes. At ``L = 5`` the lanes do not divide the tap
+groups, and the order above would need up to 27 matrix words held at once, so
+``L = 5`` needs another decorrelation order before it is used.
+
+Error loop
+----------
+
+The error of sample ``n`` makes five register-to-register hops through these
+registers:
+
+1. the partition output register (``psum``, at the partition's pins),
+2. the top input register, at the spine centre beside the adder,
+3. adder stage 1,
+4. adder stage 2, which is the error register and adds ``y[n + d']``,
+5. the top output register for that partition, at its pins,
+6. the partition input register.
+
+``err_valid`` therefore reaches the partition input register 5 core cycles after
+``psum_valid`` left the partition output register. The loop is budgeted at 8 cycles,
+which leaves room for three more registers on the long hops. The longest hops (partition output to top input, error register to top
+output) carry only wire, up to about 270 um for the outer partitions (210 um along
+the spine and 60 um across it), within one 740.7 ps cycle.
+
+A sample's last filter MAC and first gradient MAC are at least two slots apart. That
+gap must hold the whole loop: a lane pipeline of 6 cycles, the partition output
+register, the 8-cycle loop budget and the partition input register, 16 cycles in all.
+Each partition keeps a 4-deep queue of received errors and takes one at each G slot.
+An empty queue at a G slot, or an overflow, sets the partition's fault, which
+``STATUS`` bit 11 shows.
+
+.. table:: Loop margin by lane count
+
+   +---+---------------+------------------------------+---------------+-----------------+
+   | L | Slot (cycles) | Filter-to-gradient gap       | Loop (cycles) | Margin (cycles) |
+   |   |               | (cycles)                     |               |                 |
+   +===+===============+==============================+===============+=================+
+   | 2 | 32            | 65                           | 16            | 49              |
+   +---+---------------+------------------------------+---------------+-----------------+
+   | 3 | 21.3          | 43                           | 16            | 27              |
+   +---+---------------+------------------------------+---------------+-----------------+
+   | 4 | 16            | 33                           | 16            | 17              |
+   +---+---------------+------------------------------+---------------+-----------------+
+   | 5 | 12.8          | 25                           | 16            | 9               |
+   +---+---------------+------------------------------+---------------+-----------------+
+
+The error queue holds at most two words at any lane count.
+
+Throughput
+----------
+
+A pass does ``256 x 128 + 16 x 512 = 40,960`` complex MACs, so ``L`` lanes that never
+idle take ``40,960 / L`` cycles, 10,240 at ``L = 4`` (7.59 us). The testbench's
+sustained workload prints ``FIGURE pass_cycles N``, the cycles between the starts of
+two consecutive passes, and ``FIGURE lanes L``. The specification's limit is
+``L x pass_cycles <= 40,964``, which allows for rounding when ``L`` does not divide
+the work.
+
++---+-------------+-----------------+
+| L | pass_cycles | L x pass_cycles |
++===+=============+=================+
+| 2 | 20,480      | 40,960          |
++---+-------------+-----------------+
+| 3 | 13,654      | 40,962          |
++---+-------------+-----------------+
+| 4 | 10,240      | 40,960          |
++---+-------------+-----------------+
+| 5 | 8,192       | 40,960          |
++---+-------------+-----------------+
+
+Coefficient snapshots
+=====================
+
+Each partition keeps its working coefficients in registers, which feed the lanes.
+You write initial values into them through ``COEF_ADDR``, ``COEF_I`` and ``COEF_Q``.
+A core reset clears them to zero, which is also a valid starting point.
+
+The snapshots live in one single-port SRAM per partition, which holds two banks of 64
+taps. After every pass the top issues PUBLISH, and each partition copies its 64
+working taps, as they are when the command is taken, into the chosen bank. The top
+keeps the state of both banks (complete, being written, held by the streamer, held by
+an APB hold, and which is newest) and applies these rules:
+
+* A publish takes a bank that no reader holds and that is not being written, and
+  prefers the bank that is not the newest complete one. If both banks are held, the
+  publish is skipped, counted in ``COUNTS`` and flagged in ``IRQ_STATUS`` bit 4.
+* A bank stops being complete when its publish starts. The publish owns the bank
+  until its 64th word is written in all eight partitions, and the bank then becomes
+  complete and newest.
+* A reader (the streamer or an APB hold) takes the newest complete bank. A bank
+  being written is never complete, so a reader that arrives during a publish takes
+  the other bank if that one is complete. Otherwise the streamer waits and the APB
+  hold fails.
+* The streamer starts a stream whenever a complete bank is newer than the last one
+  it streamed, and holds that bank in all eight partitions for the whole 512-word
+  stream. Snapshots that complete during a stream are not queued, so only the
+  newest is streamed next.
+
+Inside a partition, snapshot reads and publish writes share the SRAM's one port. A
+read always wins and returns its word exactly 3 cycles after the request, and a
+publish write that meets a read waits one cycle and tries again. The streamer makes
+at most 64 reads of one partition per stream, and each APB read takes one cycle, so a
+publish needs at most about 140 cycles. It must end before the
+next pass first updates a coefficient, ``2048 / L`` cycles after the pass starts
+(512 at ``L = 4``, 409 at ``L = 5``). A publish that is still running then sets the
+partition's fault. Coefficient streams never stall the passes.
+
+Clocks and modes
+================
+
++--------------+------------+-----------+--------------------------------------------+
+| Clock        | Frequency  | Period    | Drives                                     |
++==============+============+===========+============================================+
+| ``core_clk`` | 1.35 GHz   | 740.7 ps  | compute, SRAMs, error loop, registers,     |
+|              |            |           | coefficient port                           |
++--------------+------------+-----------+--------------------------------------------+
+| ``smp_clk``  | 491.52 MHz | 2034.5 ps | pass-through, capture controller, capture  |
+|              |            |           | write side                                 |
++--------------+------------+-----------+--------------------------------------------+
+| ``fb_clk``   | 491.52 MHz | 2034.5 ps | feedback input and window                  |
++--------------+------------+-----------+--------------------------------------------+
+| ``pclk``     | 100 MHz    | 10 ns     | APB                                        |
++--------------+------------+-----------+--------------------------------------------+
+| ``scan_clk`` | 100 MHz    | 10 ns     | every register in shift mode               |
++--------------+------------+-----------+--------------------------------------------+
+
+The four functional clocks are asynchronous to each other. Crossings use only
+Gray-pointer FIFOs (the sample FIFO of each partition, the feedback FIFO at the
+top), toggle and level synchronizers, and request and acknowledge handshakes, each
+through a two-flop synchronizer. In ``func`` the crossing paths are bounded by a
+maximum delay of at most the faster clock's period, ignoring clock latency, and are
+cut for hold. Clock groups are not used.
+
+The block has two modes:
+
+``func``
+  ``test_mode = 0``. Each clock tree carries its own clock.
+
+``shift``
+  ``test_mode = 1`` and ``scan_en = 1``. The four static clock muxes at the top
+  select ``scan_clk``, so one clock runs through trees of different depth and through
+  every SRAM clock pin, and every path between functional domains is timed for hold.
+  Both clock pins of a partition carry ``scan_clk``.
+
+In shift the two partition clock pins are fed by trunks that branch from one point
+after the muxes and are matched to within 30 ps at each corner. The partition's shift
+constraints apply that 30 ps to its two clock ports in both directions, and flat
+timing at the top checks the real arrivals. ``scan_en`` is left free in the flow,
+because a clock gate whose test enable is held at 1 passes no clock edge in the timer
+and would leave the gated registers unrepaired.
+
+The roots of ``core_clk`` and ``smp_clk`` sit at the spine centre. Each tree runs a
+balanced trunk along the spine to the eight partition clock pins, which lie at the
+same place on every copy, and to the top's own sinks. The top's tree is balanced
+against each partition's latency from its timing views. Port budgets count from the
+mean clock arrival at the port registers, so each interface's port registers sit at
+its pins and are clocked no more than 5% of the clock period away from that mean
+(37 ps for ``core_clk``, 102 ps for ``smp_clk``).
+
+Clock gates use the ICGx1 cell behind a wrapper, with their test enable on
+``scan_en``. Gated groups hold only data registers without reset (the capture write
+path, the sample FIFO storage and the lane datapath). Pointers, valid bits, counters
+and sequencer state stay on ungated clocks, so a synchronous reset always reaches
+them.
+
+Resets
+======
+
+The four reset ports are active low and asynchronous to their clocks. Each enters a
+two-flop synchronizer in its own muxed clock, and a pipeline of equal depth takes it
+to every partition (``core_rst`` and ``smp_rst``, active high), so the eight copies
+leave reset in the same cycle. Every register resets synchronously, because no ASAP7
+scan flop has an asynchronous reset. The clocks must therefore run while a reset is
+asserted, the clocks of the other side of each crossing included. The pass-through
+pipeline is reset by nothing and keeps passing data through every reset.
+
+A FIFO or handshake is cleared when either of its two domains resets. Each side sees
+the other's reset through a two-flop synchronizer, which takes up to 3 cycles of its
+own clock, and clears its half on the next edge. A reset must last until every other
+side has done so, because the first side's synchronizer flops sample the other half
+as soon as they leave reset. The port synchronizer can shorten the reset by one cycle
+of its own clock.
+
+.. table:: Minimum reset lengths
+
+   +----------------+----------------------------+--------------------------------+------------------+-----------+
+   | Reset          | Other side to clear        | Needed                         | Minimum          | Margin    |
+   +================+============================+================================+==================+===========+
+   | ``core_rst_n`` | ``pclk`` (APB handshake)   | 4 pclk cycles (40 ns) + 1 core | 64 core cycles   | 9 cycles  |
+   |                |                            | cycle = 55 core cycles         | (47.4 ns)        |           |
+   +----------------+----------------------------+--------------------------------+------------------+-----------+
+   | ``smp_rst_n``  | ``core_clk`` (sample       | 4 core cycles (3.0 ns) + 1 smp | 16 smp cycles    | 13 cycles |
+   |                | FIFOs, start toggle)       | cycle = 3 smp cycles           | (32.6 ns)        |           |
+   +----------------+----------------------------+--------------------------------+------------------+-----------+
+   | ``fb_rst_n``   | ``core_clk`` (feedback     | 4 core cycles (3.0 ns) + 1 fb  | 16 fb cycles     | 13 cycles |
+   |                | FIFO)                      | cycle = 3 fb cycles            | (32.6 ns)        |           |
+   +----------------+----------------------------+--------------------------------+------------------+-----------+
+   | ``presetn``    | ``core_clk`` (APB          | 4 core cycles (3.0 ns) + 1     | 4 pclk cycles    | 2 cycles  |
+   |                | handshake)                 | pclk cycle = 2 pclk cycles     | (40 ns)          |           |
+   +----------------+----------------------------+--------------------------------+------------------+-----------+
+
+Every control register clears in the first cycle of its reset, so no pipeline inside
+a domain needs a longer reset than its crossings do. No port accepts a transfer while
+the logic behind it is in reset. A reset of one domain alone has these effects:
+
+``core_rst_n``
+  Clears the sequencer, every APB register (they live in ``core_clk``), the working
+  coefficients, the gradient and error state, the bank state (no bank complete) and
+  the streamer. The sample FIFOs, the feedback FIFO, the start toggle and the APB
+  handshake are cleared on both sides, and a capture in progress ends in the
+  ``smp_clk`` and ``fb_clk`` domains as well. A stream in progress is cut, and
+  ``coef_valid`` stays low until the next publish completes in all eight partitions.
+  While the APB side sees the core in reset, every access completes with
+  ``pslverr = 1`` and no effect. The sample counters keep running, so the offset and
+  threshold found before stay valid and only need to be written again. The decorrelation
+  matrix and the snapshot SRAMs are not cleared, but both banks are marked incomplete.
+
+``smp_rst_n``
+  Clears the capture controller, the ``smp_clk`` sample counter and the write side of
+  every sample FIFO. The core side clears the read sides and the start toggle and, if
+  a capture is in progress, discards it (counted) when the window has ended or at the timeout. While
+  it is asserted ``tap_capture`` stays low and the partitions take no sample.
+
+``fb_rst_n``
+  Clears the feedback input, the window, the ``fb_clk`` sample counter and the write
+  side of the feedback FIFO. The core side clears the read side and discards a
+  capture in progress (counted) at the timeout. While it is asserted no feedback
+  word is taken.
+
+``presetn``
+  Returns the ``pclk`` half of the APB interface to idle and clears the ``irq``
+  synchronizer. The registers keep their values. While it is asserted ``pready``,
+  ``pslverr``, ``prdata`` and ``irq`` are 0. An access whose request had already
+  reached the core side takes effect in full or not at all.
+
+An access may start in the first cycle after any reset ends. The interface
+specification gives the outcome for each port.
+
+Scan
+====
+
+Scan is muxed-D, as described in *Design for Testability*, section 3.1 (MUXed Scan).
+Plain flops are replaced by SDFH scan flops after the floorplan and stitched by
+placement. A chain holds at most 600 flops, the specification's limit, and chains are
+planned at 540 or fewer to leave room for flops added after synthesis. Chains never
+mix clock domains or levels and never end on a synchronizer's first stage.
+
+Each partition has 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``), which hold up
+to 12,960 flops at 540 each against about 9,500 expected. The top has 16 chains of
+its own (8,640 flops at 540) for the 4,096 pass-through flops and its other
+registers. The top's ports ``scan_in[207:0]`` and ``scan_out[207:0]`` give bits
+``24p + i`` to ``u_group<p>`` chain ``i``, and bits 192 to 207 to the top's chains. ``scan_en`` drives every scan
+enable and every clock gate's test enable through a buffer tree.
+
+Floorplan
+=========
+
+The die is a rectangle of 560 x 350 um. Eight partitions of 130 x 110 um sit in two
+rows of four on either side of an east-west spine, 120 um high, that holds all top
+logic and carries the pass-through bus.
+
+.. table:: Die outline
+
+   +-------------+---------------------------------------------------------+--------+
+   | Direction   | Make-up                                                 | Size   |
+   +=============+=========================================================+========+
+   | East-west   | 5 + 130 + 10 + 130 + 10 + 130 + 10 + 130 + 5            | 560 um |
+   +-------------+---------------------------------------------------------+--------+
+   | North-south | 5 + 110 (north row) + 120 (spine) + 110 (south row) + 5 | 350 um |
+   +-------------+---------------------------------------------------------+--------+
+
+``u_group0`` to ``u_group3`` form the north row, west to east, at orientation R0.
+``u_group4`` to ``u_group7`` form the south row, west to east, mirrored about the x
+axis (MX), so that every partition's pin edge faces the spine. The gaps between
+partitions (10 um) and between a partition and the die edge (5 um) are channels, at
+most 12 um wide, the specification's limit. The spine is not a channel.
+
+Pass-through R1 and the feedback input sit at the west end of the spine, R2 and the
+coefficient port at the east end, and the adder tree, sequencer and APB at the centre.
+The APB, scan and ``core_clk`` pins (505 signals) enter at the centre of the north
+edge and run down the channel between ``u_group1`` and ``u_group2`` and on M7 over the
+partitions. The west edge carries 2,085 pins and the east edge 2,114, all within the
+spine's height. At every second M4 and M6 track the spine edge offers 2,187 pin
+places.
+
+Macro orientation
+-----------------
+
+Macros are placed only at R0, R180, MX or MY. ASAP7 gates and fins each run in one
+fixed direction, so a macro turned by 90 degrees could not be built. The SRAMs are
+abstracts without transistors, so a rotated one would still pass placement, DRC and
+LVS. The partition's MX placement maps these four orientations onto each other, so
+the rule also holds for the macros of the south row.
+
+Spine height
+------------
+
+The two ``fakeram7_256x32`` feedback SRAMs (8.36 x 42 um) therefore stand upright
+in the spine, beside the centre and against one of its edges. They are placed side
+by side, so that no north-south cut crosses more than one of them. Each blocks M1 to
+M4 over 42 um of the spine's height.
+
+The busiest cut is the one beside the centre. It carries at least 2,512 horizontal
+wires: the 2,048-bit bus, four partitions' psum and readback words, the error word
+and the feedback samples. M2 is left to the top's cells, so these wires use M4
+(pitch 0.048 um) and M6 (pitch 0.064 um), of which 75% of the tracks are usable. For
+a spine of height ``H`` um with 42 um of M4 blocked::
+
+    M4 tracks  0.75 (H - 42) / 0.048 = 15.63 (H - 42)
+    M6 tracks  0.75 H / 0.064        = 11.72 H
+    15.63 (H - 42) + 11.72 H >= 2,512
+    27.34 H >= 2,512 + 656           so H >= 115.9 um
+
+The spine is set at 120 um, which gives 1,218 M4 and 1,406 M6 tracks, 2,624 in all,
+and leaves 112 tracks (4.5%) for the command bus, readback requests and status
+wires, which the count above leaves out. The final height comes from the top's
+global-route congestion and is fixed before the outline is frozen.
+
+Partition
+---------
+
+In its own frame a partition has all its pins on the south edge, which faces the
+spine. The sample FIFO and the tap register sit at the pin edge. The two capture
+SRAMs (``fakeram_256x128``, 16.72 x 84 um) stand on the west and east edges with
+their pins facing inward (MY on the west, R0 on the east). The coefficient SRAM
+(``fakeram7_128x64``, 16.72 x 21.6 um) and the matrix register file
+(``fakeregfile_64x64``, 8.36 x 28 um) sit at the far (north) edge. The lanes and
+accumulators fill the middle.
+
+The macros cover 3,404 um2 of the 14,300 um2, about 4,150 um2 with 2 um halos on the
+sides that face cells, which leaves about 10,150 um2. At 62% utilization that holds
+6,290 um2 of standard cells, an average of 0.166 um2 for each of the 38,000 expected
+instances. Trial synthesis gives the real cell area, and the partition's size is then
+adjusted so that the first placement starts at 62%.
+
+Routing layers and power grid
+-----------------------------
+
+Partitions route on M1 to M6. The top routes on M1 to M7 in the spine and on M7 only
+over the partitions. M8 and M9 carry power.
+
+A partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top's grid has M8 and M9 straps over the whole die and M7 straps that reach
+each partition's M6 pins. Supply enters from bumps on a 50 um pitch for each rail,
+VDD and VSS interleaved, about 77 bumps per rail over the die. The IR check models
+each bump as source points on the M9 straps under its 16 um pad, not as one point,
+because a single point overstates the drop near each bump.
+
+Budgets
+=======
+
++----------------------------+--------------------------------+--------------------------------------------------+
+| Item                       | Figure                         | Basis                                            |
++============================+================================+==================================================+
+| Cells                      | 38,000 per partition, 25,000   | each level under 110,000 synthesized cells for   |
+|                            | at the top                     | sign-off                                         |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Lanes                      | ``L = 4``, 2 to 5 after trial  | nearest to 38,000 instances per partition        |
+|                            | synthesis                      |                                                  |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Setup                      | SS 0.63 V 100 C, 5% OCV        | uncertainty 3% of each period (22 ps on          |
+|                            |                                | ``core_clk``)                                    |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Hold                       | SS, TT and FF in ``func`` and  | uncertainty 10 ps                                |
+|                            | ``shift``                      |                                                  |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Hold buffers and delay     | under 7% of standard-cell area | about 440 um2 per partition, of which the SRAM   |
+| cells                      | at each level                  | inputs take an estimated 40 to 47%               |
++----------------------------+--------------------------------+--------------------------------------------------+
+| SLVT                       | at most 28% of cells           | about 10,600 cells per partition                 |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Utilization                | 62% at the first placement     | partition size above                             |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Channels                   | at most 12 um                  | 10 um between partitions, 5 um at the die edge   |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Clock insertion delay      | at most 650 ps                 | ``core_clk`` and ``smp_clk``, port to any        |
+|                            |                                | register or SRAM                                 |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Clock skew                 | 120 ps block-wide, 60 ps       | ``core_clk`` and ``smp_clk``                     |
+|                            | within a partition             |                                                  |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Shift clock pins           | within 30 ps                   | the two clock pins of every partition, at each   |
+|                            |                                | corner                                           |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Error loop                 | 5 cycles, budget 8             | gap margin 9 cycles at ``L = 5``                 |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Sample and feedback FIFOs  | depth 8                        | synchronizer round trip, below                   |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Scan chains                | at most 600 flops, 540 planned | 24 per partition, 16 at the top                  |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Static IR drop             | 3% per rail                    | 0.75% inside a partition (5.3 mV at 0.7 V),      |
+|                            |                                | 2.25% from the bumps to the partition pins and   |
+|                            |                                | top cells (15.8 mV)                              |
++----------------------------+--------------------------------+--------------------------------------------------+
+| SRAM power (estimate)      | 132 mW                         | 6 mW per 256x128 and 2 mW per other SRAM         |
++----------------------------+--------------------------------+--------------------------------------------------+
+| Block power (estimate)     | 250 to 350 mW                  | 1.3 to 1.8 W/mm2 over the die, about 2.3 W/mm2   |
+|                            |                                | over a partition                                 |
++----------------------------+--------------------------------+--------------------------------------------------+
+
+The sample FIFO is written once per ``smp_clk`` cycle during a capture and read once
+per core cycle. Its writer sees the read pointer after a round trip of one write
+cycle, 3 core cycles of synchronizer, one read and 3 ``smp_clk`` cycles of
+synchronizer, about 11.1 ns or 5.5 samples. Depth 8, the next power of two above 6,
+never fills at full rate. The feedback FIFO has the same rates and depth.
+
+The IR drop shares add, so the 3% limit is split between the levels. A partition is
+fed over all its M6 pins, and its share covers the drop from those pins to its cells.
+
+The SRAM figures are estimates, because the SRAM models are abstracts characterized
+at the typical corner only. The power estimate covers the SRAMs, about 80,000 flops at
+up to 1.35 GHz, 32 lanes that never idle during a pass, the bus wires, the clock
+trees and leakage. It is replaced by the sustained workload's power at the first
+routed run, and the M8 and M9 straps are widened if the drop needs it.
