@@ -3,7 +3,7 @@
 package skimmer_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int GROUPS = 8;
   localparam int CHAINS = 8;
   localparam int TAPS = 8;
@@ -39,6 +39,11 @@ package skimmer_pkg;
   localparam logic [2:0] CMD_PASS = 3'd4;
   localparam logic [2:0] CMD_PUBLISH = 3'd5;
   localparam logic [2:0] CMD_ABORT = 3'd6;
+
+  // lane operations
+  localparam logic [1:0] OP_FILTER = 2'd0;
+  localparam logic [1:0] OP_GRADIENT = 2'd1;
+  localparam logic [1:0] OP_DECORRELATE = 2'd2;
 
   // error loop and readback latencies in core cycles
   localparam int ERROR_LOOP_CYCLES = 5;
