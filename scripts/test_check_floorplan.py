@@ -1,0 +1,38 @@
+# Floorplan check on hand-written cases
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "floorplan"
+
+
+def run_case(name):
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", "chain_group",
+               "--def", str(CASES / f"{name}.def"), "--config", str(CASES / f"{name}.mk"),
+               "--chains", "1", "--tolerance", "100"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    return result
+
+
+def test_good_case_passes():
+    result = run_case("good")
+    assert result.returncode == 0
+    assert "7 passed, 0 failed" in result.stdout
+
+
+def test_bad_case_fails_each_broken_target():
+    result = run_case("bad")
+    assert result.returncode == 1
+    for item in ("routing_layers", "macro_orientation", "capture_srams", "pin_sides"):
+        assert f"FAIL {item}" in result.stdout
+    assert "PASS keepouts" in result.stdout
+
+
+def test_missing_input_fails():
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", "chain_group",
+               "--def", str(CASES / "absent.def"), "--config", str(CASES / "good.mk")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1

@@ -1,0 +1,2 @@
+# floorplan check case, written by hand: bad
+export MAX_ROUTING_LAYER = M7

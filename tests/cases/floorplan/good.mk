@@ -1,0 +1,2 @@
+# floorplan check case, written by hand: good
+export MAX_ROUTING_LAYER = M6
