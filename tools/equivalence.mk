@@ -1,0 +1,51 @@
+# Equivalence of synthesized netlists with the RTL
+
+EQUIVALENCE_CHECK := tools/equivalence_check.sh
+EQUIVALENCE_FAULT := tools/equivalence_fault.py
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 900
+
+# Standard cells at the slow corner
+# The same families and Vts that tools/synth.tcl reads; the lists must move together.
+EQUIVALENCE_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+  SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz))
+
+# Partition
+equivalence_chain_group_CLOCKS := core_clk smp_clk
+equivalence_chain_group_SOURCES = $(chain_group_SOURCES)
+equivalence_chain_group_LIBS = $(EQUIVALENCE_CELL_LIBS) $(chain_group_MACRO_LIBS)
+equivalence_chain_group_BOXES :=
+
+# Top
+# The partitions are boxes on both sides, with pins from the partition's own RTL header rather
+# than from its abstract, so the check does not rest on the layout views.
+equivalence_skimmer_cal_CLOCKS := core_clk smp_clk fb_clk pclk scan_clk
+equivalence_skimmer_cal_SOURCES = $(skimmer_cal_SOURCES) rtl/chain_group/chain_group.sv
+equivalence_skimmer_cal_LIBS = $(EQUIVALENCE_CELL_LIBS) $(filter-out $(SKIMMER_CAL_PARTITION_LIB),$(skimmer_cal_MACRO_LIBS))
+equivalence_skimmer_cal_BOXES := chain_group
+
+# $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
+define equivalence_run
+@SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) bash $(EQUIVALENCE_CHECK) \
+	  --level $(1) --top $($(1)_TOP) --netlist $(2) --work $(3) --expect $(4) \
+	  --clocks '$(equivalence_$(1)_CLOCKS)' --boxes '$(equivalence_$(1)_BOXES)' \
+	  --libraries '$(equivalence_$(1)_LIBS)' --sources '$(equivalence_$(1)_SOURCES)' \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
+endef
+
+# Check of one level, and of a copy with one gate swapped
+# Both always run: the verdict is printed each time, and the check takes under a minute.
+define equivalence
+.PHONY: equivalence-$(1) equivalence-fault-$(1)
+equivalence-$(1): synth-$(1)
+	$$(call equivalence_run,$(1),$$(BUILD)/$(1)/synth/$(1).v,$$(BUILD)/$(1)/equivalence,pass)
+
+equivalence-fault-$(1): synth-$(1)
+	@mkdir -p $$(BUILD)/$(1)/equivalence/fault
+	@$$(PYTHON) $$(EQUIVALENCE_FAULT) --netlist $$(BUILD)/$(1)/synth/$(1).v --out $$(BUILD)/$(1)/equivalence/fault/$(1).v
+	$$(call equivalence_run,$(1),$$(BUILD)/$(1)/equivalence/fault/$(1).v,$$(BUILD)/$(1)/equivalence/fault,fail)
+endef
+
+$(eval $(call equivalence,chain_group))
+$(eval $(call equivalence,skimmer_cal))
