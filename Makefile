@@ -1,0 +1,107 @@
+# Skimmer-CAL build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+PYTHON ?= python3
+WRITE_DEF_SCRIPT := flow/chain_group/write_def.tcl
+
+# Levels add their main targets (place-LEVEL) here in their rules
+LEVELS :=
+
+.PHONY: all
+all: levels
+
+.PHONY: FORCE
+FORCE:
+
+# Input signatures
+# $(call signature,FILE,INPUT FILES,SETTINGS) gives a rule that rewrites FILE only when the
+# content of an input or the settings change. A stage that depends on it is redone only then,
+# whatever the time stamps of its inputs say.
+define signature
+$(1): FORCE $(2)
+	$$(shell mkdir -p $$(@D))$$(file >$$@.settings,$(3))
+	@sha256sum $(2) $$@.settings > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+# Synthesis of one level
+# $(1) is the level. Its rules set $(1)_TOP, $(1)_SOURCES, $(1)_INCLUDES, $(1)_BLACKBOXES,
+# $(1)_MACRO_LIBS, $(1)_SYNTH_LEFS and $(1)_SDC.
+define synthesis
+$(call signature,$(BUILD)/$(1)/synth/inputs.sha,$$($(1)_SOURCES) $$($(1)_SDC) $$($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) tools/tools.mk,$$($(1)_TOP) $$($(1)_BLACKBOXES))
+
+# The netlist is replaced only when its content changes, so later stages keep its time stamp.
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/synth.done ;
+
+$(BUILD)/$(1)/synth/synth.done: $(BUILD)/$(1)/synth/inputs.sha
+	@mkdir -p $$(@D)/reports
+	@echo "synthesis of $(1), log in $$(@D)/synth.log"
+	SYNTH_TOP='$$($(1)_TOP)' \
+	SYNTH_SOURCES='$$($(1)_SOURCES)' \
+	SYNTH_INCLUDES='$$($(1)_INCLUDES)' \
+	SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' \
+	SYNTH_MACRO_LIBS='$$($(1)_MACRO_LIBS)' \
+	SYNTH_LEFS='$$($(1)_SYNTH_LEFS)' \
+	SYNTH_SDC='$$($(1)_SDC)' \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_NETLIST=$$(@D)/$(1).v.new \
+	SYNTH_REPORTS=$$(@D)/reports \
+	$(SYNTH) > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
+	@if cmp -s $$(@D)/$(1).v.new $$(@D)/$(1).v; then rm -f $$(@D)/$(1).v.new; echo "netlist unchanged"; else mv -f $$(@D)/$(1).v.new $$(@D)/$(1).v; fi
+	@cat $$(@D)/reports/results.txt
+	@touch $$@
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+
+# Stages of the layout flow
+# The stock flow runs one step at a time in the level's own folder, each from the database of
+# the step before. A stage is redone when its signature or the stage before changes, and keeps
+# a copy of its database and a DEF of it, since only the router reads its databases.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+       WORK_HOME=$(abspath $(BUILD)/$(1)/flow) \
+       NUM_CORES=$(PNR_THREADS) \
+       OPENROAD_EXE=$(PNR_EXE) \
+       $($(1)_FLOW_SETTINGS)
+RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+REPORTS = $(BUILD)/$(1)/flow/reports/asap7/$(1)/base
+
+# $(call write_def,DATABASE,DEF)
+define write_def
+	DATABASE=$(abspath $(1)) DEF=$(abspath $(2)) $(PNR) $(WRITE_DEF_SCRIPT) > $(2).log 2>&1
+endef
+
+# $(1) level, $(2) stage, $(3) steps of the stock flow, $(4) database that the last step leaves,
+# $(5) inputs of the stage itself, $(6) the stage before, $(7) commands ahead of the steps,
+# $(8) settings of this stage alone, $(9) commands after the steps
+define stage
+$(call signature,$(BUILD)/$(1)/place/$(2).sha,$(5),$$($(1)_FLOW_SETTINGS) $(8) $(7) $(9))
+
+$(BUILD)/$(1)/place/$(2).def: $(BUILD)/$(1)/place/$(2).sha $(6)
+	@echo "stage $(2) of $(1): $(3)"
+	$(7)
+	$$(call ORFS,$(1)) $(8) $(3) > $(BUILD)/$(1)/place/$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/place/$(2).log; exit 1; }
+	$(9)
+	cp -f $$(call RESULTS,$(1))/$(4) $(BUILD)/$(1)/place/$(2).odb
+	$$(call write_def,$(BUILD)/$(1)/place/$(2).odb,$$@)
+	@echo "stage $(2) of $(1) written: $$@"
+endef
+
+-include flow/*/rules.mk
+
+.PHONY: levels
+levels: $(LEVELS)
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(patsubst place-%,%,$(LEVELS)))

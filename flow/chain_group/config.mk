@@ -1,0 +1,51 @@
+# chain_group layout settings
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+# Design
+export DESIGN_NAME = chain_group
+export DESIGN_NICKNAME = chain_group
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/chain_group_func.sdc
+
+# Libraries
+# Synthesis mixes all three Vt flavours, so the flow reads all of their views. Timing is at the
+# slow corner; the flow's own default would be the fast one.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# Floorplan
+# The die comes from the floorplan generator (FLOORPLAN_SETTINGS), pins from its FOOTPRINT_TCL
+# and macros from its MACRO_PLACEMENT_TCL, all in the build folder.
+include $(FLOORPLAN_SETTINGS)
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+
+# Scan swap and taps
+export PRE_TAPCELL_TCL = $(FLOW_DIR)scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+# Routability-driven placement at a target density a little above the 62% utilization.
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)report_placed.tcl
+
+# Abstract for the top
+export ABSTRACT_SOURCE = 3_6_place_repair_timing

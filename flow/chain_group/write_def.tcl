@@ -1,0 +1,5 @@
+# Database to DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)
+puts "written $::env(DEF)"
