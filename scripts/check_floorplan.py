@@ -209,6 +209,42 @@ def check_utilization(report, design, lefs, macros, halo, target, tolerance):
     report.item("utilization", ok, f"{utilization:.1f}% of {free:.0f} um2 left by macros and halos (target {target}% +- {tolerance})")
 
 
+# find the next scan input behind buffers and inverters
+def follow_net(net, pins_on_net, net_of, components, seen):
+    frontier = [net]
+    visited = set()
+    while frontier:
+        current = frontier.pop(0)
+        if current in visited or not current:
+            continue
+        visited.add(current)
+        for component, pin in pins_on_net.get(current, []):
+            if pin == "SI" and component not in seen:
+                return component, current
+        for component, pin in pins_on_net.get(current, []):
+            master = components.get(component, {}).get("master", "")
+            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                frontier.append(net_of.get((component, "Y"), ""))
+    return None, net
+
+
+def reaches_port(net, pins_on_net, net_of, components, port):
+    frontier = [net]
+    visited = set()
+    while frontier:
+        current = frontier.pop(0)
+        if current in visited or not current:
+            continue
+        visited.add(current)
+        for component, pin in pins_on_net.get(current, []):
+            if component == "PIN" and pin == port:
+                return True
+            master = components.get(component, {}).get("master", "")
+            if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                frontier.append(net_of.get((component, "Y"), ""))
+    return False
+
+
 # trace scan chains from scan_in to scan_out
 def check_chains(report, design, expected_chains, max_flops, first_stage_pattern):
     pins_on_net = defaultdict(list)
@@ -231,22 +267,13 @@ def check_chains(report, design, expected_chains, max_flops, first_stage_pattern
         flops = []
         seen = set()
         while True:
-            next_flop = None
-            for component, pin in pins_on_net.get(net, []):
-                if pin == "SI" and component not in seen:
-                    next_flop = component
-                    break
+            next_flop, net = follow_net(net, pins_on_net, net_of, design["components"], seen)
             if next_flop is None:
-                buffers = [component for component, pin in pins_on_net.get(net, []) if pin == "A" and design["components"].get(component, {}).get("master", "").startswith(("BUF", "HB"))]
-                if buffers:
-                    net = net_of.get((buffers[0], "Y"), "")
-                    if net:
-                        continue
                 break
             seen.add(next_flop)
             flops.append(next_flop)
             net = net_of.get((next_flop, "QN"), "")
-        ends_at = [component for component, pin in pins_on_net.get(net, []) if component == "PIN" and pin.startswith("scan_out")]
+        ends_at = reaches_port(net, pins_on_net, net_of, design["components"], f"scan_out[{index}]")
         if not ends_at:
             problems.append(f"chain {index} does not reach scan_out[{index}] ({len(flops)} flops traced)")
         chains.append(flops)
@@ -360,7 +387,7 @@ def main():
     parser.add_argument("--chains", type=int, default=24)
     parser.add_argument("--max-flops", type=int, default=600)
     parser.add_argument("--channel", type=float, default=12.0)
-    parser.add_argument("--first-stage", default=r"sync.*(stage|meta)[_\[]?0")
+    parser.add_argument("--first-stage", default=r"first_stage")
     parser.add_argument("--skip-chains", action="store_true", help="report chains as not stitched and fail them")
     arguments = parser.parse_args()
 

@@ -33,3 +33,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the ports and ties the outputs low"
+
+# Port budgets of the partition, derived from the top's registers at its pins
+# (constraints/chain_group_func.sdc gives the derivation)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tap_data*", "tap_capture", "smp_rst"]
+modes = ["func"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = ["core_rst", "cmd_*", "err_*", "readback_req", "readback_bank", "readback_addr*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.22]
+
+[[timing.port]]
+name = ["psum_*", "readback_valid", "readback_data*", "status_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
