@@ -105,3 +105,22 @@ levels: $(LEVELS)
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(patsubst place-%,%,$(LEVELS)))
+
+# Project checks
+# check runs what continuous integration runs; the others are its layout steps.
+.PHONY: check check-floorplan-chain_group check-slack-chain_group check-floorplan-skimmer_cal check-slack-skimmer_cal
+check:
+	bash scripts/check_all.sh
+
+check-floorplan-chain_group: $(BUILD)/chain_group/place/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level chain_group --def $< --config flow/chain_group/config.mk
+
+check-slack-chain_group: $(BUILD)/chain_group/place/placed.def
+	$(PYTHON) scripts/check_slack.py --level chain_group --report $(call REPORTS,chain_group)/placed_wns.txt
+
+check-floorplan-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def $(BUILD)/chain_group/abstract/chain_group.lef
+	$(PYTHON) scripts/check_floorplan.py --level skimmer_cal --def $< --config flow/skimmer_cal/config.mk \
+	  --lef $(BUILD)/chain_group/abstract/chain_group.lef --chains 16 --skip-chains
+
+check-slack-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def
+	$(PYTHON) scripts/check_slack.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/placed_wns.txt

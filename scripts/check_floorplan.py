@@ -107,17 +107,40 @@ def read_config(path):
     return settings
 
 
+def read_pending(path):
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                text = line.strip()
+                if text and not text.startswith("#"):
+                    key, _, reason = text.partition(" ")
+                    rows[key] = reason.strip()
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failures = 0
         self.passes = 0
+        self.open = 0
 
+    # a miss listed in the pending list is open, not failed; a listed item that passes is a stale row
     def item(self, name, ok, detail):
-        status = "PASS" if ok else "FAIL"
-        print(f"{status} {name}: {detail}")
-        if ok:
+        key = f"floorplan_{self.level}_{name}"
+        if ok and key in self.pending:
+            print(f"FAIL {name}: {detail}; passes, but {key} is still listed as pending")
+            self.failures += 1
+        elif ok:
+            print(f"PASS {name}: {detail}")
             self.passes += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail}; listed as pending: {self.pending[key]}")
+            self.open += 1
         else:
+            print(f"FAIL {name}: {detail}")
             self.failures += 1
 
 
@@ -389,9 +412,10 @@ def main():
     parser.add_argument("--channel", type=float, default=12.0)
     parser.add_argument("--first-stage", default=r"first_stage")
     parser.add_argument("--skip-chains", action="store_true", help="report chains as not stitched and fail them")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    report = Report()
+    report = Report(arguments.level, read_pending(arguments.pending))
     for path in [arguments.def_path, arguments.config] + arguments.lef:
         if not os.path.exists(path):
             print(f"FAIL input: {path} is missing")
@@ -429,6 +453,8 @@ def main():
     else:
         check_chains(report, design, arguments.chains, arguments.max_flops, arguments.first_stage)
 
+    if report.open:
+        print(f"{report.open} open items are listed as pending")
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
 

@@ -11,7 +11,7 @@ CASES = ROOT / "tests" / "cases" / "floorplan"
 def run_case(name):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", "chain_group",
                "--def", str(CASES / f"{name}.def"), "--config", str(CASES / f"{name}.mk"),
-               "--chains", "1", "--tolerance", "100"]
+               "--chains", "1", "--tolerance", "100", "--pending", "/dev/null"]
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout)
     return result
@@ -36,3 +36,13 @@ def test_missing_input_fails():
                "--def", str(CASES / "absent.def"), "--config", str(CASES / "good.mk")]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1
+
+
+def test_listed_misses_are_open_and_stale_rows_fail():
+    base = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", "chain_group",
+            "--chains", "1", "--tolerance", "100", "--pending", str(CASES / "pending")]
+    bad = subprocess.run(base + ["--def", str(CASES / "bad.def"), "--config", str(CASES / "bad.mk")], capture_output=True, text=True)
+    assert bad.returncode == 0
+    assert "OPEN pin_sides" in bad.stdout
+    good = subprocess.run(base + ["--def", str(CASES / "good.def"), "--config", str(CASES / "good.mk")], capture_output=True, text=True)
+    assert good.returncode == 1
