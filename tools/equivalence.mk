@@ -2,6 +2,7 @@
 
 EQUIVALENCE_CHECK := tools/equivalence_check.sh
 EQUIVALENCE_FAULT := tools/equivalence_fault.py
+EQUIVALENCE_WRITE_NETLIST := tools/equivalence_write_netlist.tcl
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET ?= 900
 
@@ -27,7 +28,7 @@ equivalence_skimmer_cal_BOXES := chain_group
 
 # $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
 define equivalence_run
-@SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) bash $(EQUIVALENCE_CHECK) \
+@SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) bash $(EQUIVALENCE_CHECK) \
 	  --level $(1) --top $($(1)_TOP) --netlist $(2) --work $(3) --expect $(4) \
 	  --clocks '$(equivalence_$(1)_CLOCKS)' --boxes '$(equivalence_$(1)_BOXES)' \
 	  --libraries '$(equivalence_$(1)_LIBS)' --sources '$(equivalence_$(1)_SOURCES)' \
@@ -35,7 +36,7 @@ define equivalence_run
 endef
 
 # Check of one level, and of a copy with one gate swapped
-# Both always run: the verdict is printed each time, and the check takes under a minute.
+# Both always run and print their verdict; each takes a minute or two at most.
 define equivalence
 .PHONY: equivalence-$(1) equivalence-fault-$(1)
 equivalence-$(1): synth-$(1)
@@ -49,3 +50,23 @@ endef
 
 $(eval $(call equivalence,chain_group))
 $(eval $(call equivalence,skimmer_cal))
+
+# Placed partition against its synthesized netlist
+# Together with the check above this carries the proof to the layout. The placed netlist is
+# scan-stitched, so scan_en is held at 0 and the scan outputs come off both sides; tap cells
+# have no pins and are dropped from the copy. The layout is not rebuilt here: run
+# place-chain_group first. A placement from an older netlist fails, as its registers differ.
+.PHONY: equivalence-placed-chain_group
+equivalence-placed-chain_group: equivalence-chain_group
+	@test -f $(BUILD)/chain_group/place/placed.odb || { echo "equivalence of placed chain_group: FAIL: no $(BUILD)/chain_group/place/placed.odb"; exit 1; }
+	@mkdir -p $(BUILD)/chain_group/equivalence/placed
+	@DATABASE=$(abspath $(BUILD)/chain_group/place/placed.odb) NETLIST=$(abspath $(BUILD)/chain_group/equivalence/placed/placed.v) \
+	  $(PNR) $(EQUIVALENCE_WRITE_NETLIST) > $(BUILD)/chain_group/equivalence/placed/write_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/chain_group/equivalence/placed/write_netlist.log; echo "equivalence of placed chain_group: FAIL: no netlist written"; exit 1; }
+	@SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) bash $(EQUIVALENCE_CHECK) \
+	  --level chain_group --label "equivalence of placed chain_group" --top chain_group \
+	  --golden-netlist $(BUILD)/chain_group/synth/chain_group.v \
+	  --netlist $(BUILD)/chain_group/equivalence/placed/placed.v --work $(BUILD)/chain_group/equivalence/placed \
+	  --clocks '$(equivalence_chain_group_CLOCKS)' --libraries '$(equivalence_chain_group_LIBS)' \
+	  --remove-ports scan_out --drop-cells TAPCELL_ASAP7_75t_R --constants scan_en=0 \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
