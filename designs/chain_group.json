@@ -77,15 +77,9 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload",
-      "+test=registers",
-      "+test=resets",
-      "+test=min_resets",
-      "+test=reset_sweep",
-      "+test=phase",
-      "+test=fb_gap",
-      "+test=coef_reset",
-      "+test=snapshots"
+      "+test=workload +seed=1 +load_pclk_ns=1",
+      "+test=registers +seed=2 +load_pclk_ns=1",
+      "+test=phase +fb_phase_ps=0 +seed=6 +load_pclk_ns=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -140,7 +140,8 @@ same way, with ``pready`` low in the meantime.
 
 * A register access completes with 2 to 4 wait states.
 * A ``SNAP_I`` read waits in addition while the streamer uses the partition's
-  readback port, and completes with at most 10 wait states.
+  readback port. The streamer's pace follows ``coef_ready``, so this wait has no
+  fixed bound while a stream is stalled.
 * While the ``pclk`` side sees the core in reset, an access completes with
   ``pslverr = 1``, no effect and ``prdata = 0``, without waiting for the core.
 * While ``presetn`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq`` are 0 and
@@ -330,9 +331,9 @@ Where the order is free, a testbench must accept either result.
 | one write                            |                                                                    |
 +--------------------------------------+--------------------------------------------------------------------+
 | ``CTRL.ABORT`` during a capture      | The partitions stop writing. The capture is neither accepted nor   |
-|                                      | counted, and no interrupt is raised. ``STATUS.BUSY`` stays 1 until |
-|                                      | the window's last word or the capture timeout, so that the next    |
-|                                      | capture cannot meet the old window.                                |
+|                                      | counted, no interrupt is raised, and ``STATUS.BUSY`` falls. A      |
+|                                      | ``START`` that follows waits, with ``STATUS.BUSY`` at 1, until the |
+|                                      | old window has ended, so the next capture cannot meet it.          |
 +--------------------------------------+--------------------------------------------------------------------+
 | ``CTRL.ABORT`` during the passes     | The pass stops at once and the working taps keep their current     |
 |                                      | values. The cut pass is not counted, not published and raises no   |

@@ -129,15 +129,17 @@ capture runs as follows:
    as a toggle through one synchronizer.
 2. In ``smp_clk`` the capture controller drives ``tap_capture`` high for 256
    consecutive cycles, through pipelines of equal depth, so every partition takes the
-   same 256 samples. It latches its free-running sample counter, which counts
-   ``smp_clk`` cycles since ``smp_rst_n`` ended, at the first captured sample
+   same 256 samples. It latches its free-running sample counter at the first captured
+   sample. The counter reads 0 at the third rising edge after the first edge at which
+   ``smp_rst_n`` is high, which is the latency of the reset synchronizer, and counts
+   ``smp_clk`` cycles from there
    (``TX_POSITION``), and holds a capture level high for the 256 cycles.
 3. Each partition writes the 256 words through its sample FIFO into its capture
    buffer at addresses 0 to 255.
 4. The capture level crosses into ``fb_clk`` through one synchronizer. Its rising
    edge there opens the feedback window, which is the 512 ``fb_clk`` cycles that
-   follow. ``FB_POSITION`` latches the feedback sample counter, which counts ``fb_clk``
-   cycles since ``fb_rst_n`` ended, in the window's first cycle.
+   follow. ``FB_POSITION`` latches the feedback sample counter, which starts from 0
+   in the same way after ``fb_rst_n``, in the window's first cycle.
 5. Every cycle of the window pushes ``fb_valid`` and ``fb_data`` into the feedback
    FIFO, and the core side writes the 512 words into the two feedback SRAMs
    (word ``j`` to macro ``j / 256``).
@@ -486,7 +488,7 @@ the logic behind it is in reset. A reset of one domain alone has these effects:
 ``smp_rst_n``
   Clears the capture controller, the ``smp_clk`` sample counter and the write side of
   every sample FIFO. The core side clears the read sides and the start toggle and, if
-  a capture is in progress, discards it (counted) when the window has ended or at the timeout. While
+  a capture is in progress, discards it (counted) as soon as the core side sees the reset. While
   it is asserted ``tap_capture`` stays low and the partitions take no sample.
 
 ``fb_rst_n``

@@ -133,6 +133,8 @@ module cal_registers
   logic [15:0]           stamp_min;
   logic [15:0]           stamp_max;
   logic [15:0]           discard_count;
+  logic [15:0]           tx_position_accepted;
+  logic [15:0]           fb_position_accepted;
   logic [15:0]           skip_count;
   logic [15:0]           pass_count;
   logic                  clear_stamps;
@@ -178,8 +180,8 @@ module cal_registers
       ADDR_STAMP_RANGE: read_value = {stamp_max, stamp_min};
       ADDR_COUNTS: read_value = {skip_count, discard_count};
       ADDR_PASS_COUNT: read_value = 32'(pass_count);
-      ADDR_TX_POSITION: read_value = 32'(tx_position);
-      ADDR_FB_POSITION: read_value = 32'(fb_position);
+      ADDR_TX_POSITION: read_value = 32'(tx_position_accepted);
+      ADDR_FB_POSITION: read_value = 32'(fb_position_accepted);
       ADDR_MATRIX_ADDR: read_value = 32'(matrix_addr);
       ADDR_MATRIX_I: read_value = 32'(matrix_i);
       ADDR_COEF_ADDR: read_value = 32'(coef_addr);
@@ -382,6 +384,17 @@ module cal_registers
           stamp_max <= stamp_diff;
         end
       end
+    end
+  end
+
+  // keep the positions of the last accepted capture
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      tx_position_accepted <= '0;
+      fb_position_accepted <= '0;
+    end else if (event_capture_accepted) begin
+      tx_position_accepted <= tx_position;
+      fb_position_accepted <= fb_position;
     end
   end
 

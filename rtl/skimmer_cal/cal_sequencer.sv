@@ -118,6 +118,7 @@ module cal_sequencer
   logic                     feedback_lost;
   logic [11:0]              capture_timer;
   logic                     capture_timeout;
+  logic                     capture_lost;
   logic                     capture_complete;
   logic                     capture_ready;
   logic                     capture_good;
@@ -218,7 +219,8 @@ module cal_sequencer
   // choose one command a cycle
   assign capture_ready = !sample_outstanding && feedback_idle && !smp_rst_in_core && !fb_rst_in_core;
   assign capture_complete = &capture_flags && (window_seen || feedback_lost);
-  assign issue_abort = abort || (state == CAPTURE && (smp_rst_in_core || (capture_timeout && !capture_complete)));
+  assign capture_lost = state == CAPTURE && !abort && (smp_rst_in_core || (capture_timeout && !capture_complete));
+  assign issue_abort = abort || capture_lost;
   assign issue_arm = !issue_abort && state == START_WAIT && capture_ready;
   assign capture_good = capture_complete && !feedback_lost && !window_gap;
   assign issue_pass = !issue_abort && state == CAPTURE && capture_good && passes != '0;
@@ -366,7 +368,7 @@ module cal_sequencer
         end
         CAPTURE: begin
           if (issue_abort) begin
-            last_discarded <= capture_timeout && !capture_complete;
+            last_discarded <= capture_lost;
             state <= IDLE;
           end else if (capture_complete) begin
             last_discarded <= feedback_lost || window_gap;
@@ -482,12 +484,12 @@ module cal_sequencer
       group_fault <= 1'b0;
     end else begin
       event_capture_accepted <= state == CAPTURE && !issue_abort && capture_good;
-      event_capture_discarded <= state == CAPTURE && ((!issue_abort && capture_complete && (feedback_lost || window_gap)) || (!abort && !smp_rst_in_core && capture_timeout && !capture_complete));
+      event_capture_discarded <= capture_lost || (state == CAPTURE && !issue_abort && capture_complete && (feedback_lost || window_gap));
       event_pass_done <= state == PASSES && !issue_abort && pass_in[0];
       event_publish_done <= publish_complete;
       event_publish_skipped <= publish_skip;
       event_passes_done <= last_pass_done;
-      event_stamp <= state == CAPTURE && !issue_abort && capture_complete && tx_stamp_valid && fb_stamp_valid;
+      event_stamp <= state == CAPTURE && !issue_abort && capture_good && tx_stamp_valid && fb_stamp_valid;
       stamp_diff <= diff;
       stream_go <= grant_stream;
       pass_start <= issue_pass;
