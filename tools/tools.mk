@@ -26,3 +26,4 @@ VIEWER_EXE := /usr/local/bin/openroad
 VIEWER = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -threads 1 -exit
 
 include tools/equivalence.mk
+include tools/simulation.mk
