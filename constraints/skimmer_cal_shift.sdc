@@ -1,0 +1,47 @@
+# Skimmer-CAL top, scan shift mode
+
+# Clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Select the test clock and the scan path
+# The clock muxes pass scan_clk to every domain, partitions included.
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold the functional clocks low, since the clock muxes deselect them in this mode
+set_case_analysis 0 [get_ports {core_clk smp_clk fb_clk pclk}]
+
+# Shift through every chain
+# A clock gate whose SE is held at 1 passes no edge in the layout flow's timer. The flow therefore
+# repairs by the functional SDC, and sign-off times the gated registers in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The feedback SRAMs have a typical view only, so their own delays get 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set test_outside [at_mean_arrival scan_clk]
+
+# Data and reset inputs
+# The tester drives the resets on scan_clk in this mode, so they are timed like data.
+set shift_inputs [get_ports {pt_in* fb_data* fb_valid coef_ready paddr* psel penable pwrite pwdata* scan_in*
+                             core_rst_n smp_rst_n fb_rst_n presetn}]
+set_input_delay {*}$test_outside -max 5000 $shift_inputs
+set_input_delay {*}$test_outside -min 0 $shift_inputs
+
+# Outputs
+set_output_delay {*}$test_outside -max 5000 [all_outputs]
+set_output_delay {*}$test_outside -min 0 [all_outputs]

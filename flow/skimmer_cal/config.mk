@@ -1,0 +1,60 @@
+# Skimmer-CAL top, layout settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+LEVEL_BUILD ?= $(abspath $(WORK_HOME)/..)
+FLOORPLAN_DIR ?= $(LEVEL_BUILD)/floorplan
+PARTITION_LEF ?= $(PROJECT_DIR)/build/chain_group/abstract/chain_group.lef
+PARTITION_LIB ?= $(PROJECT_DIR)/build/chain_group/abstract/chain_group.lib
+
+# Design
+export DESIGN_NAME = skimmer_cal
+export DESIGN_NICKNAME = skimmer_cal
+export PLATFORM = asap7
+export VERILOG_FILES = $(LEVEL_BUILD)/synth/skimmer_cal.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/skimmer_cal_func.sdc
+
+# Libraries
+# Timing is at the slow corner, in the threshold voltages that synthesis mixes, RVT first for
+# flops and clock buffers. The partition comes as its abstract.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_LIB)
+
+# Floorplan
+# Outline, macros, pins, regions and grid come from floorplan.py in the build folder.
+include $(FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
+export FLOORPLAN_GENERATED = $(FLOORPLAN_DIR)
+
+# Routing layers
+# M7 is the highest signal layer and the only one over the partitions; M8 and M9 carry power.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Cells fill only the spine, at about a tenth of its area, so a low target density spreads them
+# and leaves room between them for the bus.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# Buffer the ports after global placement, inside the port register regions
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
+# Repair timing after placement and report it
+export TNS_END_PERCENT = 100
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
+
+# Global routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
