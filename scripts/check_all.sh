@@ -36,6 +36,7 @@ signoff_step() {
 function_checks() {
   step lock signoff lock
   step own-tests python3 -m pytest -q -p no:cacheprovider model scripts
+  step simulation make sim-regression
   step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,$MUTANTS
   step function-chain_group signoff_step build/check/signoff/function-chain_group signoff/chain_group.toml --only lock,design,bench
 }
@@ -48,6 +49,7 @@ layout_checks() {
     step floorplan-chain_group make check-floorplan-chain_group
     step slack-chain_group make check-slack-chain_group
     step equivalence-chain_group make equivalence-chain_group
+    step equivalence-placed-chain_group make equivalence-placed-chain_group
   fi
   step synth-skimmer_cal make synth-skimmer_cal
   step flow-skimmer_cal make place-skimmer_cal early-def-skimmer_cal
@@ -57,6 +59,7 @@ layout_checks() {
     step slack-skimmer_cal make check-slack-skimmer_cal
   fi
   step equivalence-skimmer_cal make equivalence-skimmer_cal
+  step equivalence-fault-skimmer_cal make equivalence-fault-skimmer_cal
 }
 
 # Check that the tools are here before anything long starts
