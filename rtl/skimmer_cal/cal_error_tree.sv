@@ -62,17 +62,19 @@ module cal_error_tree
   endfunction
 
   // register the partial sums at the spine centre
+  // The data registers have no reset: the hop from the farthest partition leaves no room for
+  // the reset gate, and only input_valid qualifies them.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       input_valid <= '0;
-      for (int p = 0; p < GROUPS; p++) begin
-        input_data[p] <= '0;
-      end
     end else begin
       input_valid <= psum_valid;
-      for (int p = 0; p < GROUPS; p++) begin
-        input_data[p] <= psum_data[p];
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < GROUPS; p++) begin
+      input_data[p] <= psum_data[p];
     end
   end
 
