@@ -246,9 +246,9 @@ that the phase has moved, and you must repeat the procedure.
 Pass schedule
 =============
 
-A partition has ``L`` complex MAC lanes (``L = 4``, and the design also works at
-``L = 2``). A slot is one sample's 64 MACs and takes ``64 / L`` cycles, 16 at
-``L = 4``. The filter runs two samples ahead of the gradient, and each block ends
+A partition has ``L = 2`` complex MAC lanes, chosen by trial synthesis (see the lane
+count below). A slot is one sample's 64 MACs and takes ``64 / L`` cycles, 32 at
+``L = 2``. The filter runs two samples ahead of the gradient, and each block ends
 with the decorrelation (DEC, 512 MACs)::
 
     F0 F1 F2 G0 F3 G1 F4 G2 ... F15 G13 G14 G15 DEC
@@ -264,14 +264,37 @@ The orders inside the slots are:
 * DEC visits the taps in ascending groups of ``k``. Within a group the lanes share
   ``c`` and ``c'``, so each cycle reads one register-file word ``D[c][c']``, and they
   differ in ``k``. The next block's filter also starts at ``k = 0``, so it meets the
-  taps that were updated first. At ``L = 4`` the first filter read of the last
-  updated tap (``h_7[4]``) comes 10 cycles after its last DEC MAC, enough for an
-  update pipeline of 7 cycles with 3 to spare.
+  taps that were updated first. At ``L = 2`` the first filter read of the last
+  updated tap (``h_7[4]``) comes 21 cycles after its last DEC MAC, enough for an
+  update pipeline of 7 cycles with 14 to spare (3 to spare at ``L = 4``).
 
 The schedule check in the reference model (``model/schedule.py``) verifies these
 orders cycle by cycle at 2 to 5 lanes. At ``L = 5`` the lanes do not divide the tap
 groups, and the order above would need up to 27 matrix words held at once, so
 ``L = 5`` needs another decorrelation order before it is used.
+
+Lane count
+----------
+
+The specification sets ``L`` to the value whose partition comes nearest 38,000 cells.
+Trial synthesis (run record 001, *Trial synthesis of the partition*) gave these
+results.
+
++---+-------------+-------------------------------+--------------------------+----------------+
+| L | Cells       | Reference model               | RTL decorrelation order  | Outcome        |
++===+=============+===============================+==========================+================+
+| 2 | 42,370      | passes                        | supported                | chosen         |
++---+-------------+-------------------------------+--------------------------+----------------+
+| 3 | not run     | passes                        | not supported            | not used       |
++---+-------------+-------------------------------+--------------------------+----------------+
+| 4 | 59,332      | passes                        | supported                | 56% above plan |
++---+-------------+-------------------------------+--------------------------+----------------+
+| 5 | not run     | fails the matrix read rate    | not supported            | not used       |
++---+-------------+-------------------------------+--------------------------+----------------+
+
+The RTL's decorrelation order supports 1, 2 and 4 lanes. At ``L = 2`` the partition
+has 11,389 registers and 10,252 um2 of cells and macros, of which 6,926 um2 are
+standard cells, and 11.3% of its cells are SLVT.
 
 Error loop
 ----------
@@ -289,8 +312,10 @@ registers:
 ``err_valid`` therefore reaches the partition input register 5 core cycles after
 ``psum_valid`` left the partition output register. The loop is budgeted at 8 cycles,
 which leaves room for three more registers on the long hops. The longest hops (partition output to top input, error register to top
-output) carry only wire, up to about 270 um for the outer partitions (210 um along
-the spine and 60 um across it), within one 740.7 ps cycle.
+output) carry only wire, up to about 290 um for the outer partitions (227 um along
+the spine and 65 um across it), within one 740.7 ps cycle. In the placed top the
+worst of these hops meets ``core_clk`` by 16.7 ps (run record 010), an estimate that
+rests on the partition's abstract with ideal clocks.
 
 A sample's last filter MAC and first gradient MAC are at least two slots apart. That
 gap must hold the whole loop: a lane pipeline of 6 cycles, the partition output
@@ -320,11 +345,12 @@ Throughput
 ----------
 
 A pass does ``256 x 128 + 16 x 512 = 40,960`` complex MACs, so ``L`` lanes that never
-idle take ``40,960 / L`` cycles, 10,240 at ``L = 4`` (7.59 us). The testbench's
+idle take ``40,960 / L`` cycles, 20,480 at ``L = 2`` (15.17 us). The testbench's
 sustained workload prints ``FIGURE pass_cycles N``, the cycles between the starts of
 two consecutive passes, and ``FIGURE lanes L``. The specification's limit is
 ``L x pass_cycles <= 40,964``, which allows for rounding when ``L`` does not divide
-the work.
+the work. The sign-off bench's workload run reports ``pass_cycles = 20480`` and
+``lanes = 2``, so ``L x pass_cycles = 40,960`` (run record 012, *First bench runs*).
 
 +---+-------------+-----------------+
 | L | pass_cycles | L x pass_cycles |
@@ -371,8 +397,8 @@ read always wins and returns its word exactly 3 cycles after the request, and a
 publish write that meets a read waits one cycle and tries again. The streamer makes
 at most 64 reads of one partition per stream, and each APB read takes one cycle, so a
 publish needs at most about 140 cycles. It must end before the
-next pass first updates a coefficient, ``2048 / L`` cycles after the pass starts
-(512 at ``L = 4``, 409 at ``L = 5``). A publish that is still running then sets the
+next pass first updates a coefficient, ``2048 / L`` cycles after the pass starts,
+which is 1,024 cycles at ``L = 2``. A publish that is still running then sets the
 partition's fault. Coefficient streams never stall the passes.
 
 Clocks and modes
@@ -516,7 +542,8 @@ planned at 540 or fewer to leave room for flops added after synthesis. Chains ne
 mix clock domains or levels and never end on a synchronizer's first stage.
 
 Each partition has 24 chains (``scan_in[23:0]``, ``scan_out[23:0]``), which hold up
-to 12,960 flops at 540 each against about 9,500 expected. The top has 16 chains of
+to 12,960 flops at 540 each. The placed partition has 11,389 scan flops in 5 chains
+of 464 to 465 on ``smp_clk`` and 19 of 477 to 478 on ``core_clk`` (run record 003). The top has 16 chains of
 its own (8,640 flops at 540) for the 4,096 pass-through flops and its other
 registers. The top's ports ``scan_in[207:0]`` and ``scan_out[207:0]`` give bits
 ``24p + i`` to ``u_group<p>`` chain ``i``, and bits 192 to 207 to the top's chains. ``scan_en`` drives every scan
@@ -525,33 +552,40 @@ enable and every clock gate's test enable through a buffer tree.
 Floorplan
 =========
 
-The die is a rectangle of 560 x 350 um. Eight partitions of 130 x 110 um sit in two
-rows of four on either side of an east-west spine, 120 um high, that holds all top
-logic and carries the pass-through bus.
+The die is a rectangle of 614.56 x 384.08 um. Eight partitions of 143.64 x 122.04 um
+sit in two rows of four on either side of an east-west spine, 130 um high (y 127.17
+to 257.04 um), that holds all top logic and carries the pass-through bus. These
+sizes come from the first placement runs (run records 003, *First placement of the
+partition*, 008, *Spine height and feedback SRAM position*, and 010, *Placement of
+the top with the partition's abstract*). The specification's first floorplan, 560 x
+350 um with partitions of 130 x 110 um and a 120 um spine, assumed 38,000 cells a
+partition and 2,512 wires across the spine.
 
-.. table:: Die outline
+.. table:: Die outline (um)
 
-   +-------------+---------------------------------------------------------+--------+
-   | Direction   | Make-up                                                 | Size   |
-   +=============+=========================================================+========+
-   | East-west   | 5 + 130 + 10 + 130 + 10 + 130 + 10 + 130 + 5            | 560 um |
-   +-------------+---------------------------------------------------------+--------+
-   | North-south | 5 + 110 (north row) + 120 (spine) + 110 (south row) + 5 | 350 um |
-   +-------------+---------------------------------------------------------+--------+
+   +-------------+-------------------------------------------------------------------------------+--------+
+   | Direction   | Make-up                                                                       | Size   |
+   +=============+===============================================================================+========+
+   | East-west   | 8.06 + 143.64 + 7.85 + 143.64 + 7.85 + 143.64 + 8.42 + 143.64 + 7.82          | 614.56 |
+   +-------------+-------------------------------------------------------------------------------+--------+
+   | North-south | 5.00 + 122.04 (north row) + 129.87 (spine) + 122.04 (south row) + 5.13        | 384.08 |
+   +-------------+-------------------------------------------------------------------------------+--------+
 
 ``u_group0`` to ``u_group3`` form the north row, west to east, at orientation R0.
 ``u_group4`` to ``u_group7`` form the south row, west to east, mirrored about the x
 axis (MX), so that every partition's pin edge faces the spine. The gaps between
-partitions (10 um) and between a partition and the die edge (5 um) are channels, at
-most 12 um wide, the specification's limit. The spine is not a channel.
+partitions and at the west and east edges (7.8 to 8.4 um) and at the north and south
+edges (5.0 to 5.1 um) are channels, within the specification's limit of 12 um. The
+spine is not a channel.
 
 Pass-through R1 and the feedback input sit at the west end of the spine, R2 and the
 coefficient port at the east end, and the adder tree, sequencer and APB at the centre.
-The APB, scan and ``core_clk`` pins (505 signals) enter at the centre of the north
-edge and run down the channel between ``u_group1`` and ``u_group2`` and on M7 over the
-partitions. The west edge carries 2,085 pins and the east edge 2,114, all within the
-spine's height. At every second M4 and M6 track the spine edge offers 2,187 pin
-places.
+The port registers of the pass-through are kept in 20 um strips at the two ends of
+the spine, together with every cell between a port and its register. The APB, scan
+and ``core_clk`` pins (505 signals) enter at the centre of the north edge and run
+down the channel between ``u_group1`` and ``u_group2`` and on M7 over the partitions.
+The west edge carries 2,085 pins and the east edge 2,114, all within the spine's
+height. At every second M4 and M6 track the spine edge offers 2,367 pin places.
 
 Macro orientation
 -----------------
@@ -566,42 +600,69 @@ Spine height
 ------------
 
 The two ``fakeram7_256x32`` feedback SRAMs (8.36 x 42 um) therefore stand upright
-in the spine, beside the centre and against one of its edges. They are placed side
-by side, so that no north-south cut crosses more than one of them. Each blocks M1 to
-M4 over 42 um of the spine's height.
+in the spine, beside the centre and about 20 um above the south row. They are
+placed side by side, so that no north-south cut crosses more than one of them. Each
+blocks M1 to M4 over 42 um of the spine's height.
 
-The busiest cut is the one beside the centre. It carries at least 2,512 horizontal
+The busiest cut is the one beside the SRAMs. The first count gave 2,512 horizontal
 wires: the 2,048-bit bus, four partitions' psum and readback words, the error word
-and the feedback samples. M2 is left to the top's cells, so these wires use M4
-(pitch 0.048 um) and M6 (pitch 0.064 um), of which 75% of the tracks are usable. For
-a spine of height ``H`` um with 42 um of M4 blocked::
+and the feedback samples. It left out the command words to four partitions (about
+230) and their scan wires (up to 192). The global route of the placed top counts
+2,951 nets at this cut (run 010). M4 has a pitch of 0.048 um and M6 of 0.064 um, and
+75% of their tracks are usable. If these wires use M4 and M6 alone, a spine of height
+``H`` um with 42 um of M4 blocked needs::
 
     M4 tracks  0.75 (H - 42) / 0.048 = 15.63 (H - 42)
     M6 tracks  0.75 H / 0.064        = 11.72 H
-    15.63 (H - 42) + 11.72 H >= 2,512
-    27.34 H >= 2,512 + 656           so H >= 115.9 um
+    15.63 (H - 42) + 11.72 H >= 2,951
+    27.34 H >= 2,951 + 656           so H >= 131.9 um
 
-The spine is set at 120 um, which gives 1,218 M4 and 1,406 M6 tracks, 2,624 in all,
-and leaves 112 tracks (4.5%) for the command bus, readback requests and status
-wires, which the count above leaves out. The final height comes from the top's
-global-route congestion and is fixed before the outline is frozen.
+The spine is 130 um. The router places about a third of the crossing nets on M2,
+which the spine's cells (8% of its area) leave largely free, and the global route has
+an overflow of 18 at 130 um against 22 at 120 um (run 008). The 130 um spine stays
+within 2 um of carrying the crossing on M4 and M6 alone, which leaves M2 for the clock
+tree, the hold buffers and the scan wiring still to come. Detailed routing has not
+been run, so these figures are a global route's.
 
 Partition
 ---------
 
 In its own frame a partition has all its pins on the south edge, which faces the
-spine. The sample FIFO and the tap register sit at the pin edge. The two capture
-SRAMs (``fakeram_256x128``, 16.72 x 84 um) stand on the west and east edges with
-their pins facing inward (MY on the west, R0 on the east). The coefficient SRAM
-(``fakeram7_128x64``, 16.72 x 21.6 um) and the matrix register file
-(``fakeregfile_64x64``, 8.36 x 28 um) sit at the far (north) edge. The lanes and
-accumulators fill the middle.
+spine, 517 of them on M5. The sample FIFO and the tap register sit at the pin edge.
+The two capture SRAMs (``fakeram_256x128``, 16.72 x 84 um) stand on the west and
+east edges with their pins facing inward (MY on the west, R0 on the east). The
+coefficient SRAM (``fakeram7_128x64``, 16.72 x 21.6 um) and the matrix register file
+(``fakeregfile_64x64``, 8.36 x 28 um) sit back to back at the far (north) edge. The
+lanes and accumulators fill the middle.
 
-The macros cover 3,404 um2 of the 14,300 um2, about 4,150 um2 with 2 um halos on the
-sides that face cells, which leaves about 10,150 um2. At 62% utilization that holds
-6,290 um2 of standard cells, an average of 0.166 um2 for each of the 38,000 expected
-instances. Trial synthesis gives the real cell area, and the partition's size is then
-adjusted so that the first placement starts at 62%.
+The floorplan generator sizes the partition from the synthesized netlist (run 001)
+so that the first placement starts at 62% utilization of the area left by the macros
+and their 2 um halos. It keeps the aspect ratio of 130 to 110 and snaps each side to
+the 1.08 um grid.
+
+.. table:: Partition size
+
+   +---------------------------------------------+-----------+
+   | Item                                        | Area, um2 |
+   +=============================================+===========+
+   | Synthesized standard cells                  | 6,926     |
+   +---------------------------------------------+-----------+
+   | Scan flops in place of 11,389 plain flops   | 830       |
+   +---------------------------------------------+-----------+
+   | Port buffers (517) and taps                 | 167       |
+   +---------------------------------------------+-----------+
+   | Cells at the first placement                | 7,924     |
+   +---------------------------------------------+-----------+
+   | Cells / 0.62                                | 12,780    |
+   +---------------------------------------------+-----------+
+   | Macros with 2 um halos                      | 4,573     |
+   +---------------------------------------------+-----------+
+   | Die needed                                  | 17,353    |
+   +---------------------------------------------+-----------+
+   | Die, 143.64 x 122.04 um                     | 17,530    |
+   +---------------------------------------------+-----------+
+
+The placed partition uses 62.2% of its free area (run 003).
 
 Routing layers and power grid
 -----------------------------
@@ -622,11 +683,11 @@ Budgets
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Item                       | Figure                         | Basis                                            |
 +============================+================================+==================================================+
-| Cells                      | 38,000 per partition, 25,000   | each level under 110,000 synthesized cells for   |
-|                            | at the top                     | sign-off                                         |
+| Cells                      | 38,000 per partition, 25,000   | 42,370 per partition and 19,922 at the top after |
+|                            | at the top                     | synthesis (runs 001 and 010), each under 110,000 |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Lanes                      | ``L = 4``, 2 to 5 after trial  | nearest to 38,000 instances per partition        |
-|                            | synthesis                      |                                                  |
+| Lanes                      | ``L = 2``                      | nearest to 38,000 instances per partition (run   |
+|                            |                                | 001)                                             |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Setup                      | SS 0.63 V 100 C, 5% OCV        | uncertainty 3% of each period (22 ps on          |
 |                            |                                | ``core_clk``)                                    |
@@ -634,14 +695,18 @@ Budgets
 | Hold                       | SS, TT and FF in ``func`` and  | uncertainty 10 ps                                |
 |                            | ``shift``                      |                                                  |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Hold buffers and delay     | under 7% of standard-cell area | about 440 um2 per partition, of which the SRAM   |
-| cells                      | at each level                  | inputs take an estimated 40 to 47%               |
+| Hold buffers and delay     | under 7% of standard-cell area | about 485 um2 per partition (7% of 6,926 um2),   |
+| cells                      | at each level                  | of which the SRAM inputs take an estimated 36 to |
+|                            |                                | 43%                                              |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| SLVT                       | at most 28% of cells           | about 10,600 cells per partition                 |
+| SLVT                       | at most 28% of cells           | 11.3% after synthesis, 8.7% placed (runs 001,    |
+|                            |                                | 003)                                             |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Utilization                | 62% at the first placement     | partition size above                             |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Channels                   | at most 12 um                  | 10 um between partitions, 5 um at the die edge   |
+| Channels                   | at most 12 um                  | 7.8 to 8.4 um between partitions and at the west |
+|                            |                                | and east edges, 5.0 to 5.1 um at the north and   |
+|                            |                                | south edges (run 008)                            |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Clock insertion delay      | at most 650 ps                 | ``core_clk`` and ``smp_clk``, port to any        |
 |                            |                                | register or SRAM                                 |
@@ -652,11 +717,12 @@ Budgets
 | Shift clock pins           | within 30 ps                   | the two clock pins of every partition, at each   |
 |                            |                                | corner                                           |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Error loop                 | 5 cycles, budget 8             | gap margin 9 cycles at ``L = 5``                 |
+| Error loop                 | 5 cycles, budget 8             | gap margin 49 cycles at ``L = 2``                |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Sample and feedback FIFOs  | depth 8                        | synchronizer round trip, below                   |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Scan chains                | at most 600 flops, 540 planned | 24 per partition, 16 at the top                  |
+| Scan chains                | at most 600 flops, 540 planned | 24 per partition (at most 478 flops, run 003),   |
+|                            |                                | 16 at the top (not stitched yet)                 |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Static IR drop             | 3% per rail                    | 0.75% inside a partition (5.3 mV at 0.7 V),      |
 |                            |                                | 2.25% from the bumps to the partition pins and   |
@@ -678,7 +744,7 @@ The IR drop shares add, so the 3% limit is split between the levels. A partition
 fed over all its M6 pins, and its share covers the drop from those pins to its cells.
 
 The SRAM figures are estimates, because the SRAM models are abstracts characterized
-at the typical corner only. The power estimate covers the SRAMs, about 80,000 flops at
-up to 1.35 GHz, 32 lanes that never idle during a pass, the bus wires, the clock
+at the typical corner only. The power estimate covers the SRAMs, about 99,000 flops at
+up to 1.35 GHz, 16 lanes that never idle during a pass, the bus wires, the clock
 trees and leakage. It is replaced by the sustained workload's power at the first
 routed run, and the M8 and M9 straps are widened if the drop needs it.

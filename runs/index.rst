@@ -1,0 +1,152 @@
+====
+Runs
+====
+
+Each row below is a run of the partition (``chain_group``) or the top
+(``skimmer_cal``) that decided something, failed ones included. The figures come
+from the runs recorded here, and each row names its record. Timing is at SS
+0.63 V 100 C with 5% derates and ideal clocks. Every figure that includes an SRAM
+rests on the abstract SRAM models, characterized at the typical corner only, and is
+therefore an estimate. No run has reached the clock tree, hold analysis or detailed
+routing yet, so the hold and DRC columns read "not run" throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 16 14 7 6 9 6 16 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - 001
+     - partition
+     - synthesis
+     - +1 ps (wire-load estimate, first RTL at ``L = 4``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 42,370 cells, 10,252 um2 at ``L = 2``
+     - ``001-trial-synthesis.rst``
+   * - 002
+     - partition
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``002-floorplan-repair.rst``
+   * - 003
+     - partition
+     - placement and global route
+     - +22.6 ps
+     - 0
+     - not run
+     - 2
+     - not run
+     - 47,970 cells, 62.2% of the free area
+     - ``003-partition-placement.rst``
+   * - 004
+     - partition
+     - abstract
+     - +22.6 ps (unchanged)
+     - 0
+     - not run
+     - 2
+     - not run
+     - 143.64 x 122.04 um
+     - ``004-partition-abstract-pins.rst``
+   * - 005
+     - partition
+     - early sign-off, failed
+     - +22.6 ps (placed DEF of 003)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``005-partition-early-signoff.rst``
+   * - 006
+     - partition
+     - floorplan check, scan chains
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``006-scan-trace.rst``
+   * - 007
+     - top
+     - global route, placeholder partition
+     - not run
+     - not run
+     - not run
+     - 15,274 before, 1,421 after
+     - not run
+     - die 560 x 350.3 um
+     - ``007-top-port-strips.rst``
+   * - 008
+     - top
+     - global route, spine sweep
+     - +5.4 ps (placeholder), -10.8 ps (abstract, 130 um spine)
+     - not run
+     - not run
+     - 9 at 130 um, 22 at 120 um
+     - not run
+     - die 614.56 x 384.08 um
+     - ``008-top-spine-height.rst``
+   * - 009
+     - top
+     - constraints check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``009-top-check-setup.rst``
+   * - 010
+     - top
+     - placement and global route
+     - +16.7 ps placed, +3.95 ps after global route
+     - 0
+     - not run
+     - 18
+     - not run
+     - 19,922 cells synthesized, 44,540 placed and 7,070 taps
+     - ``010-top-abstract-placement.rst``
+   * - 011
+     - top
+     - early sign-off, partial
+     - +3.95 ps (010)
+     - 0
+     - not run
+     - 18 (010)
+     - not run
+     - not run
+     - ``011-top-early-signoff.rst``
+   * - 012
+     - top, RTL
+     - bench regression, 12 runs pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``012-bench-first-runs.rst``
+
+The equivalence check proves both synthesized netlists equal to the RTL and the
+placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A
+netlist with one gate swapped is reported as different. Not run yet at any level:
+the clock tree, hold at any corner, detailed routing, GDS, IR drop, the whole
+sign-off run, coverage, mutants, and the stitching of the top's own scan chains.
