@@ -87,7 +87,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {
