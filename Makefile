@@ -120,7 +120,7 @@ check-slack-chain_group: $(BUILD)/chain_group/place/placed.def
 
 check-floorplan-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def $(BUILD)/chain_group/abstract/chain_group.lef
 	$(PYTHON) scripts/check_floorplan.py --level skimmer_cal --def $< --config flow/skimmer_cal/config.mk \
-	  --lef $(BUILD)/chain_group/abstract/chain_group.lef --chains 16 --skip-chains
+	  --lef $(BUILD)/chain_group/abstract/chain_group.lef --chains 16 --first-chain 192
 
 check-slack-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def
 	$(PYTHON) scripts/check_slack.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/placed_wns.txt

@@ -269,7 +269,7 @@ def reaches_port(net, pins_on_net, net_of, components, port):
 
 
 # trace scan chains from scan_in to scan_out
-def check_chains(report, design, expected_chains, max_flops, first_stage_pattern):
+def check_chains(report, design, expected_chains, max_flops, first_stage_pattern, first_chain=0):
     pins_on_net = defaultdict(list)
     driver_pin = {}
     for net, connections in design["nets"].items():
@@ -281,7 +281,7 @@ def check_chains(report, design, expected_chains, max_flops, first_stage_pattern
             net_of[(component, pin)] = net
     chains = []
     problems = []
-    for index in range(expected_chains):
+    for index in range(first_chain, first_chain + expected_chains):
         port = f"scan_in[{index}]"
         if port not in design["pins"]:
             problems.append(f"{port} missing")
@@ -304,7 +304,7 @@ def check_chains(report, design, expected_chains, max_flops, first_stage_pattern
     longest = max(lengths) if lengths else 0
     bad_ends = [chain[-1] for chain in chains if chain and re.search(first_stage_pattern, chain[-1])]
     ok = not problems and longest <= max_flops and bool(lengths) and min(lengths) > 0 and not bad_ends
-    detail = f"{len(chains)} chains, longest {longest} (limit {max_flops}); ending on a synchronizer's first stage: {bad_ends or 'none'}; problems: {problems[:3] or 'none'}"
+    detail = f"{len(chains)} chains from scan_in[{first_chain}], longest {longest} (limit {max_flops}); ending on a synchronizer's first stage: {bad_ends or 'none'}; problems: {problems[:3] or 'none'}"
     report.item("scan_chains", ok, detail)
 
 
@@ -408,6 +408,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=62.0)
     parser.add_argument("--tolerance", type=float, default=3.0)
     parser.add_argument("--chains", type=int, default=24)
+    parser.add_argument("--first-chain", type=int, default=0, help="port index of the level's first chain")
     parser.add_argument("--max-flops", type=int, default=600)
     parser.add_argument("--channel", type=float, default=12.0)
     parser.add_argument("--first-stage", default=r"first_stage")
@@ -451,7 +452,7 @@ def main():
     if arguments.skip_chains:
         report.item("scan_chains", False, "chains are not stitched in this database")
     else:
-        check_chains(report, design, arguments.chains, arguments.max_flops, arguments.first_stage)
+        check_chains(report, design, arguments.chains, arguments.max_flops, arguments.first_stage, arguments.first_chain)
 
     if report.open:
         print(f"{report.open} open items are listed as pending")

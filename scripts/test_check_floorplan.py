@@ -46,3 +46,17 @@ def test_listed_misses_are_open_and_stale_rows_fail():
     assert "OPEN pin_sides" in bad.stdout
     good = subprocess.run(base + ["--def", str(CASES / "good.def"), "--config", str(CASES / "good.mk")], capture_output=True, text=True)
     assert good.returncode == 1
+
+
+def test_first_chain_sets_the_traced_ports(tmp_path):
+    moved = tmp_path / "moved.def"
+    moved.write_text((CASES / "good.def").read_text().replace("scan_in[0]", "scan_in[3]").replace("scan_out[0]", "scan_out[3]"))
+    base = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--level", "chain_group",
+            "--def", str(moved), "--config", str(CASES / "good.mk"),
+            "--chains", "1", "--tolerance", "100", "--pending", "/dev/null"]
+    shifted = subprocess.run(base + ["--first-chain", "3"], capture_output=True, text=True)
+    assert shifted.returncode == 0
+    assert "PASS scan_chains" in shifted.stdout
+    unshifted = subprocess.run(base, capture_output=True, text=True)
+    assert unshifted.returncode == 1
+    assert "FAIL scan_chains" in unshifted.stdout

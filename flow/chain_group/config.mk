@@ -27,8 +27,13 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 2 2
 
 # Scan swap and taps
-export PRE_TAPCELL_TCL = $(FLOW_DIR)scan_swap.tcl
+export PRE_TAPCELL_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+
+# Scan chains: two clock domains on the ports scan_in[23:0] and scan_out[23:0]
+export SCAN_CHAINS = 24
+export SCAN_FIRST_CHAIN = 0
+export SCAN_LONGEST = 600
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
@@ -43,7 +48,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)report_placed.tcl
 

@@ -52,7 +52,7 @@ $(eval $(call stage,chain_group,floorplan,do-1_synth do-2_1_floorplan do-2_2_flo
 
 # Scan swap, then taps
 $(eval $(call stage,chain_group,scan,do-2_3_floorplan_tapcell,2_3_floorplan_tapcell.odb,\
-  flow/chain_group/scan_swap.tcl flow/chain_group/tapcell.tcl,\
+  flow/common/scan_swap.tcl flow/chain_group/tapcell.tcl,\
   $(CHAIN_GROUP_PLACE)/floorplan.def))
 
 # Power grid
@@ -62,7 +62,7 @@ $(eval $(call stage,chain_group,grid,do-2_4_floorplan_pdn do-2_floorplan do-2_fl
 
 # Global placement, then scan stitching
 $(eval $(call stage,chain_group,global,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb,\
-  flow/chain_group/scan_stitch.tcl,\
+  flow/common/scan_stitch.tcl,\
   $(CHAIN_GROUP_PLACE)/grid.def))
 
 # Repair, detailed placement and timing repair

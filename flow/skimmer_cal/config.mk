@@ -24,10 +24,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PARTITION_LEF
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_LIB)
 
 # Floorplan
-# Outline, macros, pins, regions and grid come from floorplan.py in the build folder.
+# Outline, macros, pins, regions and grid come from floorplan.py in the build folder. The flops
+# are swapped for scan flops after the macros and regions, before the taps.
 include $(FLOORPLAN_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PRE_TAPCELL_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
 export FLOORPLAN_GENERATED = $(FLOORPLAN_DIR)
@@ -47,10 +49,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
-# Buffer the ports after global placement, inside the port register regions
+# Stitch the scan chains after global placement, then buffer the ports inside the port register
+# regions. The top's own chains are the last 16 of the scan ports; the partitions have the rest.
+export SCAN_CHAINS = 16
+export SCAN_FIRST_CHAIN = 192
+export SCAN_LONGEST = 600
 export DONT_BUFFER_PORTS = 1
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # Repair timing after placement and report it
 export TNS_END_PERCENT = 100

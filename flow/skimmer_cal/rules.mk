@@ -52,18 +52,18 @@ SKIMMER_CAL_PLACE := $(BUILD)/skimmer_cal/place
 SKIMMER_CAL_RESULTS := $(call RESULTS,skimmer_cal)
 SKIMMER_CAL_REPORTS := $(call REPORTS,skimmer_cal)
 
-# Floorplan: die, pins, macros, regions, rows, taps and power grid
+# Floorplan: die, pins, macros, regions, scan flops, rows, taps and power grid
 # The stock floorplan step repairs setup on wire-load estimates before anything is placed; a
 # margin far below any slack stops it.
 $(eval $(call stage,skimmer_cal,floorplan,do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,2_floorplan.odb,\
   $(BUILD)/skimmer_cal/synth/skimmer_cal.v $(skimmer_cal_SDC) $(SKIMMER_CAL_PARTITION_LEF) $(SKIMMER_CAL_PARTITION_LIB) \
-  $(SKIMMER_CAL_FLOORPLAN_FILES) $(addprefix flow/skimmer_cal/,config.mk pins.tcl macro_place.tcl tapcell.tcl fastroute.tcl),,\
+  $(SKIMMER_CAL_FLOORPLAN_FILES) $(addprefix flow/skimmer_cal/,config.mk pins.tcl macro_place.tcl tapcell.tcl fastroute.tcl) flow/common/scan_swap.tcl,,\
   mkdir -p $(SKIMMER_CAL_RESULTS) && cp -f $(BUILD)/skimmer_cal/synth/skimmer_cal.v $(SKIMMER_CAL_RESULTS)/1_2_yosys.v && cp -f $(skimmer_cal_SDC) $(SKIMMER_CAL_RESULTS)/1_2_yosys.sdc,\
   SETUP_SLACK_MARGIN=-10000))
 
-# Placement, port buffers, repair, detailed placement and timing repair
+# Placement, scan stitching, port buffers, repair, detailed placement and timing repair
 $(eval $(call stage,skimmer_cal,placed,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,3_6_place_repair_timing.odb,\
-  flow/skimmer_cal/port_buffers.tcl flow/skimmer_cal/report_placed.tcl,\
+  flow/skimmer_cal/global_place.tcl flow/common/scan_stitch.tcl flow/skimmer_cal/port_buffers.tcl flow/skimmer_cal/report_placed.tcl,\
   $(SKIMMER_CAL_PLACE)/floorplan.def))
 
 .PHONY: place-skimmer_cal early-def-skimmer_cal grt-skimmer_cal image-skimmer_cal ir-sources-skimmer_cal

@@ -2,8 +2,8 @@
 
 # Every plain flop becomes the SDFH of the same drive and Vt. The kit's scan_replace crashes on
 # this platform, so the cells are replaced by hand: the old instance goes, a new one of the same
-# name takes its place, pins and nets. SI loops back to the flop's own QN until the chains are
-# stitched after global placement, so that no input floats.
+# name takes its place, pins, nets and placement group. SI loops back to the flop's own QN until
+# the chains are stitched after global placement, so that no input floats.
 namespace eval scan_swap {
   variable twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -46,6 +46,7 @@ namespace eval scan_swap {
       set location [$inst getLocation]
       set orient [$inst getOrient]
       set status [$inst getPlacementStatus]
+      set group [$inst getGroup]
 
       # Replace the cell
       odb::dbInst_destroy $inst
@@ -59,6 +60,9 @@ namespace eval scan_swap {
       [$scan findITerm SE] connect $enable
       if {[dict get $nets QN] ne "NULL"} {
         [$scan findITerm SI] connect [dict get $nets QN]
+      }
+      if {$group ne "NULL"} {
+        $group addInst $scan
       }
       if {$status ne "NONE" && $status ne "UNPLACED"} {
         $scan setLocation {*}$location

@@ -1,16 +1,25 @@
 # Scan chain stitching
 
 # Chains are stitched by location after global placement: each clock domain gets its share of
-# the 24 chains, cut into strips by x, and each chain runs north through the west half of its
-# strip and back south through the east half, so both of its ends lie near the pin edge.
+# SCAN_CHAINS chains on the ports from scan_in[SCAN_FIRST_CHAIN] on, cut into strips by x, and
+# each chain runs north through the west half of its strip and back south through the east half,
+# so both of its ends lie near the same edge. No chain holds more than SCAN_LONGEST flops.
 namespace eval scan_stitch {
-  variable chain_count 24
-  variable longest 600
   variable roots
+  variable test_ports
 
-  # Return the clock port behind a net, through clock gates, buffers and inverters
+  # Return a setting of the level, or its default
+  proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+  }
+
+  # Return the clock port behind a net, through clock gates, buffers, inverters and clock muxes
+  # A clock mux is any other cell without a clock pin on the way: of the ports behind its
+  # inputs, the scan clock and test mode are left out, which leaves the functional clock.
   proc clock_root {net} {
     variable roots
+    variable test_ports
     if {$net eq "NULL"} { return "" }
     set key [$net getName]
     if {[info exists roots($key)]} { return $roots($key) }
@@ -24,28 +33,46 @@ namespace eval scan_stitch {
     foreach pin [$net getITerms] {
       if {[$pin getIoType] ne "OUTPUT"} continue
       set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[string match ICG* $name]} {
         set roots($key) [clock_root [[$inst findITerm CLK] getNet]]
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
         set roots($key) [clock_root [[$inst findITerm A] getNet]]
+      } elseif {![$master isBlock] && [$inst findITerm CLK] eq "NULL"} {
+        set found {}
+        foreach input [$inst getITerms] {
+          if {[$input getIoType] ne "INPUT"} continue
+          set root [clock_root [$input getNet]]
+          if {$root ne "" && $root ni $test_ports && $root ni $found} {
+            lappend found $root
+          }
+        }
+        if {[llength $found] == 1} {
+          set roots($key) [lindex $found 0]
+        }
       }
     }
     return $roots($key)
   }
 
-  # Return the number of chains for the first domain that keeps the longest chain shortest
-  proc share {first second total} {
-    set best 1
-    set best_length 1e9
-    for {set count 1} {$count < $total} {incr count} {
-      set length [expr {max(ceil(double($first) / $count), ceil(double($second) / ($total - $count)))}]
-      if {$length < $best_length} {
-        set best $count
-        set best_length $length
+  # Return the number of chains of each domain that keeps the longest chain shortest
+  # Each domain starts with one chain; every further chain goes to the domain with the longest.
+  proc share {sizes total} {
+    set counts [dict map {root size} $sizes { expr {1} }]
+    for {set spare [expr {$total - [dict size $sizes]}]} {$spare > 0} {incr spare -1} {
+      set worst ""
+      set worst_length -1
+      dict for {root size} $sizes {
+        set length [expr {int(ceil(double($size) / [dict get $counts $root]))}]
+        if {$length > $worst_length} {
+          set worst $root
+          set worst_length $length
+        }
       }
+      dict incr counts $worst
     }
-    return $best
+    return $counts
   }
 
   # Order the flops of one strip into a chain
@@ -95,40 +122,65 @@ namespace eval scan_stitch {
   }
 
   proc run {} {
-    variable chain_count
-    variable longest
+    variable test_ports
+    set chain_count [setting SCAN_CHAINS 0]
+    set first_port [setting SCAN_FIRST_CHAIN 0]
+    set longest [setting SCAN_LONGEST 600]
+    set test_ports [setting SCAN_TEST_PORTS {scan_clk test_mode}]
     set block [ord::get_db_block]
 
     # Sort the scan flops by clock domain
     set domains {}
+    set unknown {}
     foreach inst [$block getInsts] {
       if {![string match SDFH* [[$inst getMaster] getName]]} continue
       set root [clock_root [[$inst findITerm CLK] getNet]]
+      if {$root eq ""} {
+        lappend unknown [$inst getName]
+        continue
+      }
       set x [[$inst getBBox] xCenter]
       set y [[$inst getBBox] yCenter]
       dict lappend domains $root [list $inst $x $y]
     }
-    set names [lsort [dict keys $domains]]
-    foreach root $names {
-      puts "scan stitch: [llength [dict get $domains $root]] flops on clock '$root'"
-    }
-    if {[lsort $names] ne {core_clk smp_clk}} {
-      utl::error FLW 912 "scan stitch: expected flops on core_clk and smp_clk only, found '$names'"
+    if {[llength $unknown]} {
+      utl::error FLW 912 "scan stitch: no clock port found behind [llength $unknown] flops, such as [lrange $unknown 0 2]"
     }
 
-    # Share out the chains so that the longest is shortest
-    set smp_count [share [llength [dict get $domains smp_clk]] [llength [dict get $domains core_clk]] $chain_count]
-    set counts [dict create smp_clk $smp_count core_clk [expr {$chain_count - $smp_count}]]
+    # Take the domains from the fewest flops to the most
+    set order {}
+    foreach root [lsort [dict keys $domains]] {
+      lappend order [list $root [llength [dict get $domains $root]]]
+    }
+    set sizes {}
+    foreach entry [lsort -integer -index 1 $order] {
+      dict set sizes {*}$entry
+    }
+
+    # Share out the chains so that the longest is shortest, and check that they hold every flop
+    if {[dict size $sizes] == 0 || [dict size $sizes] > $chain_count} {
+      utl::error FLW 914 "scan stitch: [dict size $sizes] clock domains for $chain_count chains"
+    }
+    set counts [share $sizes $chain_count]
+    set length_max 0
+    dict for {root size} $sizes {
+      set length [expr {int(ceil(double($size) / [dict get $counts $root]))}]
+      puts "scan stitch: $size flops on clock '$root' in [dict get $counts $root] chains of up to $length"
+      set length_max [expr {max($length_max, $length)}]
+    }
+    if {$length_max > $longest} {
+      utl::error FLW 913 "scan stitch: $chain_count chains of at most $longest flops cannot hold\
+        [join [lmap {root size} $sizes { string cat "$size on $root" }] {, }]; the longest would hold $length_max"
+    }
 
     # Cut each domain into strips and order each strip
     set chains {}
-    foreach root {smp_clk core_clk} {
+    dict for {root size} $sizes {
       set flops [lsort -real -index 1 [dict get $domains $root]]
       set count [dict get $counts $root]
-      set total [llength $flops]
       for {set strip 0} {$strip < $count} {incr strip} {
-        set first [expr {($strip * $total) / $count}]
-        set last [expr {(($strip + 1) * $total) / $count - 1}]
+        set first [expr {($strip * $size) / $count}]
+        set last [expr {(($strip + 1) * $size) / $count - 1}]
         lappend chains [list $root [order_strip [lrange $flops $first $last]]]
       }
     }
@@ -136,8 +188,7 @@ namespace eval scan_stitch {
     # Wire each chain from scan_in to scan_out
     set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
     puts $report "chain\tclock\tflops\tfirst\tlast"
-    set index 0
-    set length_max 0
+    set index $first_port
     foreach entry $chains {
       lassign $entry root flops
       set previous [port_net $block "scan_in\[$index\]"]
@@ -164,7 +215,6 @@ namespace eval scan_stitch {
         $port connect $previous
       }
       puts $report "$index\t$root\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
-      set length_max [expr {max($length_max, [llength $flops])}]
       incr index
     }
     close $report
@@ -184,10 +234,7 @@ namespace eval scan_stitch {
       }
     }
 
-    puts "scan stitch: $index chains, $smp_count on smp_clk, longest $length_max flops"
-    if {$length_max > $longest} {
-      utl::error FLW 913 "scan stitch: a chain of $length_max flops is over $longest"
-    }
+    puts "scan stitch: [llength $chains] chains from scan_in\[$first_port\], longest $length_max flops"
   }
 }
 
