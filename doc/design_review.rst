@@ -128,8 +128,8 @@ The run records are listed in the run index.
   ``phase`` at ``fb_phase_ps=0``.
 * The top's global route with a 130 um spine has an overflow of 18 (run records 008
   and 010).
-* The floorplan check passes at the partition. At the top it fails only on the top's
-  own scan chains, which are not stitched yet.
+* The floorplan check passes at both levels, the top's own 16 scan chains included
+  (run record 013).
 
 Not run yet: the IR check at either level (R4), flat timing in shift at the fast
 corner and the partition's shift run (R6), the port budget and clock checks after the

@@ -722,7 +722,7 @@ Budgets
 | Sample and feedback FIFOs  | depth 8                        | synchronizer round trip, below                   |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Scan chains                | at most 600 flops, 540 planned | 24 per partition (at most 478 flops, run 003),   |
-|                            |                                | 16 at the top (not stitched yet)                 |
+|                            |                                | 16 at the top (at most 572 flops, run 013)       |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Static IR drop             | 3% per rail                    | 0.75% inside a partition (5.3 mV at 0.7 V),      |
 |                            |                                | 2.25% from the bumps to the partition pins and   |

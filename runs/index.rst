@@ -144,6 +144,16 @@ routing yet, so the hold and DRC columns read "not run" throughout.
      - not run
      - not run
      - ``012-bench-first-runs.rst``
+   * - 013
+     - top
+     - placement with 16 scan chains stitched
+     - -27.5 ps
+     - -65.5 ps
+     - not run
+     - not run
+     - not run
+     - 46,047 cells placed, 147,251 um2
+     - ``013-top-scan.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A
