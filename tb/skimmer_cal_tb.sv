@@ -1875,6 +1875,56 @@ module skimmer_cal_tb;
       fail($sformatf("IRQ_STATUS %h after an aborted pass", value));
     coefficients_known = 1'b0;
 
+    // ABORT of a capture whose window fb_rst_n closed, then START while the samples still run:
+    // the new capture waits for the old one and takes its own aligned window
+    note("START after ABORT of a capture cut by fb_rst_n");
+    write_reg(REG_CTRL, 32'h4);
+    stamp_min = 32767;
+    stamp_max = -32768;
+    set_config(0, 5);
+    clear_irq(32'h3F);
+    write_reg(REG_CTRL, 32'h1);
+    fork
+      pulse_fb_reset(110);
+      begin
+        write_reg(REG_CTRL, 32'h2);
+        start_fb_count = fb_count;
+        write_reg(REG_CTRL, 32'h1);
+        read_reg(REG_STATUS, value);
+        if (!value[0])
+          fail($sformatf("STATUS %h while a START waits for the aborted capture, expected busy", value));
+      end
+    join
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED) begin
+      fail($sformatf("capture after the aborted one not accepted (outcome %s)", outcome.name()));
+    end
+    else begin
+      clear_irq(32'h1);
+      expect_aligned = 1'b1;
+      record_capture(0, 5);
+      expect_aligned = 1'b0;
+    end
+    wait_idle(2000);
+
+    // core_rst_n alone during a pass: every partition stops and the block reads as after reset
+    note("core_rst_n during a pass");
+    start_capture(1, 5);
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED)
+      fail($sformatf("capture not accepted (outcome %s)", outcome.name()));
+    clear_irq(32'h1);
+    repeat (3000) @(posedge core_clk);
+    pulse_core_reset(CORE_RESET_MIN);
+    core_state_lost();
+    repeat (5) @(posedge pclk);
+    check_reset_values("after a core reset during a pass");
+    repeat (2000) @(posedge core_clk);
+    read_reg(REG_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS %h 2000 core cycles after a core reset during a pass, expected idle", value));
+    restore_offset();
+
     // every access while the core is in reset
     note("accesses while the core is in reset");
     write_reg(REG_CONFIG, 32'h0000_0301);
@@ -2370,6 +2420,32 @@ module skimmer_cal_tb;
     expect_aligned = keep;
   endtask
 
+  // Large working taps in partition 0 drive the error past both saturation limits, and the
+  // tap writes after the matrix must leave the matrix of every partition as loaded.
+  task automatic check_error_limits();
+    real saved_period;
+    int negative;
+    int positive;
+    note("large working taps: the error saturates at both limits");
+    saved_period = pclk_period;
+    pclk_period = load_pclk_period;
+    for (int index = 0; index < 64; index++)
+      write_tap(index, {24'd0, 24'h7F_FFFF});
+    pclk_period = saved_period;
+    checked_capture(1, 5);
+    negative = 0;
+    positive = 0;
+    for (int n = 0; n < 256; n++) begin
+      if (reference.e_i[n] == -131072)
+        negative++;
+      if (reference.e_i[n] == 131071)
+        positive++;
+    end
+    note($sformatf("error I at the negative limit in %0d samples, at the positive limit in %0d", negative, positive));
+    if (negative == 0 || positive == 0)
+      fail("bench error: the large taps did not saturate the error at both limits");
+  endtask
+
   task automatic test_phase();
     int stamp;
     int distance;
@@ -2404,6 +2480,7 @@ module skimmer_cal_tb;
       set_offset(offsets[0]);
       expect_aligned = 1'b1;
       checked_capture(1, 5);
+      check_error_limits();
       return;
     end
 
