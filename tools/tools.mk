@@ -27,3 +27,4 @@ VIEWER = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -threads 1 
 
 include tools/equivalence.mk
 include tools/simulation.mk
+include tools/scan_simulation.mk
