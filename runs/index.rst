@@ -154,9 +154,19 @@ routing yet, so the hold and DRC columns read "not run" throughout.
      - not run
      - 46,047 cells placed, 147,251 um2
      - ``013-top-scan.rst``
+   * - 014
+     - top, RTL and synthesized netlist
+     - four-state reset check (8 runs pass) and coverage at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``014-reset-x.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A
 netlist with one gate swapped is reported as different. Not run yet at any level:
 the clock tree, hold at any corner, detailed routing, GDS, IR drop, the whole
-sign-off run, coverage, mutants, and the stitching of the top's own scan chains.
+sign-off run, mutants, and the stitching of the top's own scan chains.

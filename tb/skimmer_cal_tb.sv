@@ -46,7 +46,7 @@ module skimmer_cal_tb;
   localparam int CORE_RESET_MIN = 64;
   localparam int SMP_RESET_MIN = 16;
   localparam int FB_RESET_MIN = 16;
-  localparam int APB_RESET_MIN = 4;
+  localparam int APB_RESET_MIN = 5;
 
   // The block numbers samples from the end of its synchronized reset, which comes this many
   // clock edges after the first edge that sees the reset port high.
