@@ -472,7 +472,8 @@ pipeline is reset by nothing and keeps passing data through every reset.
 
 A FIFO or handshake is cleared when either of its two domains resets. Each side sees
 the other's reset through a two-flop synchronizer, which takes up to 3 cycles of its
-own clock, and clears its half on the next edge. A reset must last until every other
+own clock, and clears its half on the next edge. The write side's reset is registered
+once in its own clock before it crosses, which adds one write cycle. A reset must last until every other
 side has done so, because the first side's synchronizer flops sample the other half
 as soon as they leave reset. The port synchronizer can shorten the reset by one cycle
 of its own clock.
@@ -485,18 +486,21 @@ of its own clock.
    | ``core_rst_n`` | ``pclk`` (APB handshake)   | 4 pclk cycles (40 ns) + 1 core | 64 core cycles   | 9 cycles  |
    |                |                            | cycle = 55 core cycles         | (47.4 ns)        |           |
    +----------------+----------------------------+--------------------------------+------------------+-----------+
-   | ``smp_rst_n``  | ``core_clk`` (sample       | 4 core cycles (3.0 ns) + 1 smp | 16 smp cycles    | 13 cycles |
-   |                | FIFOs, start toggle)       | cycle = 3 smp cycles           | (32.6 ns)        |           |
+   | ``smp_rst_n``  | ``core_clk`` (sample       | 4 core cycles (3.0 ns) + 2 smp | 16 smp cycles    | 12 cycles |
+   |                | FIFOs, start toggle)       | cycles = 4 smp cycles          | (32.6 ns)        |           |
    +----------------+----------------------------+--------------------------------+------------------+-----------+
-   | ``fb_rst_n``   | ``core_clk`` (feedback     | 4 core cycles (3.0 ns) + 1 fb  | 16 fb cycles     | 13 cycles |
-   |                | FIFO)                      | cycle = 3 fb cycles            | (32.6 ns)        |           |
+   | ``fb_rst_n``   | ``core_clk`` (feedback     | 4 core cycles (3.0 ns) + 2 fb  | 16 fb cycles     | 12 cycles |
+   |                | FIFO)                      | cycles = 4 fb cycles           | (32.6 ns)        |           |
    +----------------+----------------------------+--------------------------------+------------------+-----------+
-   | ``presetn``    | ``core_clk`` (APB          | 4 core cycles (3.0 ns) + 1     | 4 pclk cycles    | 2 cycles  |
-   |                | handshake)                 | pclk cycle = 2 pclk cycles     | (40 ns)          |           |
+   | ``presetn``    | ``core_clk`` (APB          | 4 core cycles (3.0 ns) + 1     | 5 pclk cycles    | 3 cycles  |
+   |                | handshake)                 | pclk cycle = 2 pclk cycles     | (50 ns)          |           |
    +----------------+----------------------------+--------------------------------+------------------+-----------+
 
 Every control register clears in the first cycle of its reset, so no pipeline inside
-a domain needs a longer reset than its crossings do. No port accepts a transfer while
+a domain needs a longer reset than its crossings do. The APB bridge is the exception.
+It sees ``presetn`` through its synchronizer, so from power-up its ``pready`` and
+``pslverr`` are known only from the fifth ``pclk`` edge of the reset on, and
+``presetn`` must last 5 cycles. No port accepts a transfer while
 the logic behind it is in reset. A reset of one domain alone has these effects:
 
 ``core_rst_n``

@@ -31,6 +31,7 @@ module async_fifo #(
   logic push;
   logic write_overflow;
 
+  logic write_reset_held;
   logic write_reset_seen;
   logic read_clear;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -103,6 +104,12 @@ module async_fifo #(
   end
 
   // Clear the read side on either reset
+  // The write reset is registered before it crosses, because it can come straight from a
+  // port, and the crossing's bound then covers the wire from a register alone.
+  always_ff @(posedge write_clock) begin
+    write_reset_held <= write_reset;
+  end
+
   sync_2ff #(
     .WIDTH        (1),
     .RESET_ENABLE (1'b1),
@@ -110,7 +117,7 @@ module async_fifo #(
   ) u_write_reset_sync (
     .clock    (read_clock),
     .reset    (read_reset),
-    .data_in  (write_reset),
+    .data_in  (write_reset_held),
     .data_out (write_reset_seen)
   );
 
