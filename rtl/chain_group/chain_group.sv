@@ -496,7 +496,17 @@ module chain_group
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // Design rules
-  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) !publish_late);
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !checks_armed) !publish_late);
+`endif
 
 endmodule

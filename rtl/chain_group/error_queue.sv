@@ -67,8 +67,18 @@ module error_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // Design rules of the error loop
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !underflow);
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !overflow);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !checks_armed) !underflow);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !checks_armed) !overflow);
+`endif
 
 endmodule

@@ -151,7 +151,17 @@ module async_fifo #(
   // Read the oldest entry across the crossing
   assign read_data = storage[read_pointer[DEPTH_BITS-1:0]];
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge write_clock) begin
+    if (write_clear === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // Overflow is a design error
-  assert property (@(posedge write_clock) disable iff (write_clear !== 1'b0) !write_overflow);
+  assert property (@(posedge write_clock) disable iff (write_clear !== 1'b0 || !checks_armed) !write_overflow);
+`endif
 
 endmodule

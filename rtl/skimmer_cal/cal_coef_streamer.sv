@@ -278,13 +278,23 @@ module cal_coef_streamer
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // check one response a cycle, in issue order
   always_ff @(posedge core_clk) begin
-    if (core_rst === 1'b0) begin
+    if (checks_armed && core_rst === 1'b0) begin
       assert (merged_valid == tag_valid);
       assert ((input_valid & (input_valid - 1'b1)) == '0);
       assert (!(push && write_pointer == {~read_pointer[FIFO_BITS], read_pointer[FIFO_BITS-1:0]}));
     end
   end
+`endif
 
 endmodule

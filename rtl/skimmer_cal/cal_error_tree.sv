@@ -221,12 +221,22 @@ module cal_error_tree
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // check lock step and that y is loaded before its sample arrives
   always_ff @(posedge core_clk) begin
-    if (core_rst === 1'b0) begin
+    if (checks_armed && core_rst === 1'b0) begin
       assert (input_valid == '0 || input_valid == '1);
       assert (!(input_valid[0] && pass_active && (feedback_read || feedback_load)));
     end
   end
+`endif
 
 endmodule

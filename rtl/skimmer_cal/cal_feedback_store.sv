@@ -76,11 +76,21 @@ module cal_feedback_store
 
   assign read_data = read_select ? macro_data[1] : macro_data[0];
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // check that captures and passes never overlap
   always_ff @(posedge core_clk) begin
-    if (core_rst === 1'b0) begin
+    if (checks_armed && core_rst === 1'b0) begin
       assert (!(write_word && read_enable));
     end
   end
+`endif
 
 endmodule

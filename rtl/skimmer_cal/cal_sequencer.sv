@@ -516,12 +516,22 @@ module cal_sequencer
     endcase
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, since the state before it is arbitrary
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   // check that the partitions report in lock step
   always_ff @(posedge core_clk) begin
-    if (core_rst === 1'b0) begin
+    if (checks_armed && core_rst === 1'b0) begin
       assert (pass_in == '0 || pass_in == '1);
       assert (first_in == '0 || first_in == '1);
     end
   end
+`endif
 
 endmodule
