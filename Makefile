@@ -110,6 +110,7 @@ clean:
 # Project checks
 # check runs what continuous integration runs; the others are its layout steps.
 .PHONY: check check-floorplan-chain_group check-slack-chain_group check-floorplan-skimmer_cal check-slack-skimmer_cal
+.PHONY: check-routed-chain_group check-routed-skimmer_cal
 check:
 	bash scripts/check_all.sh
 
@@ -119,9 +120,18 @@ check-floorplan-chain_group: $(BUILD)/chain_group/place/placed.def
 check-slack-chain_group: $(BUILD)/chain_group/place/placed.def
 	$(PYTHON) scripts/check_slack.py --level chain_group --report $(call REPORTS,chain_group)/placed_wns.txt
 
-check-floorplan-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def $(BUILD)/chain_group/abstract/chain_group.lef
+check-floorplan-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def $(BUILD)/chain_group/views/chain_group.lef
 	$(PYTHON) scripts/check_floorplan.py --level skimmer_cal --def $< --config flow/skimmer_cal/config.mk \
-	  --lef $(BUILD)/chain_group/abstract/chain_group.lef --chains 16 --first-chain 192
+	  --lef $(BUILD)/chain_group/views/chain_group.lef --chains 16 --first-chain 192
 
 check-slack-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def
 	$(PYTHON) scripts/check_slack.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/placed_wns.txt
+
+# Routed slack at every corner in both modes, and the router's DRC, against signoff/pending
+check-routed-chain_group: $(BUILD)/chain_group/final/chain_group.def
+	$(PYTHON) scripts/check_routed.py --level chain_group --report $(call REPORTS,chain_group)/final_wns.txt \
+	  --drc $(call REPORTS,chain_group)/5_route_drc.rpt
+
+check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
+	$(PYTHON) scripts/check_routed.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/final_wns.txt \
+	  --drc $(call REPORTS,skimmer_cal)/5_route_drc.rpt

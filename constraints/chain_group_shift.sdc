@@ -48,8 +48,6 @@ set_input_delay {*}$smp_outside -max 5000 $smp_inputs
 set_input_delay {*}$smp_outside -min 0 $smp_inputs
 
 # Core inputs and outputs, on the test clock at core_clk
-# Chains of both domains start and end at scan ports, which count against the core pin; the
-# 30 ps between the pins is in the uncertainty above.
 set core_outside [at_mean_arrival scan_clk_core]
 set core_inputs [get_ports {core_rst cmd_valid cmd_op* cmd_addr* cmd_data* err_valid err_data*
                             readback_req readback_bank readback_addr* scan_in*}]
@@ -57,3 +55,11 @@ set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
+
+# Scan ports, on both test clocks
+# Each chain holds the registers of one clock pin, which the layout flow picks, so every scan
+# port is timed against both pins' test clocks.
+set_input_delay {*}$smp_outside -max 5000 -add_delay [get_ports scan_in*]
+set_input_delay {*}$smp_outside -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$smp_outside -max 5000 -add_delay [get_ports scan_out*]
+set_output_delay {*}$smp_outside -min 0 -add_delay [get_ports scan_out*]

@@ -37,26 +37,32 @@ function_checks() {
   step lock signoff lock
   step own-tests python3 -m pytest -q -p no:cacheprovider model scripts
   step simulation make sim-regression
-  step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,$MUTANTS
-  step function-chain_group signoff_step build/check/signoff/function-chain_group signoff/chain_group.toml --only lock,design,bench
+  step reset-x make sim-reset-x
+  step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,coverage,$MUTANTS
+  step function-chain_group signoff_step build/check/signoff/function-chain_group signoff/chain_group.toml --only lock,design,bench,coverage
 }
 
-# Partition layout, then the top on its abstract
+# Partition layout through routing and its views, then the top on them
 layout_checks() {
-  step flow-chain_group make place-chain_group abstract-chain_group early-def-chain_group
+  step flow-chain_group make final-chain_group views-chain_group early-def-chain_group
   if [ "$(cat $LOGS/flow-chain_group.result)" = pass ]; then
     step early-chain_group signoff_step build/check/signoff/early-chain_group signoff/chain_group.toml --early build/chain_group/early/chain_group.def
     step floorplan-chain_group make check-floorplan-chain_group
     step slack-chain_group make check-slack-chain_group
+    step routed-chain_group make check-routed-chain_group
+    step scan-shift-chain_group make scan-shift-chain_group
     step equivalence-chain_group make equivalence-chain_group
     step equivalence-placed-chain_group make equivalence-placed-chain_group
   fi
   step synth-skimmer_cal make synth-skimmer_cal
-  step flow-skimmer_cal make place-skimmer_cal early-def-skimmer_cal
+  step reset-x-netlist make sim-reset-x-netlist
+  step flow-skimmer_cal make final-skimmer_cal early-def-skimmer_cal
   if [ "$(cat $LOGS/flow-skimmer_cal.result)" = pass ]; then
     step early-skimmer_cal signoff_step build/check/signoff/early-skimmer_cal signoff/skimmer_cal.toml --early build/skimmer_cal/early/skimmer_cal.def
     step floorplan-skimmer_cal make check-floorplan-skimmer_cal
     step slack-skimmer_cal make check-slack-skimmer_cal
+    step routed-skimmer_cal make check-routed-skimmer_cal
+    step scan-shift-skimmer_cal make scan-shift-skimmer_cal
   fi
   step equivalence-skimmer_cal make equivalence-skimmer_cal
   step equivalence-fault-skimmer_cal make equivalence-fault-skimmer_cal

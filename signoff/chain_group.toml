@@ -66,3 +66,27 @@ output_ns = [0.0, 5.0]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
+
+# Clock-domain crossings between core_clk and smp_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray"]
+reason = "Gray-coded pointers of the sample FIFO, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset", "u_sample_fifo.write_reset_held"]
+reason = "each side's reset clears the other side of the sample FIFO through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.g_entry[*].entry_data"]
+to = ["u_capture_buffer.data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain ends of the smp_clk chains; scan_out carries data only in shift, where both clock pins carry the test clock"

@@ -18,9 +18,9 @@ sdc = ["constraints/skimmer_cal_shift.sdc"]
 # hardened partition, from its own run
 [[macro]]
 name = "chain_group"
-lef = "build/chain_group/abstract/chain_group.lef"
+lef = "build/chain_group/views/chain_group.lef"
 gds = "build/chain_group/final/chain_group.gds"
-lib = { slow = "build/chain_group/abstract/chain_group_SS.lib", typical = "build/chain_group/abstract/chain_group_TT.lib", fast = "build/chain_group/abstract/chain_group_FF.lib" }
+lib = { slow = "build/chain_group/views/chain_group_SS.lib", typical = "build/chain_group/views/chain_group_TT.lib", fast = "build/chain_group/views/chain_group_FF.lib" }
 report = "build/signoff/chain_group/report.json"
 
 [[macro]]

@@ -14,6 +14,14 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/chain_group_func.sdc
 # slow corner; the flow's own default would be the fast one.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+
+# Corners
+# Setup is repaired at the slow corner and hold at all three. The SRAM views are typical only
+# and serve every corner, with the derates of the SDC.
+export CORNERS = WC TC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -52,5 +60,21 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)report_placed.tcl
 
-# Abstract for the top
-export ABSTRACT_SOURCE = 3_6_place_repair_timing
+# Clock tree
+# Timing is repaired after the tree by our own step, which first reads the SDC again so that
+# the port budgets count from the tree's mean arrival. The SDC's path goes under a name of our
+# own, since the flow unsets SDC_FILE by then.
+export LEVEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/common/scan_reorder.tcl
+export BARE_PORTS_TCL = $(PROJECT_DIR)/flow/common/bare_ports.tcl
+export BARE_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/chain_group_shift.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 14
+
+# Routing and final reports
+export SKIP_REPORT_METRICS = 1
+export GDS_ALLOW_EMPTY = fake.*

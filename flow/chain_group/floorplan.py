@@ -237,7 +237,7 @@ def main():
     text = "# chain_group macro placement\n"
     for label, name, x, y, orient in lines:
         text += f"\n# Place the {label}\n"
-        text += f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact\n"
+        text += f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}\n"
         print(f"{label}: {name} at {x:.3f} {y:.3f} {orient}")
     write_if_changed(out / "macros.tcl", text)
 

@@ -73,6 +73,66 @@ $(eval $(call stage,chain_group,placed,do-3_4_place_resized do-3_5_place_dp do-3
   $(CHAIN_GROUP_PLACE)/global.def,,,\
   cp -f $(CHAIN_GROUP_RESULTS)/3_6_place_repair_timing.odb $(CHAIN_GROUP_RESULTS)/3_place.odb))
 
+# Clock tree, with timing repaired after it
+# The tree is built at the slow corner alone; repair_after_tree.tcl then repairs at every corner.
+$(eval $(call stage,chain_group,cts,do-4_1_cts,4_cts.odb,\
+  flow/common/clock_tree.tcl flow/common/repair_after_tree.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/chain_group_shift.sdc,\
+  $(CHAIN_GROUP_PLACE)/placed.def,,\
+  CORNERS=,\
+  $$(call ORFS,chain_group) run RUN_SCRIPT=$(abspath flow/common/repair_after_tree.tcl) RUN_LOG_NAME_STEM=4_2_repair \
+    > $(BUILD)/chain_group/place/repair.log 2>&1 || { tail -40 $(BUILD)/chain_group/place/repair.log; exit 1; }))
+
+# Global and detailed routing, and fill
+$(eval $(call stage,chain_group,route,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,\
+  $(CHAIN_GROUP_PLACE)/cts.def))
+
+# Final database, parasitics, reports and GDS
+$(eval $(call stage,chain_group,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb,\
+  flow/common/report_final.tcl ,\
+  $(CHAIN_GROUP_PLACE)/route.def,,,\
+  $$(call ORFS,chain_group) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) RUN_LOG_NAME_STEM=6_timing \
+    > $(BUILD)/chain_group/place/final_timing.log 2>&1 || { tail -40 $(BUILD)/chain_group/place/final_timing.log; exit 1; }))
+
+.PHONY: cts-chain_group route-chain_group final-chain_group views-chain_group
+cts-chain_group: $(CHAIN_GROUP_PLACE)/cts.def
+	@cat $(call REPORTS,chain_group)/cts_wns.txt
+
+route-chain_group: $(CHAIN_GROUP_PLACE)/route.def
+
+# Hand-off files of the routed partition
+CHAIN_GROUP_FINAL := $(BUILD)/chain_group/final
+CHAIN_GROUP_FINAL_FILES := $(addprefix $(CHAIN_GROUP_FINAL)/chain_group,.def .gds .v .spef .sdc)
+final-chain_group: $(CHAIN_GROUP_FINAL_FILES)
+
+$(CHAIN_GROUP_FINAL_FILES) &: $(CHAIN_GROUP_PLACE)/final.def
+	@mkdir -p $(CHAIN_GROUP_FINAL)
+	cp -f $(CHAIN_GROUP_RESULTS)/6_final.gds $(CHAIN_GROUP_FINAL)/chain_group.gds
+	cp -f $(CHAIN_GROUP_RESULTS)/6_final.v $(CHAIN_GROUP_FINAL)/chain_group.v
+	cp -f $(CHAIN_GROUP_RESULTS)/6_final.spef $(CHAIN_GROUP_FINAL)/chain_group.spef
+	cp -f $(CHAIN_GROUP_RESULTS)/6_final.sdc $(CHAIN_GROUP_FINAL)/chain_group.sdc
+	cp -f $< $(CHAIN_GROUP_FINAL)/chain_group.def
+
+# Views for the top: the abstract LEF, and a Liberty view of each corner, each corner in a
+# session of its own
+CHAIN_GROUP_VIEWS := $(BUILD)/chain_group/views
+CHAIN_GROUP_VIEW_CORNERS := SS TT FF
+CHAIN_GROUP_LIBERTY_SS = $(foreach group,AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz,$(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group))))
+CHAIN_GROUP_LIBERTY_TT = $(subst _SS_,_TT_,$(CHAIN_GROUP_LIBERTY_SS))
+CHAIN_GROUP_LIBERTY_FF = $(subst _SS_,_FF_,$(CHAIN_GROUP_LIBERTY_SS))
+views-chain_group: $(foreach corner,$(CHAIN_GROUP_VIEW_CORNERS),$(CHAIN_GROUP_VIEWS)/chain_group_$(corner).lib)
+
+# The slow corner's session writes the LEF too
+$(CHAIN_GROUP_VIEWS)/chain_group.lef: $(CHAIN_GROUP_VIEWS)/chain_group_SS.lib ;
+
+$(CHAIN_GROUP_VIEWS)/chain_group_%.lib: $(CHAIN_GROUP_FINAL)/chain_group.def flow/chain_group/write_views.tcl $(chain_group_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIBERTY='$(CHAIN_GROUP_LIBERTY_$*) $(chain_group_MACRO_LIBS)' \
+	DATABASE=$(abspath $(CHAIN_GROUP_RESULTS)/6_final.odb) SPEF=$(abspath $(CHAIN_GROUP_FINAL)/chain_group.spef) \
+	LEVEL_SDC=$(abspath $(chain_group_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB=$(abspath $@.new) \
+	$(if $(filter SS,$*),VIEW_LEF=$(abspath $(@D)/chain_group.lef)) \
+	$(PNR) flow/chain_group/write_views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+	mv -f $@.new $@
+
 .PHONY: place-chain_group early-def-chain_group
 place-chain_group: $(CHAIN_GROUP_PLACE)/placed.def
 	@cat $(call REPORTS,chain_group)/placed_cells.txt $(call REPORTS,chain_group)/placed_wns.txt
@@ -83,16 +143,6 @@ early-def-chain_group: $(BUILD)/chain_group/early/chain_group.def
 $(BUILD)/chain_group/early/chain_group.def: $(CHAIN_GROUP_PLACE)/placed.def
 	@mkdir -p $(@D)
 	cp -f $< $@
-
-# Abstract for the top: LEF and a Liberty view at the slow corner
-.PHONY: abstract-chain_group
-abstract-chain_group: $(BUILD)/chain_group/abstract/chain_group.lef
-
-$(BUILD)/chain_group/abstract/chain_group.lef: $(CHAIN_GROUP_PLACE)/placed.def
-	@mkdir -p $(@D)
-	$(call ORFS,chain_group) do-generate_abstract > $(@D)/abstract.log 2>&1 || { tail -30 $(@D)/abstract.log; exit 1; }
-	cp -f $(CHAIN_GROUP_RESULTS)/chain_group_typ.lib $(@D)/chain_group.lib
-	cp -f $(CHAIN_GROUP_RESULTS)/chain_group.lef $@
 
 # Layout picture
 .PHONY: image-chain_group

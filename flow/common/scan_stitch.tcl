@@ -213,6 +213,11 @@ namespace eval scan_stitch {
         set port [$block findBTerm "scan_out\[$index\]"]
         $port disconnect
         $port connect $previous
+
+        # Rename the tie net that the port leaves, since a netlist would join it to the port
+        if {[$out_net getName] eq [$port getName] && [$out_net getITermCount] > 0} {
+          $out_net rename "scan_out_${index}_tie"
+        }
       }
       puts $report "$index\t$root\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
       incr index

@@ -4,8 +4,9 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 LEVEL_BUILD ?= $(abspath $(WORK_HOME)/..)
 FLOORPLAN_DIR ?= $(LEVEL_BUILD)/floorplan
-PARTITION_LEF ?= $(PROJECT_DIR)/build/chain_group/abstract/chain_group.lef
-PARTITION_LIB ?= $(PROJECT_DIR)/build/chain_group/abstract/chain_group.lib
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/chain_group/views
+PARTITION_LEF ?= $(PARTITION_VIEWS)/chain_group.lef
+PARTITION_GDS ?= $(PROJECT_DIR)/build/chain_group/final/chain_group.gds
 
 # Design
 export DESIGN_NAME = skimmer_cal
@@ -17,11 +18,21 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/skimmer_cal_func.sdc
 
 # Libraries
 # Timing is at the slow corner, in the threshold voltages that synthesis mixes, RVT first for
-# flops and clock buffers. The partition comes as its abstract.
+# flops and clock buffers. The partition comes as its LEF, GDS and one timing view a corner.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PARTITION_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_LIB)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_VIEWS)/chain_group_SS.lib
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Setup is repaired at the slow corner and hold at all three, each with the partition's view
+# of that corner. The feedback SRAM's view is typical only and serves every corner.
+export CORNERS = WC TC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_VIEWS)/chain_group_SS.lib
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_VIEWS)/chain_group_TT.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_VIEWS)/chain_group_FF.lib
 
 # Floorplan
 # Outline, macros, pins, regions and grid come from floorplan.py in the build folder. The flops
@@ -64,3 +75,21 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Clock tree
+# The roots sit at the spine centre (macro_place.tcl). Timing is repaired after the tree by our
+# own step, which first reads the SDC again so that the port budgets count from the tree's mean
+# arrival, and orders the scan chains by leaf clock net.
+export LEVEL_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/common/scan_reorder.tcl
+export BARE_PORTS_TCL = $(PROJECT_DIR)/flow/common/bare_ports.tcl
+export BARE_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/skimmer_cal_shift.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
+
+# Final reports
+export SKIP_REPORT_METRICS = 1

@@ -3,11 +3,13 @@
 LEVELS += place-skimmer_cal
 
 # Partition views
-# The top reads each chain_group copy as a macro, by the abstract of the partition's own run:
-# its LEF and its Liberty view at the slow corner.
-SKIMMER_CAL_PARTITION_VIEWS ?= $(BUILD)/chain_group/abstract
+# The top reads each chain_group copy as a macro, by the views of the partition's routed run:
+# its LEF, its GDS and a Liberty view of each corner.
+SKIMMER_CAL_PARTITION_VIEWS ?= $(BUILD)/chain_group/views
 SKIMMER_CAL_PARTITION_LEF ?= $(SKIMMER_CAL_PARTITION_VIEWS)/chain_group.lef
-SKIMMER_CAL_PARTITION_LIB ?= $(SKIMMER_CAL_PARTITION_VIEWS)/chain_group.lib
+SKIMMER_CAL_PARTITION_LIB ?= $(SKIMMER_CAL_PARTITION_VIEWS)/chain_group_SS.lib
+SKIMMER_CAL_PARTITION_GDS ?= $(BUILD)/chain_group/final/chain_group.gds
+SKIMMER_CAL_PARTITION_CORNER_LIBS = $(foreach corner,SS TT FF,$(SKIMMER_CAL_PARTITION_VIEWS)/chain_group_$(corner).lib)
 
 # Synthesis
 skimmer_cal_TOP := skimmer_cal
@@ -44,8 +46,9 @@ $(SKIMMER_CAL_FLOORPLAN_FILES) &: $(BUILD)/skimmer_cal/synth/skimmer_cal.v flow/
 # a scan twin, clock gates other than the instantiated ones, and SLVT, so that repairs keep its
 # share where synthesis left it.
 skimmer_cal_FLOW_SETTINGS = \
+  PARTITION_VIEWS=$(abspath $(SKIMMER_CAL_PARTITION_VIEWS)) \
   PARTITION_LEF=$(abspath $(SKIMMER_CAL_PARTITION_LEF)) \
-  PARTITION_LIB=$(abspath $(SKIMMER_CAL_PARTITION_LIB)) \
+  PARTITION_GDS=$(abspath $(SKIMMER_CAL_PARTITION_GDS)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL'
 
 SKIMMER_CAL_PLACE := $(BUILD)/skimmer_cal/place
@@ -56,7 +59,7 @@ SKIMMER_CAL_REPORTS := $(call REPORTS,skimmer_cal)
 # The stock floorplan step repairs setup on wire-load estimates before anything is placed; a
 # margin far below any slack stops it.
 $(eval $(call stage,skimmer_cal,floorplan,do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,2_floorplan.odb,\
-  $(BUILD)/skimmer_cal/synth/skimmer_cal.v $(skimmer_cal_SDC) $(SKIMMER_CAL_PARTITION_LEF) $(SKIMMER_CAL_PARTITION_LIB) \
+  $(BUILD)/skimmer_cal/synth/skimmer_cal.v $(skimmer_cal_SDC) $(SKIMMER_CAL_PARTITION_LEF) $(SKIMMER_CAL_PARTITION_CORNER_LIBS) \
   $(SKIMMER_CAL_FLOORPLAN_FILES) $(addprefix flow/skimmer_cal/,config.mk pins.tcl macro_place.tcl tapcell.tcl fastroute.tcl) flow/common/scan_swap.tcl,,\
   mkdir -p $(SKIMMER_CAL_RESULTS) && cp -f $(BUILD)/skimmer_cal/synth/skimmer_cal.v $(SKIMMER_CAL_RESULTS)/1_2_yosys.v && cp -f $(skimmer_cal_SDC) $(SKIMMER_CAL_RESULTS)/1_2_yosys.sdc,\
   SETUP_SLACK_MARGIN=-10000))
@@ -65,6 +68,47 @@ $(eval $(call stage,skimmer_cal,floorplan,do-1_synth do-2_1_floorplan do-2_2_flo
 $(eval $(call stage,skimmer_cal,placed,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,3_6_place_repair_timing.odb,\
   flow/skimmer_cal/global_place.tcl flow/common/scan_stitch.tcl flow/skimmer_cal/port_buffers.tcl flow/skimmer_cal/report_placed.tcl,\
   $(SKIMMER_CAL_PLACE)/floorplan.def))
+
+# Clock tree, with timing repaired after it
+# The tree is built at the slow corner alone; repair_after_tree.tcl then repairs at every corner.
+$(eval $(call stage,skimmer_cal,cts,do-4_1_cts,4_cts.odb,\
+  flow/common/clock_tree.tcl flow/common/repair_after_tree.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/skimmer_cal_shift.sdc,\
+  $(SKIMMER_CAL_PLACE)/placed.def,,\
+  CORNERS=,\
+  $$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/common/repair_after_tree.tcl) RUN_LOG_NAME_STEM=4_2_repair \
+    > $(BUILD)/skimmer_cal/place/repair.log 2>&1 || { tail -40 $(BUILD)/skimmer_cal/place/repair.log; exit 1; }))
+
+# Global and detailed routing, and fill
+$(eval $(call stage,skimmer_cal,route,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,\
+  $(SKIMMER_CAL_PLACE)/cts.def))
+
+# Final database, parasitics, reports and GDS, with the partition's GDS merged in
+$(eval $(call stage,skimmer_cal,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb,\
+  flow/common/report_final.tcl \
+  $(SKIMMER_CAL_PARTITION_GDS),\
+  $(SKIMMER_CAL_PLACE)/route.def,,,\
+  $$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) RUN_LOG_NAME_STEM=6_timing \
+    > $(BUILD)/skimmer_cal/place/final_timing.log 2>&1 || { tail -40 $(BUILD)/skimmer_cal/place/final_timing.log; exit 1; }))
+
+# Hand-off files of the routed top
+SKIMMER_CAL_FINAL := $(BUILD)/skimmer_cal/final
+SKIMMER_CAL_FINAL_FILES := $(addprefix $(SKIMMER_CAL_FINAL)/skimmer_cal,.def .gds .v .spef .sdc)
+
+$(SKIMMER_CAL_FINAL_FILES) &: $(SKIMMER_CAL_PLACE)/final.def
+	@mkdir -p $(SKIMMER_CAL_FINAL)
+	cp -f $(SKIMMER_CAL_RESULTS)/6_final.gds $(SKIMMER_CAL_FINAL)/skimmer_cal.gds
+	cp -f $(SKIMMER_CAL_RESULTS)/6_final.v $(SKIMMER_CAL_FINAL)/skimmer_cal.v
+	cp -f $(SKIMMER_CAL_RESULTS)/6_final.spef $(SKIMMER_CAL_FINAL)/skimmer_cal.spef
+	cp -f $(SKIMMER_CAL_RESULTS)/6_final.sdc $(SKIMMER_CAL_FINAL)/skimmer_cal.sdc
+	cp -f $< $(SKIMMER_CAL_FINAL)/skimmer_cal.def
+
+.PHONY: cts-skimmer_cal route-skimmer_cal final-skimmer_cal
+cts-skimmer_cal: $(SKIMMER_CAL_PLACE)/cts.def
+	@cat $(SKIMMER_CAL_REPORTS)/cts_wns.txt
+
+route-skimmer_cal: $(SKIMMER_CAL_PLACE)/route.def
+
+final-skimmer_cal: $(SKIMMER_CAL_FINAL_FILES)
 
 .PHONY: place-skimmer_cal early-def-skimmer_cal grt-skimmer_cal image-skimmer_cal ir-sources-skimmer_cal
 place-skimmer_cal: $(SKIMMER_CAL_PLACE)/placed.def
