@@ -127,6 +127,9 @@ check-floorplan-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def $(BUILD)
 check-slack-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def
 	$(PYTHON) scripts/check_slack.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/placed_wns.txt
 
+# Implementation checks of the routed levels
+include flow/common/checks.mk
+
 # Routed slack at every corner in both modes, and the router's DRC, against signoff/pending
 check-routed-chain_group: $(BUILD)/chain_group/final/chain_group.def
 	$(PYTHON) scripts/check_routed.py --level chain_group --report $(call REPORTS,chain_group)/final_wns.txt \
