@@ -84,9 +84,15 @@ set_output_delay -clock core_clk 0 [get_ports scan_out*]
 
 # scan_en = 0 deselects them: scan_in reaches only scan inputs of flops and scan_out is driven only
 # from chain ends, so neither carries a functional path. Only the paths on core_clk are cut. Those
-# to and from the partitions' chains on smp_clk are crossings and keep the bound below.
+# of the other clocks' chains are crossings and keep a bound.
 set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports scan_out*]
+
+# Scan ports of the other clocks' chains
+# They cross to core_clk at the ports and keep a bound, of one shift clock period, since they
+# carry data only in shift.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to [get_clocks {smp_clk fb_clk pclk}]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks {smp_clk fb_clk pclk}] -to [get_ports scan_out*]
 
 # Crossings between core_clk and smp_clk
 # The capture start and done toggles, the captured sample number (held while the done toggle

@@ -45,3 +45,9 @@ set_input_delay {*}$test_outside -min 0 $shift_inputs
 # Outputs
 set_output_delay {*}$test_outside -max 5000 [all_outputs]
 set_output_delay {*}$test_outside -min 0 [all_outputs]
+
+# Resets to outputs
+# The APB and coefficient outputs are gated by their reset pins, so a reset reaches an output
+# through logic alone, and the two 5 ns port budgets fill the whole period. The tester holds
+# every reset still while it shifts, so these paths get two shift clock periods.
+set_max_delay 20000 -from [get_ports {core_rst_n smp_rst_n fb_rst_n presetn}] -to [all_outputs]

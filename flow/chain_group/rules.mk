@@ -162,3 +162,12 @@ $(CHAIN_GROUP_PLACE)/congestion.log: $(CHAIN_GROUP_PLACE)/placed.def flow/chain_
 	  $(PNR) flow/chain_group/congestion.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
 	mv -f $@.new $@
 	@grep -A12 "Final congestion report" $@ || tail -20 $@
+
+# Picture of the routed partition
+image-routed-chain_group: doc/images/chain_group_routed.png
+
+doc/images/chain_group_routed.png: $(CHAIN_GROUP_FINAL)/chain_group.def flow/common/save_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHAIN_GROUP_CELL_LEFS) $(chain_group_MACRO_LEFS)' \
+	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.1 \
+	$(VIEWER) flow/common/save_image.tcl > $(CHAIN_GROUP_FINAL)/image.log 2>&1 || { tail -20 $(CHAIN_GROUP_FINAL)/image.log; exit 1; }

@@ -26,10 +26,15 @@ namespace eval bare_ports {
     if {$master eq "NULL"} {
       utl::error FLW 941 "bare ports: no cell $::env(BARE_PORT_BUFFER)"
     }
+    # Leave out the clock ports of every mode, whose trees start at the port
     set clocks {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] { lappend clocks [get_name $source] }
+    foreach mode [lmap mode [get_modes] { get_name $mode }] {
+      set_mode $mode
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clocks [get_name $source] }
+      }
     }
+    set_mode func
     set added 0
     foreach port [$block getBTerms] {
       set net [$port getNet]
@@ -41,17 +46,21 @@ namespace eval bare_ports {
       if {[llength $pins] == 0} continue
 
       # put a buffer between the port and the rest of its net
+      # The port keeps its net, whose name a netlist gives to the port, and the pins behind the
+      # buffer move to a new net.
       regsub -all {[][]} $name _ stem
       set buffer [odb::dbInst_create $block $master "port_buffer_$stem"]
-      set outer [odb::dbNet_create $block "port_net_$stem"]
-      $port disconnect
-      $port connect $outer
+      set inner [odb::dbNet_create $block "port_inner_$stem"]
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $inner
+      }
       if {[$port getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $outer
-        [$buffer findITerm Y] connect $net
-      } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $outer
+        [$buffer findITerm Y] connect $inner
+      } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
       }
       place_at_port $block $buffer $port
       incr added

@@ -195,8 +195,14 @@ namespace eval scan_reorder {
           $pin connect $previous
         }
       }
+      set left [$end getNet]
       $end disconnect
       $end connect $previous
+
+      # Rename a net that the port leaves under its own name, since a netlist would join the two
+      if {[$end getObjectType] eq "dbBTerm" && [$left getName] eq [$end getName] && [$left getITermCount] > 0} {
+        $left rename "scan_out_${index}_left"
+      }
       if {![dict exists $clocks $index]} {
         utl::error FLW 925 "scan reorder: chain $index is missing from the stitch's report"
       }

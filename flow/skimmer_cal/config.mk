@@ -93,3 +93,6 @@ export HOLD_SLACK_MARGIN = 8
 
 # Final reports
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# Slew margin for the repairs, which left the long scan_en nets at the limit
+export SLEW_MARGIN = 10

@@ -84,7 +84,7 @@ $(eval $(call stage,skimmer_cal,route,do-5_1_grt do-5_2_route do-5_3_fillcell do
 
 # Final database, parasitics, reports and GDS, with the partition's GDS merged in
 $(eval $(call stage,skimmer_cal,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb,\
-  flow/common/report_final.tcl \
+  flow/common/report_final.tcl flow/skimmer_cal/final_report.tcl \
   $(SKIMMER_CAL_PARTITION_GDS),\
   $(SKIMMER_CAL_PLACE)/route.def,,,\
   $$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) RUN_LOG_NAME_STEM=6_timing \
@@ -144,20 +144,28 @@ SKIMMER_CAL_IMAGE_LEFS = $(SKIMMER_CAL_TECH_LEF) $(SKIMMER_CAL_CELL_LEFS) $(skim
 
 image-skimmer_cal: doc/images/skimmer_cal_placed.png doc/images/skimmer_cal_congestion.png
 
-doc/images/skimmer_cal_placed.png: $(SKIMMER_CAL_PLACE)/placed.def flow/skimmer_cal/save_image.tcl
+doc/images/skimmer_cal_placed.png: $(SKIMMER_CAL_PLACE)/placed.def flow/common/save_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_LEFS='$(SKIMMER_CAL_IMAGE_LEFS)' IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
-	$(VIEWER) flow/skimmer_cal/save_image.tcl > $(SKIMMER_CAL_PLACE)/image.log 2>&1 || { tail -20 $(SKIMMER_CAL_PLACE)/image.log; exit 1; }
+	$(VIEWER) flow/common/save_image.tcl > $(SKIMMER_CAL_PLACE)/image.log 2>&1 || { tail -20 $(SKIMMER_CAL_PLACE)/image.log; exit 1; }
 
-doc/images/skimmer_cal_congestion.png: $(SKIMMER_CAL_PLACE)/placed.def flow/skimmer_cal/save_image.tcl flow/skimmer_cal/fastroute.tcl
+doc/images/skimmer_cal_congestion.png: $(SKIMMER_CAL_PLACE)/placed.def flow/common/save_image.tcl flow/skimmer_cal/fastroute.tcl
 	@mkdir -p $(@D)
 	IMAGE_LEFS='$(SKIMMER_CAL_IMAGE_LEFS)' IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
 	IMAGE_HEATMAP='Routing Congestion' IMAGE_ROUTING_SETTINGS=$(abspath flow/skimmer_cal/fastroute.tcl) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
-	$(VIEWER) flow/skimmer_cal/save_image.tcl > $(SKIMMER_CAL_PLACE)/congestion_image.log 2>&1 || { tail -20 $(SKIMMER_CAL_PLACE)/congestion_image.log; exit 1; }
+	$(VIEWER) flow/common/save_image.tcl > $(SKIMMER_CAL_PLACE)/congestion_image.log 2>&1 || { tail -20 $(SKIMMER_CAL_PLACE)/congestion_image.log; exit 1; }
 
 # Supply source points for the IR check, under each bump's pad on the M9 straps
 ir-sources-skimmer_cal: $(SKIMMER_CAL_FLOORPLAN)/ir_sources.toml
 
 $(SKIMMER_CAL_FLOORPLAN)/ir_sources.toml: $(SKIMMER_CAL_PLACE)/floorplan.def flow/skimmer_cal/ir_sources.py
 	$(PYTHON) flow/skimmer_cal/ir_sources.py --def $< --out $@
+
+# Picture of the routed top
+image-routed-skimmer_cal: doc/images/skimmer_cal_routed.png
+
+doc/images/skimmer_cal_routed.png: $(SKIMMER_CAL_FINAL)/skimmer_cal.def flow/common/save_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(SKIMMER_CAL_IMAGE_LEFS)' IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
+	$(VIEWER) flow/common/save_image.tcl > $(SKIMMER_CAL_FINAL)/image.log 2>&1 || { tail -20 $(SKIMMER_CAL_FINAL)/image.log; exit 1; }
