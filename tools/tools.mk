@@ -8,7 +8,7 @@ SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # Place and route, for the stock flow and for our own scripts
 PNR_EXE := /usr/local/bin/laypnr
-PNR_THREADS ?= 4
+PNR_THREADS := 8
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 OPENROAD_EXE := $(PNR_EXE)
 export OPENROAD_EXE
