@@ -138,3 +138,20 @@ check-routed-chain_group: $(BUILD)/chain_group/final/chain_group.def
 check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 	$(PYTHON) scripts/check_routed.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/final_wns.txt \
 	  --drc $(call REPORTS,skimmer_cal)/5_route_drc.rpt
+
+# Sign-off of both levels
+# Builds both levels to GDS, runs the sign-off command on the partition and then on the top,
+# and the project's own checks; each part runs even when an earlier one fails, and the exit
+# status is that of the whole.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-chain_group views-chain_group final-skimmer_cal || status=1; \
+	signoff run signoff/chain_group.toml --out $(BUILD)/signoff/chain_group || status=1; \
+	signoff run signoff/skimmer_cal.toml --out $(BUILD)/signoff/skimmer_cal || status=1; \
+	for target in check-implementation check-routed-chain_group check-routed-skimmer_cal \
+	  scan-shift-chain_group scan-shift-skimmer_cal sim-reset-x sim-reset-x-netlist; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: every part passed"; else echo "signoff: some parts failed"; fi; \
+	exit $$status

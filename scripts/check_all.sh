@@ -63,6 +63,7 @@ layout_checks() {
     step slack-skimmer_cal make check-slack-skimmer_cal
     step routed-skimmer_cal make check-routed-skimmer_cal
     step scan-shift-skimmer_cal make scan-shift-skimmer_cal
+    step implementation make check-implementation
   fi
   step equivalence-skimmer_cal make equivalence-skimmer_cal
   step equivalence-fault-skimmer_cal make equivalence-fault-skimmer_cal
