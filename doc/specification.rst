@@ -553,6 +553,14 @@ registers. The top's ports ``scan_in[207:0]`` and ``scan_out[207:0]`` give bits
 ``24p + i`` to ``u_group<p>`` chain ``i``, and bits 192 to 207 to the top's chains. ``scan_en`` drives every scan
 enable and every clock gate's test enable through a buffer tree.
 
+Once the clock tree is built, each chain is put in a new order in which the flops of
+one leaf clock net follow each other, with the same flops, ports and length. Two
+neighbours on different leaves see the skew between them, and every such hop needs
+hold buffers; in the partition the new order cuts those hops from about 7,300 to
+2,400 (run record 015). The chain that a flop belongs to, and so the domain of each
+chain, follows from placement, so the partition's shift constraints time every scan
+port against both test clocks.
+
 Floorplan
 =========
 

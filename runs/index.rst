@@ -5,10 +5,10 @@ Runs
 Each row below is a run of the partition (``chain_group``) or the top
 (``skimmer_cal``) that decided something, failed ones included. The figures come
 from the runs recorded here, and each row names its record. Timing is at SS
-0.63 V 100 C with 5% derates and ideal clocks. Every figure that includes an SRAM
+0.63 V 100 C with 5% derates, with ideal clocks up to run 014 and with the clock
+trees and extracted parasitics from run 015 on. Every figure that includes an SRAM
 rests on the abstract SRAM models, characterized at the typical corner only, and is
-therefore an estimate. No run has reached the clock tree, hold analysis or detailed
-routing yet, so the hold and DRC columns read "not run" throughout.
+therefore an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +164,28 @@ routing yet, so the hold and DRC columns read "not run" throughout.
      - not run
      - not run
      - ``014-reset-x.rst``
+   * - 015
+     - partition
+     - routed, GDS, views for SS, TT and FF
+     - +19.3 ps
+     - 0
+     - +0.9 ps (shift, TT), met at every corner in both modes
+     - 0 after detailed routing
+     - 0
+     - 53,236 standard cells, 8,767 um2; hold buffers 5.22%
+     - ``015-partition-route.rst``
+   * - 017
+     - top
+     - routed, GDS, on the partition's views
+     - +7.6 ps (flat)
+     - 0
+     - -110.4 ps (shift, SS)
+     - 0 after detailed routing
+     - 0
+     - 80,796 standard cells, 9,199 um2; hold buffers 20.89%
+     - ``017-top-route.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A
-netlist with one gate swapped is reported as different. Not run yet at any level:
-the clock tree, hold at any corner, detailed routing, GDS, IR drop, the whole
-sign-off run, mutants, and the stitching of the top's own scan chains.
+netlist with one gate swapped is reported as different. The sign-off command's
+``equiv`` and ``rtl`` checks compare the routed netlists (runs 016 and 018).
