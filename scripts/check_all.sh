@@ -35,7 +35,7 @@ signoff_step() {
 # Function checks
 function_checks() {
   step lock signoff lock
-  step own-tests python3 -m pytest -q -p no:cacheprovider model scripts
+  step own-tests python3 -m pytest -q -p no:cacheprovider -m "not layout" model scripts
   step simulation make sim-regression
   step reset-x make sim-reset-x
   step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,coverage,$MUTANTS
@@ -51,6 +51,7 @@ layout_checks() {
     step slack-chain_group make check-slack-chain_group
     step routed-chain_group make check-routed-chain_group
     step scan-shift-chain_group make scan-shift-chain_group
+    step scan-shift-tests python3 -m pytest -q -p no:cacheprovider -m layout scripts/test_scan_shift.py
     step equivalence-chain_group make equivalence-chain_group
     step equivalence-placed-chain_group make equivalence-placed-chain_group
   fi

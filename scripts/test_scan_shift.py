@@ -120,7 +120,9 @@ def test_missing_simulator_fails(tmp_path):
     assert "FAIL" in result.stdout
 
 
-# Shift through the placed partition, whole and with one link broken
+# Shift through the routed partition, whole and with one link broken
+# These build on the partition's layout, so the checks run them after the layout flow
+# (pytest -m layout) and leave them out of the quick tests.
 
 def make(target, *settings):
     result = subprocess.run(["make", "--no-print-directory", target, *settings], cwd=ROOT,
@@ -134,6 +136,7 @@ def table(path):
     return {int(row.split("\t")[0]): row.split("\t") for row in rows}
 
 
+@pytest.mark.layout
 def test_partition_shifts_through_every_chain():
     result = make("scan-shift-chain_group")
     assert result.returncode == 0
@@ -142,6 +145,7 @@ def test_partition_shifts_through_every_chain():
     assert sorted(rows) == list(range(24))
 
 
+@pytest.mark.layout
 @pytest.mark.parametrize("chain", BROKEN_CHAINS)
 def test_broken_link_fails_on_that_chain_alone(chain):
     result = make("scan-shift-broken-chain_group", f"SCAN_SHIFT_BROKEN_CHAIN={chain}")

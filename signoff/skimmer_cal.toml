@@ -99,3 +99,9 @@ from = ["scan_in", "*"]
 to = ["u_group*.scan_in", "scan_out"]
 modes = ["func"]
 reason = "scan ports and chain ends of the chains on other clocks than core_clk; they carry data only in shift, where one test clock drives every register"
+
+# Inputs that reach nothing
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB addresses are word addresses, so paddr[1:0] are ignored, and no register has bits 31:24, so synthesis removes the request bits that hold them"
