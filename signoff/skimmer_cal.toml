@@ -2,6 +2,10 @@ include = "signoff/skimmer_cal.limits.toml"
 design = "designs/skimmer_cal.json"
 patience = 4
 
+# The workload for power runs pclk at the specification's 100 MHz; the bench's runs load the
+# APB registers at a 1 ns pclk only to shorten the simulation.
+power.workload = "+test=workload +seed=1"
+
 [files]
 synth = "build/skimmer_cal/synth/skimmer_cal.v"
 def = "build/skimmer_cal/final/skimmer_cal.def"
