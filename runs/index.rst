@@ -174,6 +174,16 @@ therefore an estimate.
      - 0
      - 53,236 standard cells, 8,767 um2; hold buffers 5.22%
      - ``015-partition-route.rst``
+   * - 016
+     - partition
+     - whole sign-off run: 26 checks pass, ir and record fail
+     - +25.1 ps
+     - 0
+     - +1.4 ps
+     - 0
+     - 0
+     - 8,766.6 um2 of cells, 55.1 mW (estimate)
+     - ``016-partition-signoff.rst``
    * - 017
      - top
      - routed, GDS, on the partition's views
@@ -184,6 +194,16 @@ therefore an estimate.
      - 0
      - 80,796 standard cells, 9,199 um2; hold buffers 20.89%
      - ``017-top-route.rst``
+   * - 018
+     - top
+     - whole sign-off run: electrical and slack open, power and ir not measured
+     - met
+     - 0
+     - -100.0 ps (shift, SS)
+     - 0
+     - 0 (router)
+     - 9,199 um2 of cells
+     - ``018-top-signoff.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A

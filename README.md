@@ -36,7 +36,7 @@ and are estimates.
 | partition utilization at start | 62% | 62.2% of the area left by macros and halos | | 003 |
 | top channels | <= 12 um | | 5.0 to 8.4 um | 008 |
 | scan chain length | <= 600 flops | 24 chains, 464 to 478 flops | 16 own chains, 81 to 572 flops | 013, scan-shift |
-| static IR drop | 0.75% partition, 2.25% top | see runs/016 | see runs/018 | sign-off `ir` |
+| static IR drop | 0.75% partition, 2.25% top | 1.90% VDD, 1.92% VSS (pending) | not measured (pending) | 016, 018 |
 | cells (synthesized) | 76,000 / 50,000 | 41,437 | 19,922 | 001, 010 |
 | lanes, pass work | 2 to 5; L x pass_cycles <= 40,964 | L = 2, 2 x 20,480 = 40,960 | | sign-off bench |
 | outline | rectangular, partitions in two rows of four | 143.64 x 122.04 um | 614.56 x 384.08 um, spine 130 um | 008, 017 |
@@ -58,8 +58,11 @@ Closed, and run by `make check`:
   equivalence of each synthesized netlist with the RTL and of the placed partition with its
   netlist.
 
-Signed off by the whole sign-off run (outside continuous integration, `make signoff`): see
-runs/016 for the partition and runs/018 for the top.
+The whole sign-off run (outside continuous integration, part of `make signoff`) has run at both
+levels. The partition passes 26 checks and fails `ir` (1.9% against its 0.75% share) and
+`record` (runs/016). The top passes all but `electrical` and `slack` (on the pending list),
+`power` and `ir`, which did not run on a workload at the specification's `pclk`, and `levels`,
+which waits for the partition (runs/018).
 
 Open, each with its figure in `signoff/pending`:
 - Hold at the top in shift, and the hold-buffer share of the top. In shift the test clock drives
@@ -69,6 +72,9 @@ Open, each with its figure in `signoff/pending`:
   helper finds inside a partition on the flat design.
 - Insertion delay at SS (767 ps against 650) and the shift match of the partition clock pins
   (51 ps against 30).
+- The partition's static IR drop (1.9% against 0.75%) at its register file, and the top's power
+  and IR drop, not yet measured on a workload at the specification's `pclk`.
+- Slew on the top's `scan_en` net into the pass-through registers (0.351 ns against 0.32 ns).
 - The sign-off bench holds three of the twelve runs, because the cycle-based simulator that the
   sign-off command uses runs the design at about 3,400 core cycles a second. All twelve run in
   the simulator regression (`make sim-regression`).
