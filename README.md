@@ -43,7 +43,8 @@ and are estimates.
 
 ## What is closed and what is open
 
-Closed, and run by `make check`:
+Closed, and run by `make check` (26 steps, all passing in 52 minutes on a clean clone of commit
+`ced7b70` with an empty home directory):
 - The specification, interface and design review (`doc/`), and the reference model with its
   schedule check at 2 to 5 lanes and its convergence study (`model/`).
 - The RTL of both levels and a self-checking testbench: 12 runs pass in the simulator, and the
@@ -60,7 +61,8 @@ Closed, and run by `make check`:
 
 The whole sign-off run (outside continuous integration, part of `make signoff`) has run at both
 levels. The partition passes 26 checks and fails `ir` (1.9% against its 0.75% share) and
-`record` (runs/016). The top passes all but `electrical` and `slack` (on the pending list),
+`record` (runs/016). The top's run had not finished its `drc` check when these figures were
+written; of the rest, it passes all but `electrical` and `slack` (on the pending list),
 `power` and `ir`, which did not run on a workload at the specification's `pclk`, and `levels`,
 which waits for the partition (runs/018).
 
