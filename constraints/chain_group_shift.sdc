@@ -1,19 +1,21 @@
 # chain_group, scan shift mode
 
 # Clocks
-# Both clock pins carry the top's scan_clk, which reaches them through matched trunks that
-# differ by at most 30 ps. Each pin gets a clock of its own with the same waveform, and the
-# paths between the two get 30 ps more uncertainty in both directions, so that a hold check
-# between the domains holds whichever pin is early.
+# Both clock pins carry the top's scan_clk. The top's two trunks to a partition part at the
+# scan_clk buffer at the spine centre and are matched within 30 ps, but about 245 ps of them
+# is not common, and its 5% derates add up to 25 ps at SS that this level never sees. Each pin
+# therefore gets a clock of its own with the same waveform, and the paths between the two get
+# 55 ps more uncertainty in both directions, so that a hold check between the domains holds
+# whichever pin is early.
 create_clock -name scan_clk_core -period 10000 [get_ports core_clk]
 create_clock -name scan_clk_smp -period 10000 [get_ports smp_clk]
 
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk_core scan_clk_smp}]
 set_clock_uncertainty -hold 10 [get_clocks {scan_clk_core scan_clk_smp}]
-set_clock_uncertainty -setup 330 -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_smp]
-set_clock_uncertainty -setup 330 -from [get_clocks scan_clk_smp] -to [get_clocks scan_clk_core]
-set_clock_uncertainty -hold 40 -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_smp]
-set_clock_uncertainty -hold 40 -from [get_clocks scan_clk_smp] -to [get_clocks scan_clk_core]
+set_clock_uncertainty -setup 355 -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_smp]
+set_clock_uncertainty -setup 355 -from [get_clocks scan_clk_smp] -to [get_clocks scan_clk_core]
+set_clock_uncertainty -hold 65 -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_smp]
+set_clock_uncertainty -hold 65 -from [get_clocks scan_clk_smp] -to [get_clocks scan_clk_core]
 
 # Select the scan path
 # Hold scan_en at 1 except where the layout flow asks for it free. A clock gate whose SE is held

@@ -66,7 +66,22 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)report_placed.tcl
 # own, since the flow unsets SDC_FILE by then.
 export LEVEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_after_tree.tcl
+
+# Trunks and tree in SLVT
+# A root buffer at each clock pin drives a trunk of double width and spacing to a tap; the tree
+# builder builds from the taps. SLVT clock cells keep core_clk within its 250 ps from the pin at
+# SS (about 325 ps in RVT, 250 in LVT, 210 in SLVT before routing), for a few hundred cells.
+# smp_clk then gets pads of the same cells in front of its tap until its registers arrive with
+# core_clk's.
+export CLOCK_TRUNK_TCL = $(FLOW_DIR)clock_trunk.tcl
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)clock_balance.tcl
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_SL
+export CLOCK_PAD_STEP = 20
+CLOCK_CELLS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -max_skew 30 -max_slew 50 -sink_clustering_size 32 \
+  -buf_list "$(foreach cell,$(CLOCK_CELLS),$(cell)_ASAP7_75t_SL)" -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/common/scan_reorder.tcl
 export BARE_PORTS_TCL = $(PROJECT_DIR)/flow/common/bare_ports.tcl

@@ -32,11 +32,15 @@ $(CHAIN_GROUP_FLOORPLAN)/floorplan.done: $(BUILD)/chain_group/synth/chain_group.
 # The platform sets its own list of barred cells, so ours goes on the command line. It bars
 # the flops without a scan twin, the falling-edge and scan-less variants, clock gates other
 # than the instantiated ones, and SLVT, so that repairs keep its share where synthesis left it.
+# The clock tree is built in SLVT, which the repairs may not use.
+CLOCK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*
+FLOW_DONT_USE := $(CLOCK_DONT_USE) *_ASAP7_75t_SL
+
 chain_group_FLOW_SETTINGS = \
   FLOORPLAN_SETTINGS=$(abspath $(CHAIN_GROUP_FLOORPLAN)/floorplan.mk) \
   FOOTPRINT_TCL=$(abspath $(CHAIN_GROUP_FLOORPLAN)/pins.tcl) \
   MACRO_PLACEMENT_TCL=$(abspath $(CHAIN_GROUP_FLOORPLAN)/macros.tcl) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 CHAIN_GROUP_PLACE := $(BUILD)/chain_group/place
 CHAIN_GROUP_RESULTS := $(call RESULTS,chain_group)
@@ -76,9 +80,11 @@ $(eval $(call stage,chain_group,placed,do-3_4_place_resized do-3_5_place_dp do-3
 # Clock tree, with timing repaired after it
 # The tree is built at the slow corner alone; repair_after_tree.tcl then repairs at every corner.
 $(eval $(call stage,chain_group,cts,do-4_1_cts,4_cts.odb,\
-  flow/common/clock_tree.tcl flow/common/repair_after_tree.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/chain_group_shift.sdc,\
+  flow/common/clock_tree.tcl flow/common/clock_cells.tcl flow/common/clock_after_tree.tcl flow/chain_group/clock_trunk.tcl \
+  flow/chain_group/clock_balance.tcl flow/common/repair_after_tree.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl \
+  constraints/chain_group_shift.sdc,\
   $(CHAIN_GROUP_PLACE)/placed.def,,\
-  CORNERS=,\
+  CORNERS= DONT_USE_CELLS='$(CLOCK_DONT_USE)',\
   $$(call ORFS,chain_group) run RUN_SCRIPT=$(abspath flow/common/repair_after_tree.tcl) RUN_LOG_NAME_STEM=4_2_repair \
     > $(BUILD)/chain_group/place/repair.log 2>&1 || { tail -40 $(BUILD)/chain_group/place/repair.log; exit 1; }))
 
@@ -124,11 +130,12 @@ views-chain_group: $(foreach corner,$(CHAIN_GROUP_VIEW_CORNERS),$(CHAIN_GROUP_VI
 # The slow corner's session writes the LEF too
 $(CHAIN_GROUP_VIEWS)/chain_group.lef: $(CHAIN_GROUP_VIEWS)/chain_group_SS.lib ;
 
-$(CHAIN_GROUP_VIEWS)/chain_group_%.lib: $(CHAIN_GROUP_FINAL)/chain_group.def flow/chain_group/write_views.tcl $(chain_group_SDC)
+$(CHAIN_GROUP_VIEWS)/chain_group_%.lib: $(CHAIN_GROUP_FINAL)/chain_group.def flow/chain_group/write_views.tcl flow/common/clock_cells.tcl $(chain_group_SDC)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBERTY='$(CHAIN_GROUP_LIBERTY_$*) $(chain_group_MACRO_LIBS)' \
 	DATABASE=$(abspath $(CHAIN_GROUP_RESULTS)/6_final.odb) SPEF=$(abspath $(CHAIN_GROUP_FINAL)/chain_group.spef) \
 	LEVEL_SDC=$(abspath $(chain_group_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB=$(abspath $@.new) \
+	VIEW_LATENCY=$(abspath $(@D)/chain_group_$*.latency) \
 	$(if $(filter SS,$*),VIEW_LEF=$(abspath $(@D)/chain_group.lef)) \
 	$(PNR) flow/chain_group/write_views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
 	mv -f $@.new $@
@@ -171,3 +178,6 @@ doc/images/chain_group_routed.png: $(CHAIN_GROUP_FINAL)/chain_group.def flow/com
 	IMAGE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHAIN_GROUP_CELL_LEFS) $(chain_group_MACRO_LEFS)' \
 	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	$(VIEWER) flow/common/save_image.tcl > $(CHAIN_GROUP_FINAL)/image.log 2>&1 || { tail -20 $(CHAIN_GROUP_FINAL)/image.log; exit 1; }
+
+# Each corner's session writes the clock latency from the pins too
+$(CHAIN_GROUP_VIEWS)/chain_group_%.latency: $(CHAIN_GROUP_VIEWS)/chain_group_%.lib ;

@@ -22,6 +22,15 @@ read_spef $::env(SPEF)
 # write_timing_model adds the source latency, which the top gives itself.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name chain_group_$corner $::env(VIEW_LIB)
+
+# Write each clock's mean latency from its pin to the registers and SRAMs
+# The top balances its own registers against these.
+source [file join [file dirname [info script]] ../common/clock_cells.tcl]
+set latency [open $::env(VIEW_LATENCY) w]
+foreach clock {core_clk smp_clk} {
+  puts $latency "$clock [format %.1f [clock_mean_arrival $clock]]"
+}
+close $latency
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
