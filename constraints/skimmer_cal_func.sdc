@@ -20,7 +20,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The chip's timing view is written without the drivers, which would be counted into its arcs.
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates
@@ -34,22 +37,31 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # Port budgets count from the mean clock arrival at the port registers
+# Flat timing names each clock's reference in port_reference(CLOCK), as the top's own run picks
+# it, because the mean over the flat design takes in every partition register and would move
+# the reference into a partition.
 source /opt/signoff/sdc.tcl
+proc port_clock {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
 
 # Pass-through bus, smp_clk
-set smp_outside [at_mean_arrival smp_clk]
+set smp_outside [port_clock smp_clk]
 set_input_delay {*}$smp_outside -max 915 [get_ports pt_in*]
 set_input_delay {*}$smp_outside -min 0 [get_ports pt_in*]
 set_output_delay {*}$smp_outside -max 915 [get_ports pt_out*]
 set_output_delay {*}$smp_outside -min 0 [get_ports pt_out*]
 
 # Feedback samples, fb_clk
-set fb_outside [at_mean_arrival fb_clk]
+set fb_outside [port_clock fb_clk]
 set_input_delay {*}$fb_outside -max 815 [get_ports {fb_data* fb_valid}]
 set_input_delay {*}$fb_outside -min 0 [get_ports {fb_data* fb_valid}]
 
 # Coefficient port, core_clk
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_clock core_clk]
 set_input_delay {*}$core_outside -max 370 [get_ports coef_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports coef_ready]
 set_output_delay {*}$core_outside -max 370 [get_ports {coef_data* coef_valid}]
@@ -58,7 +70,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {coef_data* coef_valid}]
 # APB, pclk
 set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
 set apb_outputs [get_ports {prdata* pready pslverr irq}]
-set apb_outside [at_mean_arrival pclk]
+set apb_outside [port_clock pclk]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs

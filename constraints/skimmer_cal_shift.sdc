@@ -32,8 +32,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # Port budgets count from the mean clock arrival at the port registers
+# Flat timing names the reference in port_reference(scan_clk), as the top's own run picks it,
+# because the mean over the flat design takes in every partition register.
 source /opt/signoff/sdc.tcl
-set test_outside [at_mean_arrival scan_clk]
+if {[info exists ::port_reference(scan_clk)]} {
+  set test_outside [list -clock scan_clk -reference_pin [get_pins $::port_reference(scan_clk)]]
+} else {
+  set test_outside [at_mean_arrival scan_clk]
+}
 
 # Data and reset inputs
 # The tester drives the resets on scan_clk in this mode, so they are timed like data.

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 LOGS=build/check
 mkdir -p "$LOGS"
-rm -f "$LOGS"/*.result
+rm -f "$LOGS"/*.result "$LOGS"/*.out
 MUTANTS=${MUTANTS:-mutants}
 
 # Run one named step, keep its log and record its result
@@ -25,6 +25,22 @@ step() {
   fi
 }
 
+passed() {
+  [ "$(cat "$LOGS/$1.result" 2> /dev/null)" = pass ]
+}
+
+# Record steps that cannot run because a step before them failed
+not_run() {
+  local cause=$1
+  shift
+  local name
+  for name in "$@"; do
+    echo "not run: $cause failed" > "$LOGS/$name.log"
+    echo fail > "$LOGS/$name.result"
+    echo "FAIL $name: not run, since $cause failed"
+  done
+}
+
 # Sign-off command with a verdict line that must not be FAIL or ERROR
 signoff_step() {
   local out=$1
@@ -32,42 +48,143 @@ signoff_step() {
   signoff run "$@" --out "$out" || return 1
 }
 
+# Run a group of steps in the background, with its progress in a file of its own
+start_group() {
+  local name=$1
+  shift
+  "$@" > "$LOGS/$name.out" 2>&1 &
+  groups+=("$name:$!")
+}
+
+# Wait for every group started so far, then show their progress in the order they started
+join_groups() {
+  local entry
+  for entry in "${groups[@]}"; do
+    wait "${entry#*:}"
+  done
+  for entry in "${groups[@]}"; do
+    cat "$LOGS/${entry%%:*}.out"
+  done
+  groups=()
+}
+
+# Files that a step beside a running flow takes as they are
+# Make would otherwise check the signatures of their stages again, and two makes that rewrite
+# the same signature file at once can fail each other.
+PARTITION_BUILT=()
+for file in build/chain_group/final/chain_group.{def,gds,v,spef,sdc} build/chain_group/views/chain_group{.lef,_SS.lib,_TT.lib,_FF.lib}; do
+  PARTITION_BUILT+=(-o "$file")
+done
+TOP_SYNTH_BUILT=(-o build/skimmer_cal/synth/skimmer_cal.v -o build/skimmer_cal/synth/synth.done)
+
 # Function checks
-function_checks() {
-  step lock signoff lock
+# The top's sign-off run is the longest step of all, so it starts first and the others run
+# beside it.
+function_top() {
+  step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,coverage,$MUTANTS
+}
+
+function_rest() {
   step own-tests python3 -m pytest -q -p no:cacheprovider -m "not layout" model scripts
   step simulation make sim-regression
   step reset-x make sim-reset-x
-  step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,coverage,$MUTANTS
   step function-chain_group signoff_step build/check/signoff/function-chain_group signoff/chain_group.toml --only lock,design,bench,coverage
 }
 
-# Partition layout through routing and its views, then the top on them
+function_checks() {
+  local groups=()
+  step lock signoff lock
+  start_group function-top function_top
+  start_group function-rest function_rest
+  join_groups
+}
+
+# Partition checks, beside the top's flow
+partition_early() {
+  step early-chain_group signoff_step build/check/signoff/early-chain_group signoff/chain_group.toml --early build/chain_group/early/chain_group.def
+}
+
+partition_checks() {
+  step floorplan-chain_group make check-floorplan-chain_group
+  step slack-chain_group make check-slack-chain_group
+  step routed-chain_group make check-routed-chain_group
+  step scan-shift-chain_group make scan-shift-chain_group
+  step scan-shift-tests python3 -m pytest -q -p no:cacheprovider -m layout scripts/test_scan_shift.py
+  step equivalence-chain_group make equivalence-chain_group
+  step equivalence-placed-chain_group make equivalence-placed-chain_group
+  step implementation-chain_group make check-implementation-chain_group
+}
+
+# Netlist checks of the top, beside its flow
+top_netlist_checks() {
+  step reset-x-netlist make "${TOP_SYNTH_BUILT[@]}" sim-reset-x-netlist
+  step equivalence-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-skimmer_cal
+  step equivalence-fault-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal
+}
+
+# Top's layout, with its early sign-off run beside the clock tree and routing
+top_early() {
+  step early-skimmer_cal signoff_step build/check/signoff/early-skimmer_cal signoff/skimmer_cal.toml --early build/skimmer_cal/early/skimmer_cal.def
+}
+
+top_placement_checks() {
+  step floorplan-skimmer_cal make "${PARTITION_BUILT[@]}" check-floorplan-skimmer_cal
+  step slack-skimmer_cal make "${PARTITION_BUILT[@]}" check-slack-skimmer_cal
+}
+
+top_routed_checks() {
+  step routed-skimmer_cal make "${PARTITION_BUILT[@]}" check-routed-skimmer_cal
+  step scan-shift-skimmer_cal make scan-shift-skimmer_cal
+}
+
+# The other groups have ended by the time the top is routed, so its sessions get most of the
+# machine. Each takes about 2 GB.
+top_implementation() {
+  step implementation-skimmer_cal make CHECK_SESSIONS=6 check-implementation-skimmer_cal
+}
+
+top_layout() {
+  local groups=()
+  step flow-placed-skimmer_cal make "${PARTITION_BUILT[@]}" early-def-skimmer_cal
+  if ! passed flow-placed-skimmer_cal; then
+    not_run flow-placed-skimmer_cal early-skimmer_cal flow-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal \
+      routed-skimmer_cal scan-shift-skimmer_cal implementation-skimmer_cal
+    return
+  fi
+  start_group top-early top_early
+  step flow-skimmer_cal make "${PARTITION_BUILT[@]}" final-skimmer_cal
+  if passed flow-skimmer_cal; then
+    start_group top-implementation top_implementation
+    top_placement_checks
+    top_routed_checks
+  else
+    top_placement_checks
+    not_run flow-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal implementation-skimmer_cal
+  fi
+  join_groups
+}
+
+# Partition's layout, then the top's on its views
 layout_checks() {
+  local groups=()
   step flow-chain_group make final-chain_group views-chain_group early-def-chain_group
-  if [ "$(cat $LOGS/flow-chain_group.result)" = pass ]; then
-    step early-chain_group signoff_step build/check/signoff/early-chain_group signoff/chain_group.toml --early build/chain_group/early/chain_group.def
-    step floorplan-chain_group make check-floorplan-chain_group
-    step slack-chain_group make check-slack-chain_group
-    step routed-chain_group make check-routed-chain_group
-    step scan-shift-chain_group make scan-shift-chain_group
-    step scan-shift-tests python3 -m pytest -q -p no:cacheprovider -m layout scripts/test_scan_shift.py
-    step equivalence-chain_group make equivalence-chain_group
-    step equivalence-placed-chain_group make equivalence-placed-chain_group
-  fi
   step synth-skimmer_cal make synth-skimmer_cal
-  step reset-x-netlist make sim-reset-x-netlist
-  step flow-skimmer_cal make final-skimmer_cal early-def-skimmer_cal
-  if [ "$(cat $LOGS/flow-skimmer_cal.result)" = pass ]; then
-    step early-skimmer_cal signoff_step build/check/signoff/early-skimmer_cal signoff/skimmer_cal.toml --early build/skimmer_cal/early/skimmer_cal.def
-    step floorplan-skimmer_cal make check-floorplan-skimmer_cal
-    step slack-skimmer_cal make check-slack-skimmer_cal
-    step routed-skimmer_cal make check-routed-skimmer_cal
-    step scan-shift-skimmer_cal make scan-shift-skimmer_cal
-    step implementation make check-implementation
+  if passed flow-chain_group; then
+    start_group partition-early partition_early
+    start_group partition-checks partition_checks
+  else
+    not_run flow-chain_group early-chain_group floorplan-chain_group slack-chain_group routed-chain_group \
+      scan-shift-chain_group scan-shift-tests equivalence-chain_group equivalence-placed-chain_group implementation-chain_group
   fi
-  step equivalence-skimmer_cal make equivalence-skimmer_cal
-  step equivalence-fault-skimmer_cal make equivalence-fault-skimmer_cal
+  if passed synth-skimmer_cal; then
+    start_group top-netlist top_netlist_checks
+    start_group top-layout top_layout
+  else
+    not_run synth-skimmer_cal reset-x-netlist equivalence-skimmer_cal equivalence-fault-skimmer_cal flow-placed-skimmer_cal \
+      flow-skimmer_cal early-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal \
+      implementation-skimmer_cal
+  fi
+  join_groups
 }
 
 # Check that the tools are here before anything long starts
@@ -80,21 +197,19 @@ for command in signoff make python3 verilator; do
 done
 
 # Run both groups side by side
-function_checks > "$LOGS/function.out" 2>&1 &
-function_pid=$!
-layout_checks > "$LOGS/layout.out" 2>&1 &
-layout_pid=$!
-wait $function_pid
-cat "$LOGS/function.out"
-wait $layout_pid
-cat "$LOGS/layout.out"
+started=$SECONDS
+groups=()
+start_group function function_checks
+start_group layout layout_checks
+join_groups
 
 # Count the results
 passed=$(grep -l '^pass$' "$LOGS"/*.result 2>/dev/null | wc -l)
 failed=$(grep -l '^fail$' "$LOGS"/*.result 2>/dev/null | wc -l)
 echo
 for result in "$LOGS"/*.result; do
-  printf '%-28s %s\n' "$(basename "$result" .result)" "$(cat "$result")"
+  printf '%-32s %s\n' "$(basename "$result" .result)" "$(cat "$result")"
 done
+echo "all checks took $((SECONDS - started)) s"
 echo "check: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -8,8 +8,9 @@ import sys
 from verdicts import CORNERS, Verdicts, number, open_report
 
 CHECKED_CLOCKS = ("core_clk", "smp_clk")
-LATENCY_COLUMNS = ("clock", "group", "sinks", "insertion_ps", "skew_ps", "earliest_ps", "latest_ps",
+LATENCY_COLUMNS = ("clock", "group", "sinks", "insertion_ps", "skew_ps", "earliest_ps", "latest_ps", "mean_ps",
                    "latest_late_sink", "earliest_sink", "latest_sink")
+TREES = ("core_clk", "smp_clk", "fb_clk", "pclk")
 
 
 # Return {(clock, group): row} from the latency section, or None if a row is unreadable
@@ -22,7 +23,7 @@ def latency_rows(lines):
         if len(words) != len(LATENCY_COLUMNS):
             return None
         row = dict(zip(LATENCY_COLUMNS, words))
-        for name in ("insertion_ps", "skew_ps", "earliest_ps", "latest_ps"):
+        for name in ("insertion_ps", "skew_ps", "earliest_ps", "latest_ps", "mean_ps"):
             row[name] = number(row[name])
             if row[name] is None:
                 return None
@@ -43,6 +44,47 @@ def pin_rows(lines):
     return rows
 
 
+# Return ({tree: sinks}, {(launch, capture): row}) from the shift tree and crossing sections;
+# either is None if unreadable
+def crossing_rows(sections):
+    trees = {}
+    for line in sections.get("shift trees", []):
+        words = line.split()
+        if not words or words[0] == "tree":
+            continue
+        if len(words) != 3 or number(words[1]) is None:
+            trees = None
+            break
+        trees[words[0]] = int(words[1])
+    crossings = {}
+    for line in sections.get("shift crossings", []):
+        words = line.split()
+        if not words or words[0] == "launch" or words[0].startswith("#"):
+            continue
+        if len(words) != 8 or number(words[2]) is None:
+            return trees, None
+        row = {"endpoints": int(words[2]), "difference": number(words[3]), "launch_ps": number(words[4]),
+               "capture_ps": number(words[5]), "launch_sink": words[6], "capture_sink": words[7]}
+        if row["endpoints"] and row["difference"] is None:
+            return trees, None
+        crossings[(words[0], words[1])] = row
+    return trees, crossings
+
+
+# Return the spread between the top's registers and the partition copies' registers, and its ends
+def top_against_partitions(rows, clock, copies):
+    top = rows[(clock, "top")]
+    parts = [rows[(clock, copy)] for copy in copies]
+    earliest = min(parts, key=lambda row: row["earliest_ps"])
+    latest = max(parts, key=lambda row: row["latest_ps"])
+    late_top = top["latest_ps"] - earliest["earliest_ps"]
+    early_top = latest["latest_ps"] - top["earliest_ps"]
+    mean = top["mean_ps"] - sum(row["mean_ps"] * int(row["sinks"]) for row in parts) / sum(int(row["sinks"]) for row in parts)
+    if late_top >= early_top:
+        return late_top, mean, top["latest_sink"], earliest["earliest_sink"]
+    return early_top, mean, top["earliest_sink"], latest["latest_sink"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["chain_group", "skimmer_cal"])
@@ -53,6 +95,7 @@ def main():
     parser.add_argument("--block-skew", type=float, default=120.0, help="most skew block-wide, ps")
     parser.add_argument("--partition-skew", type=float, default=60.0, help="most skew within a partition, ps")
     parser.add_argument("--shift-pins", type=float, default=30.0, help="most difference between a partition's clock pins in shift, ps")
+    parser.add_argument("--crossing", type=float, default=30.0, help="most difference between launch and capture clocks at a crossing in shift, ps")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -75,20 +118,22 @@ def main():
                 if top:
                     verdicts.broken(f"insertion_{clock}_{corner}", problem)
                     verdicts.broken(f"skew_partition_{clock}_{corner}", problem)
+                    verdicts.broken(f"skew_top_partition_{clock}_{corner}", problem)
                 verdicts.broken(f"skew_{clock}_{corner}{suffix}", problem)
             verdicts.broken(f"clock_sinks_{corner}{suffix}", problem)
         else:
             print(f"{arguments.level} at {corner}, func, ps; skew is between arrivals midway between early and late")
-            print(f"{'clock':9} {'group':10} {'sinks':>6} {'insertion':>10} {'skew':>7} {'earliest':>9} {'latest':>8}")
+            print(f"{'clock':9} {'group':10} {'sinks':>6} {'insertion':>10} {'skew':>7} {'earliest':>9} {'latest':>8} {'mean':>8}")
             for (clock, group), row in sorted(rows.items()):
                 print(f"{clock:9} {group:10} {row['sinks']:>6} {row['insertion_ps']:10.2f} {row['skew_ps']:7.2f} "
-                      f"{row['earliest_ps']:9.2f} {row['latest_ps']:8.2f}")
+                      f"{row['earliest_ps']:9.2f} {row['latest_ps']:8.2f} {row['mean_ps']:8.2f}")
             for clock in CHECKED_CLOCKS:
                 whole = rows.get((clock, "all"))
                 if whole is None:
                     if top:
                         verdicts.broken(f"insertion_{clock}_{corner}", f"no row of {clock} in {path}")
                         verdicts.broken(f"skew_partition_{clock}_{corner}", f"no row of {clock} in {path}")
+                        verdicts.broken(f"skew_top_partition_{clock}_{corner}", f"no row of {clock} in {path}")
                     verdicts.broken(f"skew_{clock}_{corner}{suffix}", f"no row of {clock} in {path}")
                     continue
                 if top:
@@ -105,6 +150,17 @@ def main():
                         skew = rows[(clock, worst)]["skew_ps"]
                         verdicts.item(f"skew_partition_{clock}_{corner}", skew <= arguments.partition_skew,
                                       f"{skew:.2f} ps in {worst}, the worst copy (limit {arguments.partition_skew:.0f})")
+
+                    # the top's own registers against the partitions' registers
+                    key = f"skew_top_partition_{clock}_{corner}"
+                    if missing or (clock, "top") not in rows:
+                        verdicts.broken(key, f"no rows of {clock} for the top or for every copy")
+                    else:
+                        spread, mean, top_sink, partition_sink = top_against_partitions(rows, clock, copies)
+                        verdicts.item(key, spread <= arguments.block_skew,
+                                      f"{spread:.2f} ps between the top's and the partitions' registers "
+                                      f"(limit {arguments.block_skew:.0f}), {top_sink} to {partition_sink}; "
+                                      f"the top's mean is {mean:+.2f} ps from the partitions'")
                 else:
                     verdicts.item(f"skew_{clock}_{corner}{suffix}", whole["skew_ps"] <= arguments.partition_skew,
                                   f"{whole['skew_ps']:.2f} ps (limit {arguments.partition_skew:.0f}), "
@@ -143,6 +199,42 @@ def main():
         difference = pins[worst][2]
         verdicts.item(key, abs(difference) <= arguments.shift_pins,
                       f"{difference:+.2f} ps between core_clk and smp_clk of {worst}, the worst copy (limit {arguments.shift_pins:.0f})")
+
+        # compare launch and capture clocks at the crossings between the trees
+        key = f"shift_crossing_{corner}"
+        trees, crossings = crossing_rows(report["sections"])
+        if trees is None or crossings is None:
+            verdicts.broken(key, f"{path} has no readable shift tree or crossing section")
+            continue
+        empty = [tree for tree in TREES if not trees.get(tree)]
+        if empty:
+            verdicts.broken(key, f"no registers found in the shift tree of {', '.join(empty)}")
+            continue
+        pairs = [(launch, capture) for launch in TREES for capture in TREES if launch != capture]
+        unlisted = [f"{launch} to {capture}" for launch, capture in pairs if (launch, capture) not in crossings]
+        if unlisted:
+            verdicts.broken(key, f"no crossing row for {', '.join(unlisted)}")
+            continue
+        print(f"{arguments.level} at {corner}, shift, ps; sinks by tree: "
+              + ", ".join(f"{tree} {trees[tree]}" for tree in TREES))
+        print(f"{'launch':9} {'capture':9} {'endpoints':>9} {'difference':>11} {'launch':>8} {'capture':>8}  worst pair")
+        for launch, capture in pairs:
+            row = crossings[(launch, capture)]
+            if not row["endpoints"]:
+                print(f"{launch:9} {capture:9} {0:>9}")
+                continue
+            print(f"{launch:9} {capture:9} {row['endpoints']:>9} {row['difference']:+11.2f} {row['launch_ps']:8.2f} "
+                  f"{row['capture_ps']:8.2f}  {row['launch_sink']} to {row['capture_sink']}")
+        found = [pair for pair in pairs if crossings[pair]["endpoints"]]
+        if not found:
+            verdicts.broken(key, "no crossing path between any two trees")
+            continue
+        launch, capture = max(found, key=lambda pair: abs(crossings[pair]["difference"]))
+        row = crossings[(launch, capture)]
+        verdicts.item(key, abs(row["difference"]) <= arguments.crossing,
+                      f"{row['difference']:+.2f} ps from {launch} to {capture} (capture minus launch, limit "
+                      f"{arguments.crossing:.0f}), {row['launch_sink']} to {row['capture_sink']}; "
+                      f"{sum(crossings[pair]['endpoints'] for pair in found)} crossing endpoints compared")
 
     print()
     return verdicts.close()

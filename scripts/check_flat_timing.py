@@ -16,6 +16,24 @@ SUMMARY = {
 }
 
 
+# Split a line of Tcl list words, braced or bare
+def list_words(line):
+    return [braced if braced else bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
+
+
+# Return [(clock, pin, origin)] from the port reference section, or None if a row is unreadable
+def reference_rows(lines):
+    rows = []
+    for line in lines:
+        if not line.strip():
+            continue
+        words = list_words(line)
+        if len(words) != 3:
+            return None
+        rows.append(tuple(words))
+    return rows
+
+
 # Return the rows of a summary path report as (slack, text), worst first; None if unreadable
 def path_rows(lines):
     rows = []
@@ -73,7 +91,14 @@ def figures(report):
         else:
             crossings.append((name, f"{start} to {end}", float("inf"), "no paths"))
     result["crossings"] = crossings
+    result["references"] = reference_rows(sections["port references"]) if "port references" in sections else None
     return result
+
+
+# Name the partition copy that holds a pin, or the top
+def owner(pin):
+    head = pin.split("/")[0]
+    return head if "/" in pin and re.fullmatch(r"u_group\d+", head) else "top"
 
 
 def show(value):
@@ -128,6 +153,14 @@ def main():
               f"{show(crossing) if mode == 'shift' else '':>10} {result['unannotated'] if result['unannotated'] is not None else '?':>11} "
               f"{result['partial'] if result['partial'] is not None else '?':>7}")
     print()
+    print("port reference registers; top_run is the top's own choice, flat_mean the SDC helper's on the flat design")
+    print(f"{'mode':6} {'corner':6} {'clock':13} {'origin':10} {'where':9} register clock pin")
+    for (mode, corner), result in results.items():
+        if isinstance(result, str) or not result["references"]:
+            continue
+        for clock, pin, origin in result["references"]:
+            print(f"{mode:6} {corner:6} {clock:13} {origin:10} {owner(pin):9} {pin}")
+    print()
     for (mode, corner), result in results.items():
         if isinstance(result, str):
             continue
@@ -153,6 +186,23 @@ def main():
                 verdicts.broken(key, f"no worst or total {kind} slack in the report's summary")
             else:
                 verdicts.item(key, wns >= 0, f"worst {kind} slack {wns:+.2f} ps, total {tns:.2f} ps")
+
+        key = f"flat_references_{tail}"
+        references = result["references"]
+        if references is None:
+            verdicts.broken(key, "no readable port reference section in the report")
+        elif not references:
+            verdicts.broken(key, "no clock with a port reference in the report")
+        else:
+            unfound = [f"{clock} ({pin})" for clock, pin, origin in references if origin == "missing"]
+            inside = [f"{clock} at {pin}" for clock, pin, origin in references if owner(pin) != "top"]
+            if unfound:
+                verdicts.broken(key, f"no reference register found for {', '.join(unfound)}")
+            else:
+                origins = sorted({origin for _, _, origin in references})
+                count = f"{len(references)} reference" + ("" if len(references) == 1 else "s")
+                verdicts.item(key, not inside, f"references inside a partition copy: {'; '.join(inside)}" if inside
+                              else f"{count}, none inside a partition copy ({', '.join(origins)})")
 
         if mode == "shift":
             key = f"flat_crossing_shift_{corner}{suffix}"

@@ -22,6 +22,28 @@ foreach copy $copies {
   read_spef -path $copy $::env(PARTITION_SPEF)
 }
 
+# Take the port reference registers that the top's own run picks
+# Without them the SDC would pick each reference nearest the mean over the flat design, which
+# the partitions' registers dominate.
+set references {}
+if {[info exists ::env(REFERENCES)] && $::env(REFERENCES) ne ""} {
+  set file [open $::env(REFERENCES)]
+  set section ""
+  foreach line [split [read $file] "\n"] {
+    if {[string match "== *" $line]} {
+      set section [string range $line 3 end]
+    } elseif {$section eq "references" && [llength $line] == 2} {
+      lassign $line clock name
+      set ::port_reference($clock) $name
+      lappend references $clock $name
+    }
+  }
+  close $file
+  if {![llength $references]} {
+    error "flat load: no port references in $::env(REFERENCES)"
+  }
+}
+
 # Read the mode's constraints behind the clock trees
 # The parasitics come first, because the SDC picks its port reference registers from the
 # clock arrivals that it sees while it is read.

@@ -17,6 +17,25 @@ proc section {title commands} {
   flush $::report
 }
 
+# List the register that each clock's port budgets count from
+# A reference from the top's own run is taken as given, any other is asked of the SDC helper
+# again on the flat design.
+puts $report "== port references"
+foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+  if {[info exists ::port_reference($clock)]} {
+    set pins [get_pins -quiet $::port_reference($clock)]
+    set name [expr {[llength $pins] == 1 ? [get_full_name $pins] : $::port_reference($clock)}]
+    set origin [expr {[llength $pins] == 1 ? "top_run" : "missing"}]
+  } elseif {[catch { at_mean_arrival $clock } words] || [lsearch -exact $words -reference_pin] < 0} {
+    set name none
+    set origin missing
+  } else {
+    set name [get_full_name [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]]
+    set origin flat_mean
+  }
+  puts $report [list $clock $name $origin]
+}
+
 # Check the annotation and the clocks
 puts $report "== parasitic files"
 puts $report "$::env(TOP) $::env(SPEF)"

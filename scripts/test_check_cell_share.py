@@ -8,10 +8,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "cell_share"
 
 
-def run_check(share, cells, pending="/dev/null", timing="timing"):
+def run_check(share, cells, pending="/dev/null", timing="timing", *extra):
     command = [sys.executable, str(ROOT / "scripts" / "check_cell_share.py"), "--level", "chain_group",
                "--share", share, "--cells", str(CASES / cells), "--timing-folder", str(CASES / timing),
-               "--corners", "SS", "--pending", str(pending)]
+               "--corners", "SS", "--pending", str(pending), *extra]
     print(" ".join(command))
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -62,3 +62,17 @@ def test_missing_cell_report_fails():
     result = run_check("slvt", "absent.txt")
     assert result.returncode == 1
     assert "FAIL slvt_share_chain_group: no report" in result.stdout
+
+
+def test_repair_after_routing_counts(tmp_path):
+    table = tmp_path / "hold_share.rst"
+    result = run_check("hold", "eco/cells.txt", "/dev/null", "timing", "--table", str(table))
+    assert result.returncode == 0, result.stdout
+    assert "repair after routing 42 of 3.0 um2" in result.stdout
+    assert "other delay cells 13 of 0.8 um2" in result.stdout
+    assert "PASS hold_share_chain_group: 5.87% of standard-cell area (8.5 of 144.1 um2, 120 cells" in result.stdout
+    text = table.read_text()
+    print(text)
+    assert text.startswith(".. list-table:: Hold buffers and delay cells")
+    assert "   * - chain_group\n     - SS\n     - 120\n     - 8.5\n     - 5.87%\n" in text
+    assert (tmp_path / "hold_share_chain_group.rows").exists()

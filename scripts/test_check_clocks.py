@@ -35,12 +35,14 @@ def test_top_misses_fail():
     assert "FAIL shift_pins_SS: +35.00 ps" in result.stdout
     assert "PASS skew_core_clk_SS" in result.stdout
     assert "PASS insertion_smp_clk_SS" in result.stdout
+    assert "PASS skew_top_partition_core_clk_SS: 60.00 ps" in result.stdout
+    assert "FAIL shift_crossing_SS: -422.53 ps from core_clk to pclk" in result.stdout
 
 
 def test_listed_top_misses_are_open():
     result = run_check("skimmer_cal", "top", CASES / "pending", "--copies", "2")
     assert result.returncode == 0, result.stdout
-    assert "3 open items" in result.stdout
+    assert "4 open items" in result.stdout
 
 
 def test_missing_copy_fails():
@@ -54,3 +56,19 @@ def test_missing_report_fails():
     result = run_check("skimmer_cal", "met")
     assert result.returncode == 1
     assert "FAIL insertion_core_clk_SS: no report" in result.stdout
+
+
+def test_top_registers_early_fail():
+    result = run_check("skimmer_cal", "early_top", "/dev/null", "--copies", "2")
+    assert result.returncode == 1
+    assert "FAIL skew_top_partition_core_clk_SS: 235.00 ps between the top's and the partitions' registers" in result.stdout
+    assert "the top's mean is -167.50 ps from the partitions'" in result.stdout
+    assert "FAIL skew_core_clk_SS: 235.00 ps block-wide" in result.stdout
+    assert "PASS skew_top_partition_smp_clk_SS" in result.stdout
+    assert "PASS shift_crossing_SS: -29.50 ps from core_clk to fb_clk" in result.stdout
+
+
+def test_missing_crossings_fail():
+    result = run_check("skimmer_cal", "top_uncrossed", "/dev/null", "--copies", "2")
+    assert result.returncode == 1
+    assert "FAIL shift_crossing_SS: no crossing row for core_clk to pclk" in result.stdout

@@ -35,10 +35,17 @@ skimmer_cal_CHECK_COPIES := $(foreach index,0 1 2 3 4 5 6 7,u_group$(index))
 skimmer_cal_CHECK_DATABASE := $(call RESULTS,skimmer_cal)/6_final.odb
 skimmer_cal_CHECK_CLOCK_MODES := func shift
 
+# Views of the partition for the top's own port references
+skimmer_cal_CHECK_VIEWS := $(BUILD)/chain_group/views
+skimmer_cal_CHECK_VIEW_NAME := chain_group
+
 # Reports of each level
 CHECK_FLAT_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat_timing/$(1)_$(mode)_$(corner).txt))
 CHECK_CLOCK_REPORTS = $(foreach mode,$($(1)_CHECK_CLOCK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clocks/$(1)_$(mode)_$(corner).txt))
 CHECK_CELL_REPORT = $(CHECKS)/cells/$(1).txt
+CHECK_REFERENCES = $(if $($(1)_CHECK_VIEWS),$(CHECKS)/references/$(1)_$(2)_$(3).txt)
+CHECK_VIEW_FILES = $(if $($(1)_CHECK_VIEWS),$($(1)_CHECK_VIEWS)/$($(1)_CHECK_VIEW_NAME).lef \
+  $(foreach corner,$(CHECK_CORNERS),$($(1)_CHECK_VIEWS)/$($(1)_CHECK_VIEW_NAME)_$(corner).lib))
 
 # Run report sessions side by side, then carry on whatever they left, so that the check
 # itself fails on a missing report
@@ -54,9 +61,31 @@ $(CHECKS)/inputs/$(1).txt: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
+# $(call check_references,LEVEL,MODE,CORNER) finds the port reference registers of the top alone
+# The partitions are read as macros by their views of the corner, so the SDC helper sees the
+# top's registers only, as in the top's own run.
+define check_references
+$(CHECKS)/references/$(1)_$(2)_$(3).txt: $(CHECKS)/inputs/$(1)_references.txt scripts/port_references.tcl constraints/$(1)_$(2).sdc
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$@.new
+	@echo "port references of $(1), $(2) at $(3), log in $$(@D)/$(1)_$(2)_$(3).log"
+	@for file in $$(firstword $$($(1)_CHECK_NETLISTS)) $$($(1)_CHECK_SPEF) $$(call CHECK_VIEW_FILES,$(1)); do \
+	  test -f $$$$file || { echo "missing input $$$$file" | tee $$(@D)/$(1)_$(2)_$(3).log; exit 1; }; done
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) TOP=$(1) SDC=constraints/$(1)_$(2).sdc \
+	LIBERTY='$$(CHECK_LIBERTY_$(3)) $$(CHECK_SRAM_LIBS) $$($(1)_CHECK_VIEWS)/$$($(1)_CHECK_VIEW_NAME)_$(3).lib' \
+	LEFS='$$(CHECK_LEFS) $$($(1)_CHECK_VIEWS)/$$($(1)_CHECK_VIEW_NAME).lef' \
+	NETLIST=$$(firstword $$($(1)_CHECK_NETLISTS)) SPEF=$$($(1)_CHECK_SPEF) \
+	PLATFORM_DIR=$$(PLATFORM_DIR) REPORT=$$@.new \
+	timeout $$(CHECK_TIMEOUT) $$(PNR) scripts/port_references.tcl > $$(@D)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { status=$$$$?; echo "session ended with status $$$$status (124 is the time-out)" | tee -a $$(@D)/$(1)_$(2)_$(3).log; \
+	       tail -20 $$(@D)/$(1)_$(2)_$(3).log; rm -f $$@.new; exit 1; }
+	@mv -f $$@.new $$@
+endef
+
 # $(call check_session,LEVEL,MODE,CORNER,SCRIPT,FOLDER) gives a timing session of one mode at one corner
 define check_session
-$(CHECKS)/$(5)/$(1)_$(2)_$(3).txt: $(CHECKS)/inputs/$(1)_timing.txt scripts/$(4) scripts/flat_load.tcl constraints/$(1)_$(2).sdc
+$(CHECKS)/$(5)/$(1)_$(2)_$(3).txt: $(CHECKS)/inputs/$(1)_timing.txt scripts/$(4) scripts/flat_load.tcl constraints/$(1)_$(2).sdc \
+  $(call CHECK_REFERENCES,$(1),$(2),$(3))
 	@mkdir -p $$(@D)
 	@rm -f $$@ $$@.new
 	@echo "$(5) of $(1), $(2) at $(3), log in $$(@D)/$(1)_$(2)_$(3).log"
@@ -66,7 +95,7 @@ $(CHECKS)/$(5)/$(1)_$(2)_$(3).txt: $(CHECKS)/inputs/$(1)_timing.txt scripts/$(4)
 	LIBERTY='$$(CHECK_LIBERTY_$(3)) $$(CHECK_SRAM_LIBS)' LEFS='$$(CHECK_LEFS)' \
 	NETLISTS='$$($(1)_CHECK_NETLISTS)' SPEF=$$($(1)_CHECK_SPEF) \
 	PARTITION_SPEF='$$($(1)_CHECK_PARTITION_SPEF)' COPIES='$$($(1)_CHECK_COPIES)' \
-	PLATFORM_DIR=$$(PLATFORM_DIR) REPORT=$$@.new \
+	PLATFORM_DIR=$$(PLATFORM_DIR) REFERENCES=$(call CHECK_REFERENCES,$(1),$(2),$(3)) REPORT=$$@.new \
 	timeout $$(CHECK_TIMEOUT) $$(PNR) scripts/$(4) > $$(@D)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { status=$$$$?; echo "session ended with status $$$$status (124 is the time-out)" | tee -a $$(@D)/$(1)_$(2)_$(3).log; \
 	       tail -20 $$(@D)/$(1)_$(2)_$(3).log; rm -f $$@.new; exit 1; }
@@ -92,6 +121,8 @@ define check_targets
 $(call check_inputs,$(1)_timing,$($(1)_CHECK_NETLISTS) $($(1)_CHECK_SPEF) $($(1)_CHECK_PARTITION_SPEF))
 $(call check_inputs,$(1)_cells,$($(1)_CHECK_DATABASE))
 $(call check_cells,$(1))
+$(if $($(1)_CHECK_VIEWS),$(call check_inputs,$(1)_references,$(firstword $($(1)_CHECK_NETLISTS)) $($(1)_CHECK_SPEF) $(call CHECK_VIEW_FILES,$(1))))
+$(if $($(1)_CHECK_VIEWS),$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call check_references,$(1),$(mode),$(corner))$(newline))))
 $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call check_session,$(1),$(mode),$(corner),flat_timing.tcl,flat_timing)$(newline)))
 $(foreach mode,$($(1)_CHECK_CLOCK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call check_session,$(1),$(mode),$(corner),clock_report.tcl,clocks)$(newline)))
 
@@ -107,11 +138,23 @@ check-clocks-$(1):
 check-hold-share-$(1):
 	$$(CHECK_SESSIONS_RUN) $$(call CHECK_CELL_REPORT,$(1)) $$(call CHECK_FLAT_REPORTS,$(1))
 	$$(PYTHON) scripts/check_cell_share.py --level $(1) --share hold --cells $$(call CHECK_CELL_REPORT,$(1)) \
-	  --timing-folder $(CHECKS)/flat_timing
+	  --timing-folder $(CHECKS)/flat_timing --table $(CHECKS)/cells/hold_share.rst
 
 check-slvt-share-$(1):
 	$$(CHECK_SESSIONS_RUN) $$(call CHECK_CELL_REPORT,$(1))
 	$$(PYTHON) scripts/check_cell_share.py --level $(1) --share slvt --cells $$(call CHECK_CELL_REPORT,$(1))
+
+# Every check of the level, its sessions first
+.PHONY: check-implementation-$(1)
+check-implementation-$(1):
+	$$(CHECK_SESSIONS_RUN) $$(call CHECK_CELL_REPORT,$(1)) $$(call CHECK_FLAT_REPORTS,$(1)) $$(call CHECK_CLOCK_REPORTS,$(1))
+	@failed=0; \
+	for target in $(foreach kind,$(CHECK_KINDS),check-$(kind)-$(1)); do \
+	  echo "start $$$$target"; \
+	  $$(MAKE) --no-print-directory $$$$target || failed=$$$$((failed + 1)); \
+	done; \
+	echo "check-implementation-$(1): $$$$failed of $(words $(CHECK_KINDS)) checks failed"; \
+	[ $$$$failed -eq 0 ]
 endef
 
 define newline
@@ -119,12 +162,12 @@ define newline
 
 endef
 
+CHECK_KINDS := flat-timing clocks hold-share slvt-share
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_targets,$(level))))
 
 # Checks of both levels
 # check-implementation runs every session first, as many side by side as allowed, and then
 # each check, so that one failing check does not stop the others.
-CHECK_KINDS := flat-timing clocks hold-share slvt-share
 CHECK_TARGETS := $(foreach kind,$(CHECK_KINDS),$(foreach level,$(CHECK_LEVELS),check-$(kind)-$(level)))
 .PHONY: check-implementation $(addprefix check-,$(CHECK_KINDS))
 
