@@ -129,6 +129,7 @@ check-slack-skimmer_cal: $(BUILD)/skimmer_cal/early/skimmer_cal.def
 
 # Implementation checks of the routed levels
 include flow/common/checks.mk
+include flow/common/handoff.mk
 
 # Routed slack at every corner in both modes, and the router's DRC, against signoff/pending
 check-routed-chain_group: $(BUILD)/chain_group/final/chain_group.def

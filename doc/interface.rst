@@ -24,9 +24,11 @@ In mode ``shift`` every timed port has 5 ns input and output delay against
 +------------------------------------+-----+--------+--------------+--------------------+-------------------------+
 | ``pt_out``                         | out | 2048   | ``smp_clk``  | east               | 915 ps out              |
 +------------------------------------+-----+--------+--------------+--------------------+-------------------------+
-| ``smp_clk``, ``smp_rst_n``         | in  | 1 each |              | west, at the spine | clock, reset            |
+| ``smp_clk``                        | in  | 1      |              | north, centre      | clock                   |
 +------------------------------------+-----+--------+--------------+--------------------+-------------------------+
-| ``fb_clk``, ``fb_rst_n``           | in  | 1 each |              | west               | clock, reset            |
+| ``smp_rst_n``                      | in  | 1      |              | west, at the spine | reset                   |
++------------------------------------+-----+--------+--------------+--------------------+-------------------------+
+| ``fb_clk``, ``fb_rst_n``           | in  | 1 each |              | west, at the spine | clock, reset            |
 +------------------------------------+-----+--------+--------------+--------------------+-------------------------+
 | ``fb_data``                        | in  | 32     | ``fb_clk``   | west               | 815 ps in               |
 +------------------------------------+-----+--------+--------------+--------------------+-------------------------+
@@ -69,6 +71,39 @@ at least the minimum lengths that the specification gives. Each enters a two-flo
 synchronizer in its own clock, and the clocks must run while a reset is asserted.
 ``test_mode`` is 0 in ``func`` and 1 in ``shift``, and it changes only while every
 reset is asserted. ``scan_en`` is 0 in ``func``.
+
+Clock ports
+===========
+
+Every clock but ``fb_clk`` enters at the centre of the north edge, because the roots of
+the trees and the clock muxes sit at the spine centre below it.
+
++--------------+-----------------------+------------------------------------------------------------+
+| Port         | Position              | Reason                                                     |
++==============+=======================+============================================================+
+| ``core_clk`` | north edge, centre    | The shortest trunk to the root at the spine centre, about  |
+|              |                       | 190 um, inside the 150 ps that the insertion budget allows |
+|              |                       | from the port to the root.                                 |
++--------------+-----------------------+------------------------------------------------------------+
+| ``smp_clk``  | north edge, centre,   | Moved from the west edge for the insertion budget. Its     |
+|              | beside ``core_clk``   | trunk to the root falls from about 307 um to about 190 um, |
+|              |                       | and its trunks to every partition get the same shape as    |
+|              |                       | those of ``core_clk``.                                     |
++--------------+-----------------------+------------------------------------------------------------+
+| ``pclk``     | north edge, centre    | With the APB pins, whose registers sit at the centre.      |
++--------------+-----------------------+------------------------------------------------------------+
+| ``scan_clk`` | north edge, centre    | Buffered once at the spine centre into the four clock      |
+|              |                       | muxes, so that the four trees share the path up to that    |
+|              |                       | buffer in ``shift``.                                       |
++--------------+-----------------------+------------------------------------------------------------+
+| ``fb_clk``   | west edge, at the     | With its data. It clocks only the feedback side (input     |
+|              | spine                 | registers, window and the write side of the feedback       |
+|              |                       | FIFO), whose input registers sit at the west end of the    |
+|              |                       | spine beside these pins.                                   |
++--------------+-----------------------+------------------------------------------------------------+
+
+Note that the routed top of run 017 (*Top clock tree and routing*) still has ``smp_clk``
+on the west edge, at y = 193.232 um.
 
 Pass-through bus
 ================
@@ -305,6 +340,55 @@ A hold is taken by writing ``SNAP_CTRL.HOLD = 1``. It takes the newest complete 
 that is not being written. If there is none, the hold fails and ``SNAP_CTRL`` reads 0.
 Reading ``SNAP_CTRL`` after the write tells you which happened.
 
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset. Each reset can be
+asserted alone, at any time, for at least the minimum length that the specification
+derives (*Resets*), and an access may start in the first cycle after any reset ends.
+A reset of one domain alone has these effects.
+
++----------------+--------------------------------------------+------------------------------------------------+
+| Reset          | Cleared                                    | Seen at the ports                              |
++================+============================================+================================================+
+| ``core_rst_n`` | The sequencer, every register of the map   | ``coef_valid`` falls and stays low until the   |
+|                | (they live in ``core_clk``), the working   | next publish has completed in all eight        |
+|                | coefficients, the gradient and error       | partitions, and a stream in progress is cut.   |
+|                | state, the bank state (no bank complete)   | While the ``pclk`` side sees the core in       |
+|                | and the streamer. The sample FIFOs, the    | reset, every access completes with             |
+|                | feedback FIFO, the start toggle and the    | ``pslverr = 1``, ``prdata = 0`` and no effect. |
+|                | APB handshake are cleared on both sides,   | ``irq`` follows the cleared ``IRQ_STATUS``.    |
+|                | and a capture in progress ends in the      | ``pt_out`` keeps passing ``pt_in``.            |
+|                | ``smp_clk`` and ``fb_clk`` domains too.    |                                                |
+|                | The matrix and the snapshot SRAMs keep     |                                                |
+|                | their contents. The sample counters keep   |                                                |
+|                | running, so the offset and threshold found |                                                |
+|                | before stay valid and only need to be      |                                                |
+|                | written again.                             |                                                |
++----------------+--------------------------------------------+------------------------------------------------+
+| ``smp_rst_n``  | The capture controller, the ``smp_clk``    | A capture in progress is discarded and counted |
+|                | sample counter and the write side of every | (``COUNTS.DISCARDS``, ``STATUS`` bit 9,        |
+|                | sample FIFO. The core side clears the read | ``IRQ_STATUS`` bit 1) as soon as the core side |
+|                | sides and the start toggle.                | sees the reset. While it is asserted           |
+|                |                                            | ``tap_capture`` stays low and no sample is     |
+|                |                                            | taken. ``pt_out`` keeps passing ``pt_in``.     |
++----------------+--------------------------------------------+------------------------------------------------+
+| ``fb_rst_n``   | The feedback input, the window, the        | A capture in progress is discarded and counted |
+|                | ``fb_clk`` sample counter and the write    | when it completes or at the capture timeout.   |
+|                | side of the feedback FIFO. The core side   | While it is asserted no feedback word is       |
+|                | clears the read side.                      | taken.                                         |
++----------------+--------------------------------------------+------------------------------------------------+
+| ``presetn``    | The ``pclk`` half of the APB interface and | While it is asserted ``pready``, ``pslverr``,  |
+|                | the ``irq`` synchronizer. The registers    | ``prdata`` and ``irq`` are 0 and no access     |
+|                | keep their values.                         | completes. An access whose request had already |
+|                |                                            | reached the core side takes effect in full or  |
+|                |                                            | not at all.                                    |
++----------------+--------------------------------------------+------------------------------------------------+
+
+After ``smp_rst_n`` or ``fb_rst_n`` the sample counters start again, so the feedback
+offset and threshold must be found again (specification, *Setting the offset and the
+threshold*).
+
 Where requests meet
 ===================
 
@@ -382,8 +466,11 @@ Where the order is free, a testbench must accept either result.
 |                                      | that had already reached the partition may or may not have written |
 |                                      | the matrix, which the reset does not clear.                        |
 +--------------------------------------+--------------------------------------------------------------------+
-| ``smp_rst_n`` or ``fb_rst_n`` during | The capture is discarded and counted when the window ends or at    |
-| a capture                            | the capture timeout. The pass-through is not affected.             |
+| ``smp_rst_n`` during a capture       | The capture is discarded and counted as soon as the core side sees |
+|                                      | the reset. The pass-through is not affected.                       |
++--------------------------------------+--------------------------------------------------------------------+
+| ``fb_rst_n`` during a capture        | The capture is discarded and counted when it completes or at the   |
+|                                      | capture timeout. The pass-through is not affected.                 |
 +--------------------------------------+--------------------------------------------------------------------+
 | APB access in the first ``pclk``     | Completes normally.                                                |
 | cycle after ``presetn`` rises        |                                                                    |
@@ -535,3 +622,70 @@ Memories
   that meets it waits a cycle and retries.
 * Decorrelation matrix: one ``fakeregfile_64x64`` (one read and one write port),
   address ``8c + c'``, I in bits 17 to 0, Q in bits 49 to 32, other bits 0.
+
+Rules that no test covers
+=========================
+
+The testbench (``tb/``) was read against this specification. Every rule above is
+exercised by at least one run of ``tests/cases/bench_runs.txt``, by the coefficient
+port monitor or by the pass-through checker, except the ones below. Port timing is
+checked by the sign-off timing, not by the testbench, and the scan chains by the scan
+shift simulation.
+
++------------------------------------------------------------------+--------------------------------------------------+
+| Rule                                                             | Why it is not covered                            |
++==================================================================+==================================================+
+| A register access has at least 2 wait states.                    | The bench checks the upper bound of 4 only.      |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored.            | No run writes START during a capture or a pass.  |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``CONFIG``, ``FB_OFFSET`` or ``STAMP_THRESH`` written during a   | Every run writes them while the block is idle.   |
+| capture or the passes applies from the next point at which it is |                                                  |
+| read.                                                            |                                                  |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``CTRL.CLEAR_COUNTS`` or ``CLEAR_STAMPS`` in the cycle of a      | No run aims a clear at the cycle of an event.    |
+| counted event, either outcome.                                   |                                                  |
++------------------------------------------------------------------+--------------------------------------------------+
+| A W1C write to ``IRQ_STATUS`` in the cycle in which the same bit | No run aims the write at the cycle of the event. |
+| is set leaves the bit set.                                       |                                                  |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no effect.     | Every hold is released before the next is taken. |
++------------------------------------------------------------------+--------------------------------------------------+
+| The address registers (``MATRIX_ADDR``, ``COEF_ADDR``,           | Every access writes its address first.           |
+| ``SNAP_ADDR``) do not increment.                                 |                                                  |
++------------------------------------------------------------------+--------------------------------------------------+
+| A working tap written while idle appears in a snapshot only after| The runs compare the streams with the reference, |
+| the next pass's publish.                                         | but no run reads a snapshot between the write    |
+|                                                                  | and the next publish.                            |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``STATUS.PHASE`` reads 1 during a capture.                       | The bench reads the phase only during a pass and |
+|                                                                  | when idle.                                       |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``STATUS.FAULT`` and ``status_fault`` are set by an empty error  | Normal operation never raises them, and the      |
+| queue at a G slot, a queue overflow or a publish that has not    | bench checks only that ``FAULT`` stays 0.        |
+| ended before the next pass's first update. A publish that falls  |                                                  |
+| due while the previous one is still being written is skipped and |                                                  |
+| counted.                                                         |                                                  |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``CTRL.ABORT`` during the passes lets a publish in progress      | The abort run checks that no stream follows, not |
+| complete.                                                        | that a running publish ends.                     |
++------------------------------------------------------------------+--------------------------------------------------+
+| The streamer goes before a ``SNAP_I`` read on one partition's    | The runs check the data of both readers, not     |
+| readback port.                                                   | which one goes first.                            |
++------------------------------------------------------------------+--------------------------------------------------+
+| A ``MATRIX_Q`` write cut by ``core_rst_n`` may or may not have   | The reset sweep cuts writes to ``STAMP_THRESH``  |
+| written the matrix.                                              | only.                                            |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``fb_valid`` low outside a window has no effect.                 | Every gap run reaches into the window, and the   |
+|                                                                  | captures with it are discarded.                  |
++------------------------------------------------------------------+--------------------------------------------------+
+| ``test_mode`` changes only while every reset is asserted.        | A rule on the chip, and the bench never leaves   |
+|                                                                  | ``func``.                                        |
++------------------------------------------------------------------+--------------------------------------------------+
+| The partition's own guards: WRITE_H and WRITE_D ignored while a  | The top never sends these commands, and no       |
+| pass runs, ARM and PASS ignored while a pass runs, PASS ignored  | testbench drives the partition alone.            |
+| while a capture is armed and incomplete, PUBLISH ignored while a |                                                  |
+| publish runs, ARM while armed restarts at address 0, PASS with 0 |                                                  |
+| passes and op 7 do nothing, and words that arrive while the      |                                                  |
+| partition is not armed are dropped.                              |                                                  |
++------------------------------------------------------------------+--------------------------------------------------+

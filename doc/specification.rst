@@ -292,9 +292,15 @@ results.
 | 5 | not run     | fails the matrix read rate    | not supported            | not used       |
 +---+-------------+-------------------------------+--------------------------+----------------+
 
-The RTL's decorrelation order supports 1, 2 and 4 lanes. At ``L = 2`` the partition
-has 11,389 registers and 10,252 um2 of cells and macros, of which 6,926 um2 are
-standard cells, and 11.3% of its cells are SLVT.
+The RTL supports 1, 2 and 4 lanes, and 3 and 5 are rejected. In DEC the lanes take
+``L`` consecutive taps of one matrix word ``D[c][c']``, which only works when ``L``
+divides the 8 taps. At ``L = 3`` and 5 a group of lanes straddles two matrix words in
+one cycle, while the register file has one read port. The schedule check
+(``model/schedule.py``) passes ``L = 3`` only by allowing a second word to be held,
+which the RTL has no register for, and it fails ``L = 5`` on the matrix reads, which
+would need up to 27 words held at once. At ``L = 2`` the partition has 11,389
+registers and 10,252 um2 of cells and macros, of which 6,926 um2 are standard cells,
+and 11.3% of its cells are SLVT.
 
 Error loop
 ----------
@@ -438,20 +444,36 @@ The block has two modes:
   every SRAM clock pin, and every path between functional domains is timed for hold.
   Both clock pins of a partition carry ``scan_clk``.
 
-In shift the two partition clock pins are fed by trunks that branch from one point
-after the muxes and are matched to within 30 ps at each corner. The partition's shift
-constraints apply that 30 ps to its two clock ports in both directions, and flat
-timing at the top checks the real arrivals. ``scan_en`` is left free in the flow,
+In shift ``scan_clk`` is buffered once at the spine centre into the four muxes, which
+stand next to each other, so the four trees share the path up to that buffer. The two
+clock pins of a partition are fed by trunks that part at that buffer and are matched
+to within 30 ps at each corner. About 245 ps of those trunks at SS are not common to
+both pins, and their 5% derates add 24.5 ps at SS, 17.5 ps at TT and 13.5 ps at FF
+that the partition's own run does not see. The partition's shift constraints must
+therefore assume the match plus that OCV, about 55 ps, and be repaired against it,
+and flat timing at the top checks the real arrivals. The constraints of run 015 still
+assume 30 ps. ``pclk``'s and ``fb_clk``'s trees
+get root stages so that, at the registers of every crossing in shift, launch and
+capture clocks arrive within 30 ps of each other at every corner, and each crossing
+endpoint then needs about one delay cell. ``scan_en`` is left free in the flow,
 because a clock gate whose test enable is held at 1 passes no clock edge in the timer
-and would leave the gated registers unrepaired.
+and would leave the gated registers unrepaired. It is distributed by a scripted buffer
+tree from its north port, with one branch for each partition row, one for each
+pass-through bank and one for the other flops of the spine.
 
-The roots of ``core_clk`` and ``smp_clk`` sit at the spine centre. Each tree runs a
-balanced trunk along the spine to the eight partition clock pins, which lie at the
-same place on every copy, and to the top's own sinks. The top's tree is balanced
-against each partition's latency from its timing views. Port budgets count from the
-mean clock arrival at the port registers, so each interface's port registers sit at
-its pins and are clocked no more than 5% of the clock period away from that mean
-(37 ps for ``core_clk``, 102 ps for ``smp_clk``).
+The roots of ``core_clk`` and ``smp_clk`` sit at the spine centre, beside the clock
+muxes. Each trunk is a scripted structure, not left to the tree builder: a root buffer
+at the mux output, wires on the two top signal layers of the level (M6 and M7 at the
+top, M5 and M6 in a partition) at double width and spacing, repeaters at a spacing set
+from the measured stage delay, and an H-tree from the spine centre to the 16 partition
+clock pins with the same length and stage count for both clocks. The tree builder
+builds only the leaves below the trunk's taps. In a partition both clock pins sit side
+by side at the midpoint of the spine edge, and the ``smp_clk`` tree gets the same stage
+count as ``core_clk``, so that the two latencies from the pins agree within 20 ps at SS,
+TT and FF. The partition's timing views carry those latencies. The clock ports are
+placed as the interface specification gives (*Clock ports*). The insertion budget and
+the port register windows are derived below (*Clock insertion budget*, *Port register
+windows*).
 
 Clock gates use the ICGx1 cell behind a wrapper, with their test enable on
 ``scan_en``. Gated groups hold only data registers without reset (the capture write
@@ -500,41 +522,8 @@ Every control register clears in the first cycle of its reset, so no pipeline in
 a domain needs a longer reset than its crossings do. The APB bridge is the exception.
 It sees ``presetn`` through its synchronizer, so from power-up its ``pready`` and
 ``pslverr`` are known only from the fifth ``pclk`` edge of the reset on, and
-``presetn`` must last 5 cycles. No port accepts a transfer while
-the logic behind it is in reset. A reset of one domain alone has these effects:
-
-``core_rst_n``
-  Clears the sequencer, every APB register (they live in ``core_clk``), the working
-  coefficients, the gradient and error state, the bank state (no bank complete) and
-  the streamer. The sample FIFOs, the feedback FIFO, the start toggle and the APB
-  handshake are cleared on both sides, and a capture in progress ends in the
-  ``smp_clk`` and ``fb_clk`` domains as well. A stream in progress is cut, and
-  ``coef_valid`` stays low until the next publish completes in all eight partitions.
-  While the APB side sees the core in reset, every access completes with
-  ``pslverr = 1`` and no effect. The sample counters keep running, so the offset and
-  threshold found before stay valid and only need to be written again. The decorrelation
-  matrix and the snapshot SRAMs are not cleared, but both banks are marked incomplete.
-
-``smp_rst_n``
-  Clears the capture controller, the ``smp_clk`` sample counter and the write side of
-  every sample FIFO. The core side clears the read sides and the start toggle and, if
-  a capture is in progress, discards it (counted) as soon as the core side sees the reset. While
-  it is asserted ``tap_capture`` stays low and the partitions take no sample.
-
-``fb_rst_n``
-  Clears the feedback input, the window, the ``fb_clk`` sample counter and the write
-  side of the feedback FIFO. The core side clears the read side and discards a
-  capture in progress (counted) at the timeout. While it is asserted no feedback
-  word is taken.
-
-``presetn``
-  Returns the ``pclk`` half of the APB interface to idle and clears the ``irq``
-  synchronizer. The registers keep their values. While it is asserted ``pready``,
-  ``pslverr``, ``prdata`` and ``irq`` are 0. An access whose request had already
-  reached the core side takes effect in full or not at all.
-
-An access may start in the first cycle after any reset ends. The interface
-specification gives the outcome for each port.
+``presetn`` must last 5 cycles. What a reset of one domain alone does at the ports
+is given in the interface specification (*Resets*).
 
 Scan
 ====
@@ -593,11 +582,13 @@ spine is not a channel.
 Pass-through R1 and the feedback input sit at the west end of the spine, R2 and the
 coefficient port at the east end, and the adder tree, sequencer and APB at the centre.
 The port registers of the pass-through are kept in 20 um strips at the two ends of
-the spine, together with every cell between a port and its register. The APB, scan
-and ``core_clk`` pins (505 signals) enter at the centre of the north edge and run
-down the channel between ``u_group1`` and ``u_group2`` and on M7 over the partitions.
-The west edge carries 2,085 pins and the east edge 2,114, all within the spine's
-height. At every second M4 and M6 track the spine edge offers 2,367 pin places.
+the spine, together with every cell between a port and its register. The APB, scan,
+``core_clk`` and ``smp_clk`` pins (506 signals) enter at the centre of the north edge
+and run down the channel between ``u_group1`` and ``u_group2`` and on M7 over the
+partitions. The west edge carries 2,084 pins and the east edge 2,114, all within the
+spine's height. At every second M4 and M6 track the spine edge offers 2,367 pin places.
+The routed top of run 017 still has ``smp_clk`` on the west edge (505 pins on the north
+edge and 2,085 on the west), since the port moves with the clock closure.
 
 Macro orientation
 -----------------
@@ -684,10 +675,19 @@ over the partitions. M8 and M9 carry power.
 
 A partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top's grid has M8 and M9 straps over the whole die and M7 straps that reach
-each partition's M6 pins. Supply enters from bumps on a 50 um pitch for each rail,
-VDD and VSS interleaved, about 77 bumps per rail over the die. The IR check models
-each bump as source points on the M9 straps under its 16 um pad, not as one point,
-because a single point overstates the drop near each bump.
+each partition's M6 pins. The M8 and M9 straps are 1.6 um wide on an 8.0 um pitch for
+each rail. Supply enters from bumps on a checkerboard of VDD and VSS on a 25 um grid,
+so that each rail repeats every 50 um along a row or a column. Over the die that gives
+24 columns and 15 rows, 180 bumps for each rail. The IR check models each bump as
+source points on the M9 straps under its 16 um pad, not as one point, because a single
+point overstates the drop near each bump.
+
+Each SRAM and the register file get M5 straps of their own at a pitch that lands a via
+on every M4 supply stripe of the macro, and M6 straps over them, so that no macro hangs
+on the one or two partition straps that happen to cross it. The register file missed
+the partition's share without them (1.90% against 0.75%, run record 016, *Partition
+sign-off run*), because its M4 stripes reached the M6 pins only through the M5 straps
+that cross its 8.4 um width. The grid of run 015 has the core straps alone.
 
 Budgets
 =======
@@ -707,9 +707,9 @@ Budgets
 | Hold                       | SS, TT and FF in ``func`` and  | uncertainty 10 ps                                |
 |                            | ``shift``                      |                                                  |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Hold buffers and delay     | under 7% of standard-cell area | about 485 um2 per partition (7% of 6,926 um2),   |
-| cells                      | at each level                  | of which the SRAM inputs take an estimated 36 to |
-|                            |                                | 43%                                              |
+| Hold buffers and delay     | under 7% of standard-cell area | 625.4 um2 per partition and 547.7 um2 at the top |
+| cells                      | at each level and corner       | (*Hold budget* below)                            |
+|                            |                                |                                                  |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | SLVT                       | at most 28% of cells           | 11.3% after synthesis, 8.7% placed (runs 001,    |
 |                            |                                | 003)                                             |
@@ -721,7 +721,7 @@ Budgets
 |                            |                                | south edges (run 008)                            |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Clock insertion delay      | at most 650 ps                 | ``core_clk`` and ``smp_clk``, port to any        |
-|                            |                                | register or SRAM                                 |
+|                            |                                | register or SRAM, 150 + 200 + 250 + 50 ps at SS  |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Clock skew                 | 120 ps block-wide, 60 ps       | ``core_clk`` and ``smp_clk``                     |
 |                            | within a partition             |                                                  |
@@ -736,14 +736,15 @@ Budgets
 | Scan chains                | at most 600 flops, 540 planned | 24 per partition (at most 478 flops, run 003),   |
 |                            |                                | 16 at the top (at most 572 flops, run 013)       |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Static IR drop             | 3% per rail                    | 0.75% inside a partition (5.3 mV at 0.7 V),      |
+| Static IR drop             | 3% per rail                    | 0.75% inside a partition (5.25 mV at 0.7 V),     |
 |                            |                                | 2.25% from the bumps to the partition pins and   |
-|                            |                                | top cells (15.8 mV)                              |
+|                            |                                | top cells (15.75 mV)                             |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | SRAM power (estimate)      | 132 mW                         | 6 mW per 256x128 and 2 mW per other SRAM         |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Block power (estimate)     | 250 to 350 mW                  | 1.3 to 1.8 W/mm2 over the die, about 2.3 W/mm2   |
-|                            |                                | over a partition                                 |
+| Block power (estimate)     | 250 to 350 mW                  | 1.1 to 1.5 W/mm2 over the 0.236 mm2 die. One     |
+|                            |                                | partition took 55.1 mW on the workload, 3.1      |
+|                            |                                | W/mm2 over its area (run 016)                    |
 +----------------------------+--------------------------------+--------------------------------------------------+
 
 The sample FIFO is written once per ``smp_clk`` cycle during a capture and read once
@@ -752,11 +753,118 @@ cycle, 3 core cycles of synchronizer, one read and 3 ``smp_clk`` cycles of
 synchronizer, about 11.1 ns or 5.5 samples. Depth 8, the next power of two above 6,
 never fills at full rate. The feedback FIFO has the same rates and depth.
 
-The IR drop shares add, so the 3% limit is split between the levels. A partition is
-fed over all its M6 pins, and its share covers the drop from those pins to its cells.
-
 The SRAM figures are estimates, because the SRAM models are abstracts characterized
 at the typical corner only. The power estimate covers the SRAMs, about 99,000 flops at
 up to 1.35 GHz, 16 lanes that never idle during a pass, the bus wires, the clock
-trees and leakage. It is replaced by the sustained workload's power at the first
-routed run, and the M8 and M9 straps are widened if the drop needs it.
+trees and leakage. The partition's workload power replaced it at the first routed run,
+and eight partitions alone then come to 441 mW, above the estimate. The top's own power
+has not been measured on a workload at the specification's ``pclk`` (run record 018,
+*Top sign-off run*). The M8 and M9 straps are widened if the drop needs it.
+
+Clock insertion budget
+----------------------
+
+The insertion delay of ``core_clk`` and ``smp_clk`` is at most 650 ps at SS, from the
+clock port to the farthest register or SRAM clock pin. It is split into four segments.
+
+.. table:: Insertion budget at SS
+
+   +--------------------------------------------------+--------+------------------------------------------+
+   | Segment                                          | Budget | Set by                                   |
+   +==================================================+========+==========================================+
+   | Clock port to the tree root at the spine centre, | 150 ps | about 190 um of trunk from the north     |
+   | mux included                                     |        | centre to the spine centre               |
+   +--------------------------------------------------+--------+------------------------------------------+
+   | Root to every partition clock pin and to the     | 200 ps | H-tree to 16 pins, the farthest about    |
+   | top's own leaf buffers                           |        | 290 um away                              |
+   +--------------------------------------------------+--------+------------------------------------------+
+   | Partition clock pin to its registers and SRAMs   | 250 ps | the partition's own tree                 |
+   +--------------------------------------------------+--------+------------------------------------------+
+   | Reserve                                          | 50 ps  |                                          |
+   +--------------------------------------------------+--------+------------------------------------------+
+   | Total                                            | 650 ps |                                          |
+   +--------------------------------------------------+--------+------------------------------------------+
+
+The first segment is why ``smp_clk`` enters at the north centre beside ``core_clk``. From
+its old place on the west edge its trunk to the root was about 307 um against 190 um, and
+the two trunks to every partition had different shapes. The design review found the first
+segment about 20 ps over its 150 ps, which the reserve covers.
+
+The top's own registers are balanced to the partitions' registers, not to the partition
+pins. Each leaf tap of the top gets a delay segment equal to the partition's internal
+latency at each corner, built of the same buffer types, so that it tracks across corners.
+Without it the top's registers arrive after one leaf stage (about 75 ps) and the
+partitions' registers after 250 ps, so the top's registers would be about 175 ps early.
+That breaks the 120 ps block skew and misses hold by about 85 ps at FF on every path from
+a top output register into a partition.
+
+In the first full pass the partition's tree took 349 ps and the whole insertion was
+766.8 ps on ``core_clk`` and 758.8 ps on ``smp_clk`` at SS (run records 015, *Partition
+clock tree and routing*, and 017, *Top clock tree and routing*).
+
+Port register windows
+---------------------
+
+Port budgets count from the mean clock arrival at each interface's port registers. The
+sign-off check allows the registers 5% of the period around that mean, which is 37.0 ps
+for ``core_clk``, 101.7 ps for ``smp_clk`` and ``fb_clk`` and 500 ps for ``pclk``. Hold
+at the ports allows less at FF. Each bank of port registers (R1 at the west, R2 at the
+east, the coefficient and the feedback registers) is fed by its own trunk branch from
+the split at the root, so about 249 ps of its clock path is not common with the
+reference, and its 5% derates give 24.9 ps of OCV at FF. An input bank (``pt_in``,
+``fb_data``, ``coef_ready``) then has about +1 ps of hold slack at zero offset and may
+be clocked at most about 1 ps late. An output bank (``pt_out``, ``coef_data``) has about
++18 ps and may be clocked at most about 18 ps early.
+
+Each bank's window is therefore set from FF hold against all three references that it
+meets: the top's own run, which takes the mean over the top's registers, flat timing,
+which takes it over every register, and shift. ``coef_ready`` gets one delay cell rather
+than a move of the coefficient bank. One delay cell per ``pt_in`` bit, about 120 um2 for
+the 2,048 bits, is the fallback for the pass-through.
+
+Hold budget
+-----------
+
+Hold buffers and delay cells stay under 7% of the standard-cell area at each level and
+each corner. With ``H`` the hold cells and ``A`` all other standard cells::
+
+    H / (A + H) < 0.07,   so   H < 0.07 / 0.93 x A
+
+.. table:: Hold allowance, with the other cells of runs 015 and 017
+
+   +-----------------+-----------+-----------------+----------------------------+----------------------+
+   | Level           | A (um2)   | Allowance (um2) | Mean cell there (um2)      | Cells in the         |
+   |                 |           |                 |                            | allowance            |
+   +=================+===========+=================+============================+======================+
+   | ``chain_group`` | 8,308.6   | 625.4           | 0.0835                     | about 7,490          |
+   +-----------------+-----------+-----------------+----------------------------+----------------------+
+   | ``skimmer_cal`` | 7,277.1   | 547.7           | 0.1003                     | about 5,460          |
+   +-----------------+-----------+-----------------+----------------------------+----------------------+
+
+Every repair counts against the allowance. Crossings, short scan links (the chains are
+ordered by leaf clock net) and port paths are the only places where hold cells are
+expected. In the first full pass the partition used 458.0 um2 (5.22%) and the top
+1,921.7 um2 (20.89%), 3.5 times its allowance (run records 015 and 017).
+
+Supply
+------
+
+The static drop is at most 3% of the supply on each rail, counted from the bumps to every
+cell. The drops of the two levels add, so the limit is shared:
+
+.. table:: Static drop per rail
+
+   +-----------------------------------------------+-------+--------------+
+   | Part of the path                              | Share | At 0.7 V     |
+   +===============================================+=======+==============+
+   | Inside a partition, from its M6 pins          | 0.75% | 5.25 mV      |
+   +-----------------------------------------------+-------+--------------+
+   | Bumps to the partition pins and the top cells | 2.25% | 15.75 mV     |
+   +-----------------------------------------------+-------+--------------+
+   | Total                                         | 3%    | 21.0 mV      |
+   +-----------------------------------------------+-------+--------------+
+
+A partition is fed over all its M6 strap pins, so its share covers its own grid only.
+The top's share holds only with each bump modelled as points under its 16 um pad, which
+gave 1.3% at 1.6 W/mm2 against 2.7% with one point per bump (design review, DR-4). None
+of the 3% is left above the bumps, so the chip must deliver the full supply there.
