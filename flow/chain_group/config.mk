@@ -83,6 +83,7 @@ CLOCK_CELLS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
 export CTS_ARGS = -max_skew 30 -max_slew 50 -sink_clustering_size 32 \
   -buf_list "$(foreach cell,$(CLOCK_CELLS),$(cell)_ASAP7_75t_SL)" -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/common/scan_reorder.tcl
 export BARE_PORTS_TCL = $(PROJECT_DIR)/flow/common/bare_ports.tcl
 export BARE_PORT_BUFFER = BUFx2_ASAP7_75t_R

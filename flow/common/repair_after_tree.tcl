@@ -36,8 +36,14 @@ source $::env(BARE_PORTS_TCL)
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup at the slow corner and hold at every corner, in both modes
-repair_timing_helper
+# Repair setup at the slow corner, then hold at every corner, in both modes
+# Hold repair alone may use the delay cells, which give a port path its few tens of ps in one
+# cell. Every other step keeps them barred, since as buffers they are slow and small.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 estimate_parasitics -placement
 

@@ -69,6 +69,12 @@ export DONT_BUFFER_PORTS = 1
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
+# scan_en gets a buffer tree of its own after the port buffers: a branch for each row of
+# partitions, each port register bank and the rest of the spine, leaves of 24 scan enables.
+export SCAN_ENABLE_BRANCH_CELL = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_LEAF_CELL = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_LEAF_SIZE = 24
+
 # Repair timing after placement and report it
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
@@ -77,13 +83,37 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # Clock tree
-# The roots sit at the spine centre (macro_place.tcl). Timing is repaired after the tree by our
-# own step, which first reads the SDC again so that the port budgets count from the tree's mean
-# arrival, and orders the scan chains by leaf clock net.
+# clock_trunk.tcl builds the trunks by script: repeaters from each clock port to its mux at the
+# spine centre, a root buffer after each mux, and for core_clk and smp_clk an H-tree to the
+# partition pins with a segment to the top's registers of each column. The tree builder builds
+# only below the trunks, in SLVT. clock_balance.tcl then pads each column's segment until the
+# top's registers arrive with the partitions' registers, and pads pclk's and fb_clk's roots
+# until their registers arrive with them too, counted from the muxes. Timing is repaired after
+# the tree by our own step, which first reads the SDC again so that the port budgets count from
+# the tree's mean arrival, and orders the scan chains by leaf clock net.
 export LEVEL_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_after_tree.tcl
+export CLOCK_TRUNK_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_REPEATER_SPACING = 100
+export CLOCK_PAD_CELL = BUFx6f_ASAP7_75t_SL
+export CLOCK_PAD_STEP = 12
+export PARTITION_LATENCY = $(PARTITION_VIEWS)/chain_group_SS.latency
+# Port register banks take offsets from the partitions' registers (ps at SS; pads of the same
+# cells scale with the corner). The pass-through input bank goes early, for pt_in's hold
+# against the register nearest the mean over the top's registers, from which the port budgets
+# count, and the 120 ps block skew bounds how far. Run 022 measured pt_in hold at -10.8 ps in
+# func and -25.7 ps in shift at FF with the bank 60 ps early, and hold repair then took 2.6
+# cells a bit; with the bank 130 ps early it took none, but the block skew was 146 ps. The
+# feedback input bank, on fb_clk, which no skew limit covers, goes further.
+export CLOCK_BANK_OFFSETS = smp_clk:west_ports -95 smp_clk:east_ports 0 fb_clk:west_ports -100
+CLOCK_CELLS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -max_skew 25 -max_slew 50 -sink_clustering_size 32 \
+  -buf_list "$(foreach cell,$(CLOCK_CELLS),$(cell)_ASAP7_75t_SL)" -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/common/scan_reorder.tcl
 export BARE_PORTS_TCL = $(PROJECT_DIR)/flow/common/bare_ports.tcl
 export BARE_PORT_BUFFER = BUFx2_ASAP7_75t_R

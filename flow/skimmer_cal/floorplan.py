@@ -26,10 +26,10 @@ CORE_MARGIN = 4.05
 # edge of each port
 EDGE_OF_PORT = [
     (r"pt_in", "west"),
-    (r"smp_(clk|rst_n)|fb_.*", "west"),
+    (r"smp_rst_n|fb_.*", "west"),
     (r"pt_out", "east"),
     (r"coef_.*", "east"),
-    (r"core_(clk|rst_n)|pclk|presetn|p(addr|sel|enable|write|wdata|rdata|ready|slverr)|irq", "north"),
+    (r"core_(clk|rst_n)|smp_clk|pclk|presetn|p(addr|sel|enable|write|wdata|rdata|ready|slverr)|irq", "north"),
     (r"scan_.*|test_mode", "north"),
 ]
 
@@ -169,7 +169,7 @@ def order_north(names):
     apb_in = ["pclk", "presetn", "psel", "penable", "pwrite"] + [f"paddr[{i}]" for i in range(12)]
     apb_in += [f"pwdata[{i}]" for i in range(32)]
     apb_out = ["pready", "pslverr", "irq"] + [f"prdata[{i}]" for i in range(32)]
-    centre = ["core_rst_n", "core_clk", "scan_clk", "scan_en", "test_mode"]
+    centre = ["core_rst_n", "smp_clk", "core_clk", "scan_clk", "scan_en", "test_mode"]
     order = scan_of([0, 4, 1, 5, 192]) + apb_in + centre + apb_out + scan_of([200, 6, 2, 7, 3])
     missing = sorted(set(names) - set(order))
     extra = sorted(set(order) - set(names))
@@ -206,7 +206,7 @@ def plan_pins(block, outline):
     # west and east pins on alternate M4 and M6 tracks within the spine
     low, high = outline["spine"][0] + 1.0, outline["spine"][1] - 1.0
     slots = sorted(tracks("M4", low, high, 2) + tracks("M6", low, high, 2), reverse=True)
-    west = order_side(by_edge["west"], "pt_in", ["smp_clk", "smp_rst_n", "fb_clk", "fb_rst_n", "fb_valid", "fb_data"])
+    west = order_side(by_edge["west"], "pt_in", ["smp_rst_n", "fb_clk", "fb_rst_n", "fb_valid", "fb_data"])
     east = order_side(by_edge["east"], "pt_out", ["coef_valid", "coef_ready", "coef_data"])
 
     # north pins on alternate M7 tracks centred on the die

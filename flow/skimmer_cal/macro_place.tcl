@@ -14,39 +14,36 @@ foreach group [[ord::get_db_block] getGroups] {
   puts "region [$group getName]: [llength [$group getInsts]] instances"
 }
 
-# Place the clock roots at the spine centre
-# core_clk and smp_clk reach the partitions through a mux each, which takes scan_clk in test
-# mode. Each mux is fixed at the centre of the spine, so that its tree runs equally far to both
-# rows of partitions and to both ends of the spine.
+# Place the four clock muxes side by side at the spine centre
+# Each functional clock reaches its tree through a mux that takes scan_clk in test mode. With
+# the muxes together, the four trees share scan_clk up to one buffer in shift, and core_clk's
+# and smp_clk's trunks run equally far to both rows of partitions and to both ends of the spine.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set partition ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "chain_group"} { set partition $inst; break }
-}
-if {$partition eq ""} {
-  utl::error FLW 931 "clock roots: no chain_group instance"
-}
-set step [expr {2 * [$block getDefUnits]}]
-set offset 0
-foreach clock_pin {core_clk smp_clk} {
-  # find the cell that drives the partition's clock pin
-  set net [[$partition findITerm $clock_pin] getNet]
-  set root ""
-  foreach pin [$net getITerms] {
-    if {[$pin getIoType] eq "OUTPUT"} { set root [$pin getInst] }
+set scan_net [[$block findBTerm scan_clk] getNet]
+set halo [expr {3 * $dbu}]
+set step [expr {2 * $dbu}]
+set offset [expr {-3 * $step / 2}]
+foreach clock {core_clk smp_clk fb_clk pclk} {
+  # find the cell that both the clock port and scan_clk reach
+  set mux ""
+  foreach pin [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$pin getInst]
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq $scan_net} { set mux $inst }
+    }
   }
-  if {$root eq "" || [[$root getMaster] isBlock]} {
-    utl::error FLW 932 "clock roots: no cell drives $clock_pin of [$partition getName]"
+  if {$mux eq ""} {
+    utl::error FLW 932 "clock muxes: no cell takes both $clock and scan_clk"
   }
 
   # snap to the row and site under the centre, on a row clear of every macro's halo
-  # The taps step cuts no row that holds a fixed cell, so the root's row must not pass a halo.
+  # The taps step cuts no row that holds a fixed cell, so the mux's row must not pass a halo.
   set x [expr {$centre_x + $offset}]
   set y $centre_y
-  set halo [expr {3 * [$block getDefUnits]}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -60,11 +57,11 @@ foreach clock_pin {core_clk smp_clk} {
     set site_width [[$row getSite] getWidth]
     set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
     set y [$box yMin]
-    $root setOrient [$row getOrient]
+    $mux setOrient [$row getOrient]
     break
   }
-  $root setLocation $x $y
-  $root setPlacementStatus FIRM
-  puts "clock root of $clock_pin: [$root getName] ([[$root getMaster] getName]) at [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]"
+  $mux setLocation $x $y
+  $mux setPlacementStatus FIRM
+  puts "clock mux of $clock: [$mux getName] ([[$mux getMaster] getName]) at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
   incr offset $step
 }

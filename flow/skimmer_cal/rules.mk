@@ -49,7 +49,7 @@ skimmer_cal_FLOW_SETTINGS = \
   PARTITION_VIEWS=$(abspath $(SKIMMER_CAL_PARTITION_VIEWS)) \
   PARTITION_LEF=$(abspath $(SKIMMER_CAL_PARTITION_LEF)) \
   PARTITION_GDS=$(abspath $(SKIMMER_CAL_PARTITION_GDS)) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL* *_ASAP7_75t_SL'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 SKIMMER_CAL_PLACE := $(BUILD)/skimmer_cal/place
 SKIMMER_CAL_RESULTS := $(call RESULTS,skimmer_cal)
@@ -66,15 +66,18 @@ $(eval $(call stage,skimmer_cal,floorplan,do-1_synth do-2_1_floorplan do-2_2_flo
 
 # Placement, scan stitching, port buffers, repair, detailed placement and timing repair
 $(eval $(call stage,skimmer_cal,placed,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,3_6_place_repair_timing.odb,\
-  flow/skimmer_cal/global_place.tcl flow/common/scan_stitch.tcl flow/skimmer_cal/port_buffers.tcl flow/skimmer_cal/report_placed.tcl,\
+  flow/skimmer_cal/global_place.tcl flow/common/scan_stitch.tcl flow/skimmer_cal/port_buffers.tcl flow/skimmer_cal/scan_enable_tree.tcl \
+  flow/skimmer_cal/report_placed.tcl,\
   $(SKIMMER_CAL_PLACE)/floorplan.def))
 
 # Clock tree, with timing repaired after it
 # The tree is built at the slow corner alone; repair_after_tree.tcl then repairs at every corner.
 $(eval $(call stage,skimmer_cal,cts,do-4_1_cts,4_cts.odb,\
-  flow/common/clock_tree.tcl flow/common/repair_after_tree.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/skimmer_cal_shift.sdc,\
+  flow/common/clock_tree.tcl flow/common/clock_cells.tcl flow/common/clock_after_tree.tcl flow/skimmer_cal/clock_trunk.tcl \
+  flow/skimmer_cal/clock_balance.tcl $(SKIMMER_CAL_PARTITION_VIEWS)/chain_group_SS.latency \
+  flow/common/repair_after_tree.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/skimmer_cal_shift.sdc,\
   $(SKIMMER_CAL_PLACE)/placed.def,,\
-  CORNERS=,\
+  CORNERS= DONT_USE_CELLS='$(CLOCK_DONT_USE)',\
   $$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/common/repair_after_tree.tcl) RUN_LOG_NAME_STEM=4_2_repair \
     > $(BUILD)/skimmer_cal/place/repair.log 2>&1 || { tail -40 $(BUILD)/skimmer_cal/place/repair.log; exit 1; }))
 

@@ -1,0 +1,151 @@
+# scan_en buffer tree
+
+# The flow sources this inside a procedure; these names are shared with the procedures below.
+global branch_cell leaf_cell leaf_size
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set branch_cell $::env(SCAN_ENABLE_BRANCH_CELL)
+set leaf_cell $::env(SCAN_ENABLE_LEAF_CELL)
+set leaf_size $::env(SCAN_ENABLE_LEAF_SIZE)
+
+# Find the net behind the port's buffer
+set net [[$block findBTerm scan_en] getNet]
+set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set port_buffer [[lindex $loads 0] getInst]
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+}
+
+# Take out the buffers that placement put on the net, and hang their loads on the net again
+# Timing-driven placement buffers the net as a signal, which left the slew at the pass-through
+# registers' scan enables over the limit.
+set removed 0
+set pending [list $net]
+set sinks {}
+while {[llength $pending]} {
+  set current [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$current getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && $current ne [[$block findBTerm scan_en] getNet]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+      lappend buffers $inst
+    } elseif {[string match INV* [[$inst getMaster] getName]]} {
+      utl::error FLW 951 "scan_en tree: inverter [$inst getName] on the net"
+    } elseif {$current ne $net} {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $net
+}
+foreach inst [expr {[info exists buffers] ? $buffers : {}}] {
+  set output ""
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal]} { set output [$other getNet] }
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "" && ![llength [$output getITerms]]} {
+    odb::dbNet_destroy $output
+  }
+  incr removed
+}
+puts "scan_en tree: [llength $sinks] loads taken off $removed buffers"
+
+# Return a pin's place in microns
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Return the centre of some pins
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Put a buffer at the centre of some pins, driving them, and return its input pin
+proc drive {iterms cell name} {
+  set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set inst [insert_buffer -load_pins $pins -buffer_cell $cell -location [centre_of $iterms] -buffer_name $name -net_name ${name}_net]
+  set inst [[ord::get_db_block] findInst [get_name $inst]]
+  $inst setPlacementStatus PLACED
+  incr ::scan_enable_buffers
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+}
+
+# Build a tree over some pins: leaves drive small clusters, each node drives four subtrees
+# The pins are split in halves along the longer side of their box, twice a level.
+proc build {iterms name} {
+  if {[llength $iterms] <= $::leaf_size} {
+    return [drive $iterms $::leaf_cell ${name}_leaf]
+  }
+  set groups [list $iterms]
+  for {set round 0} {$round < 2} {incr round} {
+    set split {}
+    foreach group $groups {
+      set points [lmap iterm $group { list {*}[pin_point $iterm] $iterm }]
+      set xs [lmap point $points { lindex $point 0 }]
+      set ys [lmap point $points { lindex $point 1 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lmap point [lsort -real -index $axis $points] { lindex $point 2 }]
+      set half [expr {[llength $sorted] / 2}]
+      lappend split [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set groups $split
+  }
+  set inputs [lmap group $groups { expr {[llength $group] ? [build $group $name] : [continue]} }]
+  return [drive $inputs $::branch_cell ${name}_node]
+}
+
+# Sort the loads into branches: each row of partitions, each port register bank, the spine
+set core [$block getCoreArea]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set branches [dict create north {} south {} west_ports {} east_ports {} spine {}]
+foreach iterm [$net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend branches [expr {[$box yMin] > $centre_y ? "north" : "south"}] $iterm
+  } elseif {[$inst getGroup] ne "NULL" && [dict exists $branches [[$inst getGroup] getName]]} {
+    dict lappend branches [[$inst getGroup] getName] $iterm
+  } else {
+    dict lappend branches spine $iterm
+  }
+}
+
+# Build each branch, then one buffer below the port that drives the branches
+set ::scan_enable_buffers 0
+set inputs {}
+dict for {branch iterms} $branches {
+  if {![llength $iterms]} continue
+  lappend inputs [build $iterms scan_en_$branch]
+  puts "scan_en tree: $branch branch with [llength $iterms] loads"
+}
+drive $inputs $branch_cell scan_en_root
+puts "scan_en tree: $::scan_enable_buffers buffers"
