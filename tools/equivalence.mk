@@ -70,3 +70,43 @@ equivalence-placed-chain_group: equivalence-chain_group
 	  --clocks '$(equivalence_chain_group_CLOCKS)' --libraries '$(equivalence_chain_group_LIBS)' \
 	  --remove-ports scan_out --drop-cells TAPCELL_ASAP7_75t_R --constants scan_en=0 \
 	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
+
+# Routed netlists against their synthesized netlists
+# The hand-off netlist of each level (after the ECO stage) is proved against the synthesized
+# netlist, which the check above proves against the RTL. Registers pair by name. Scan is
+# stitched, so scan_en is held at 0 and the scan outputs come off both sides. Tap, fill and
+# decap cells go from the copy, and clock, hold and port buffers count as logic. At the top the
+# partitions are boxes, declared from the RTL header by the top's first proof. The layout is not
+# rebuilt here: run final-LEVEL first.
+EQUIVALENCE_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
+equivalence_routed_chain_group_BOXES_FILE :=
+equivalence_routed_skimmer_cal_BOXES_FILE = $(BUILD)/skimmer_cal/equivalence/inputs/reference.v.boxes
+
+# $(call equivalence_routed_run,LEVEL,NETLIST,WORK,EXPECT,LABEL)
+define equivalence_routed_run
+@SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) bash $(EQUIVALENCE_CHECK) \
+	  --level $(1) --label "$(5)" --top $($(1)_TOP) \
+	  --golden-netlist $(BUILD)/$(1)/synth/$(1).v --netlist $(2) --work $(3) --expect $(4) \
+	  $(if $(equivalence_routed_$(1)_BOXES_FILE),--boxes-file $(equivalence_routed_$(1)_BOXES_FILE)) \
+	  --clocks '$(equivalence_$(1)_CLOCKS)' --libraries '$(equivalence_$(1)_LIBS)' \
+	  --remove-ports scan_out --drop-cells '$(EQUIVALENCE_PHYSICAL_CELLS)' --constants scan_en=0 \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
+endef
+
+# Check of one level's routed netlist, and of a copy with one gate swapped
+# The altered copy reads the box file of an earlier equivalence-skimmer_cal, and fails without it.
+define equivalence_routed
+.PHONY: equivalence-routed-$(1) equivalence-routed-fault-$(1)
+equivalence-routed-$(1): equivalence-$(1)
+	@test -f $$(BUILD)/$(1)/final/$(1).v || { echo "equivalence of routed $(1): FAIL: no $$(BUILD)/$(1)/final/$(1).v"; exit 1; }
+	$$(call equivalence_routed_run,$(1),$$(BUILD)/$(1)/final/$(1).v,$$(BUILD)/$(1)/equivalence/routed,pass,equivalence of routed $(1))
+
+equivalence-routed-fault-$(1):
+	@test -f $$(BUILD)/$(1)/final/$(1).v || { echo "equivalence of routed $(1): FAIL: no $$(BUILD)/$(1)/final/$(1).v"; exit 1; }
+	@mkdir -p $$(BUILD)/$(1)/equivalence/routed_fault
+	@$$(PYTHON) $$(EQUIVALENCE_FAULT) --netlist $$(BUILD)/$(1)/final/$(1).v --out $$(BUILD)/$(1)/equivalence/routed_fault/$(1).v
+	$$(call equivalence_routed_run,$(1),$$(BUILD)/$(1)/equivalence/routed_fault/$(1).v,$$(BUILD)/$(1)/equivalence/routed_fault,fail,equivalence of routed $(1))
+endef
+
+$(eval $(call equivalence_routed,chain_group))
+$(eval $(call equivalence_routed,skimmer_cal))

@@ -5,7 +5,7 @@ set -o errexit -o nounset -o pipefail
 
 usage() {
   echo "usage: $0 --level NAME --top MODULE --netlist FILE --work DIR --clocks 'A B' --libraries 'L..'"
-  echo "          (--sources 'S..' [--boxes 'M..'] | --golden-netlist FILE)"
+  echo "          (--sources 'S..' [--boxes 'M..'] | --golden-netlist FILE [--boxes-file FILE])"
   echo "          [--remove-ports 'P..'] [--drop-cells 'C..'] [--constants 'NAME=0 ..']"
   echo "          [--threads N] [--budget SECONDS] [--expect pass|fail] [--label TEXT]"
   exit 4
@@ -20,6 +20,7 @@ libraries=""
 sources=""
 boxes=""
 golden_netlist=""
+boxes_file=""
 remove_ports=""
 drop_cells=""
 constants=""
@@ -39,6 +40,7 @@ while [[ $# -gt 0 ]]; do
     --sources) sources=$2 ;;
     --boxes) boxes=$2 ;;
     --golden-netlist) golden_netlist=$2 ;;
+    --boxes-file) boxes_file=$2 ;;
     --remove-ports) remove_ports=$2 ;;
     --drop-cells) drop_cells=$2 ;;
     --constants) constants=$2 ;;
@@ -75,6 +77,9 @@ netlist=$(realpath -e "$netlist") || fail "no netlist $netlist"
 if [[ -n $golden_netlist ]]; then
   golden_netlist=$(realpath -e "$golden_netlist") || fail "no netlist $golden_netlist"
 fi
+if [[ -n $boxes_file ]]; then
+  boxes_file=$(realpath -e "$boxes_file") || fail "no box file $boxes_file"
+fi
 real_libraries=()
 for library in $libraries; do
   resolved=$(realpath -e "$library") || fail "no library $library"
@@ -95,7 +100,9 @@ copy_netlist() {
   for port in $remove_ports; do
     options+=(--remove-port "$port")
   done
-  for cell in $drop_cells; do
+  local patterns
+  read -r -a patterns <<< "$drop_cells"
+  for cell in "${patterns[@]}"; do
     options+=(--drop-cell "$cell")
   done
   if [[ -z $remove_ports && -z $drop_cells ]]; then
@@ -112,6 +119,12 @@ if [[ -n $golden_netlist ]]; then
   copy_netlist "$golden_netlist" "$work/inputs/golden.v"
   golden_inputs="['inputs/golden.v']"
   candidate_inputs="['inputs/netlist.v']"
+  # Boxes are declared once and read on both sides
+  if [[ -n $boxes_file ]]; then
+    cp -f "$boxes_file" "$work/inputs/boxes.v"
+    golden_inputs="['inputs/golden.v', 'inputs/boxes.v']"
+    candidate_inputs="['inputs/netlist.v', 'inputs/boxes.v']"
+  fi
 else
   echo "$label: reference of $top from ${#real_sources[@]} sources"
   reference_options=(--top "$top" --ignore-assertions --threads "$threads"

@@ -31,13 +31,15 @@ def remove_ports(text, top, ports):
 
 
 def drop_cells(text, cells):
-    # Only instances without any connection go, so no logic can be lost with them.
+    # Only instances without any connection go, so no logic can be lost with them. A cell name
+    # may be a glob pattern, such as DECAP*.
     dropped = {}
     for cell in cells:
-        pattern = re.compile(r"^\s*" + re.escape(cell) + r"\s+\S+\s*\(\s*\)\s*;\s*\n", re.MULTILINE)
+        name = re.escape(cell).replace(r"\*", r"\S*").replace(r"\?", r"\S")
+        pattern = re.compile(r"^\s*(?:" + name + r")\s+\S+\s*\(\s*\)\s*;\s*\n", re.MULTILINE)
         text, count = pattern.subn("", text)
         dropped[cell] = count
-        if re.search(r"^\s*" + re.escape(cell) + r"\s", text, re.MULTILINE):
+        if re.search(r"^\s*(?:" + name + r")\s", text, re.MULTILINE):
             sys.exit(f"placed netlist: an instance of {cell} has connections and cannot be dropped")
     return text, dropped
 
