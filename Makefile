@@ -134,11 +134,11 @@ include flow/common/handoff.mk
 # Routed slack at every corner in both modes, and the router's DRC, against signoff/pending
 check-routed-chain_group: $(BUILD)/chain_group/final/chain_group.def
 	$(PYTHON) scripts/check_routed.py --level chain_group --report $(call REPORTS,chain_group)/final_wns.txt \
-	  --drc $(call REPORTS,chain_group)/5_route_drc.rpt
+	  --drc $(call REPORTS,chain_group)/6_eco_drc.rpt
 
 check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 	$(PYTHON) scripts/check_routed.py --level skimmer_cal --report $(call REPORTS,skimmer_cal)/final_wns.txt \
-	  --drc $(call REPORTS,skimmer_cal)/5_route_drc.rpt
+	  --drc $(call REPORTS,skimmer_cal)/6_eco_drc.rpt
 
 # Sign-off of both levels
 # Builds both levels to GDS, runs the sign-off command on the partition and then on the top,

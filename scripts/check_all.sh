@@ -112,6 +112,8 @@ partition_checks() {
   step scan-shift-tests python3 -m pytest -q -p no:cacheprovider -m layout scripts/test_scan_shift.py
   step equivalence-chain_group make equivalence-chain_group
   step equivalence-placed-chain_group make equivalence-placed-chain_group
+  step equivalence-routed-chain_group make "${PARTITION_BUILT[@]}" equivalence-routed-chain_group
+  step equivalence-routed-fault-chain_group make "${PARTITION_BUILT[@]}" equivalence-routed-fault-chain_group
   step implementation-chain_group make check-implementation-chain_group
 }
 
@@ -135,6 +137,8 @@ top_placement_checks() {
 top_routed_checks() {
   step routed-skimmer_cal make "${PARTITION_BUILT[@]}" check-routed-skimmer_cal
   step scan-shift-skimmer_cal make scan-shift-skimmer_cal
+  step equivalence-routed-skimmer_cal make "${PARTITION_BUILT[@]}" equivalence-routed-skimmer_cal
+  step equivalence-routed-fault-skimmer_cal make "${PARTITION_BUILT[@]}" equivalence-routed-fault-skimmer_cal
 }
 
 # The other groups have ended by the time the top is routed, so its sessions get most of the
@@ -148,7 +152,8 @@ top_layout() {
   step flow-placed-skimmer_cal make "${PARTITION_BUILT[@]}" early-def-skimmer_cal
   if ! passed flow-placed-skimmer_cal; then
     not_run flow-placed-skimmer_cal early-skimmer_cal flow-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal \
-      routed-skimmer_cal scan-shift-skimmer_cal implementation-skimmer_cal
+      routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal \
+      implementation-skimmer_cal
     return
   fi
   start_group top-early top_early
@@ -159,7 +164,8 @@ top_layout() {
     top_routed_checks
   else
     top_placement_checks
-    not_run flow-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal implementation-skimmer_cal
+    not_run flow-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal \
+      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal
   fi
   join_groups
 }
@@ -174,7 +180,8 @@ layout_checks() {
     start_group partition-checks partition_checks
   else
     not_run flow-chain_group early-chain_group floorplan-chain_group slack-chain_group routed-chain_group \
-      scan-shift-chain_group scan-shift-tests equivalence-chain_group equivalence-placed-chain_group implementation-chain_group
+      scan-shift-chain_group scan-shift-tests equivalence-chain_group equivalence-placed-chain_group \
+      equivalence-routed-chain_group equivalence-routed-fault-chain_group implementation-chain_group
   fi
   if passed synth-skimmer_cal; then
     start_group top-netlist top_netlist_checks
@@ -182,7 +189,7 @@ layout_checks() {
   else
     not_run synth-skimmer_cal reset-x-netlist equivalence-skimmer_cal equivalence-fault-skimmer_cal flow-placed-skimmer_cal \
       flow-skimmer_cal early-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal \
-      implementation-skimmer_cal
+      equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal implementation-skimmer_cal
   fi
   join_groups
 }

@@ -105,17 +105,17 @@ cts-chain_group: $(CHAIN_GROUP_PLACE)/cts.def
 
 route-chain_group: $(CHAIN_GROUP_PLACE)/route.def
 
-# Hand-off files of the routed partition
+# Hand-off files of the routed partition, from the ECO stage
 CHAIN_GROUP_FINAL := $(BUILD)/chain_group/final
 CHAIN_GROUP_FINAL_FILES := $(addprefix $(CHAIN_GROUP_FINAL)/chain_group,.def .gds .v .spef .sdc)
 final-chain_group: $(CHAIN_GROUP_FINAL_FILES)
 
-$(CHAIN_GROUP_FINAL_FILES) &: $(CHAIN_GROUP_PLACE)/final.def
+$(CHAIN_GROUP_FINAL_FILES) &: $(CHAIN_GROUP_PLACE)/eco.def
 	@mkdir -p $(CHAIN_GROUP_FINAL)
-	cp -f $(CHAIN_GROUP_RESULTS)/6_final.gds $(CHAIN_GROUP_FINAL)/chain_group.gds
-	cp -f $(CHAIN_GROUP_RESULTS)/6_final.v $(CHAIN_GROUP_FINAL)/chain_group.v
-	cp -f $(CHAIN_GROUP_RESULTS)/6_final.spef $(CHAIN_GROUP_FINAL)/chain_group.spef
-	cp -f $(CHAIN_GROUP_RESULTS)/6_final.sdc $(CHAIN_GROUP_FINAL)/chain_group.sdc
+	cp -f $(CHAIN_GROUP_RESULTS)/6_eco.gds $(CHAIN_GROUP_FINAL)/chain_group.gds
+	cp -f $(CHAIN_GROUP_RESULTS)/6_eco.v $(CHAIN_GROUP_FINAL)/chain_group.v
+	cp -f $(CHAIN_GROUP_RESULTS)/6_eco.spef $(CHAIN_GROUP_FINAL)/chain_group.spef
+	cp -f $(CHAIN_GROUP_RESULTS)/6_eco.sdc $(CHAIN_GROUP_FINAL)/chain_group.sdc
 	cp -f $< $(CHAIN_GROUP_FINAL)/chain_group.def
 
 # Views for the top: the abstract LEF, and a Liberty view of each corner, each corner in a
@@ -133,7 +133,7 @@ $(CHAIN_GROUP_VIEWS)/chain_group.lef: $(CHAIN_GROUP_VIEWS)/chain_group_SS.lib ;
 $(CHAIN_GROUP_VIEWS)/chain_group_%.lib: $(CHAIN_GROUP_FINAL)/chain_group.def flow/chain_group/write_views.tcl flow/common/clock_cells.tcl $(chain_group_SDC)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBERTY='$(CHAIN_GROUP_LIBERTY_$*) $(chain_group_MACRO_LIBS)' \
-	DATABASE=$(abspath $(CHAIN_GROUP_RESULTS)/6_final.odb) SPEF=$(abspath $(CHAIN_GROUP_FINAL)/chain_group.spef) \
+	DATABASE=$(abspath $(CHAIN_GROUP_RESULTS)/6_eco.odb) SPEF=$(abspath $(CHAIN_GROUP_FINAL)/chain_group.spef) \
 	LEVEL_SDC=$(abspath $(chain_group_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB=$(abspath $@.new) \
 	VIEW_LATENCY=$(abspath $(@D)/chain_group_$*.latency) \
 	$(if $(filter SS,$*),VIEW_LEF=$(abspath $(@D)/chain_group.lef)) \
@@ -181,3 +181,19 @@ doc/images/chain_group_routed.png: $(CHAIN_GROUP_FINAL)/chain_group.def flow/com
 
 # Each corner's session writes the clock latency from the pins too
 $(CHAIN_GROUP_VIEWS)/chain_group_%.latency: $(CHAIN_GROUP_VIEWS)/chain_group_%.lib ;
+
+# ------------------------------------------------------------------------------------------------
+# ECO stage
+# Repairs what still fails after routing on the routed database and routes the change. Its
+# files (6_eco.*) are the level's hand-off files, and a database with nothing failing is copied
+# through unchanged.
+CHAIN_GROUP_ECO_SETTINGS := ECO_ROUNDS=3 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3 \
+  ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
+
+$(eval $(call stage,chain_group,eco,run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco,6_eco.odb,\
+  flow/common/eco.tcl tools/eco_hold_repair.tcl $(chain_group_SDC) constraints/chain_group_shift.sdc,\
+  $(CHAIN_GROUP_PLACE)/final.def,,$(CHAIN_GROUP_ECO_SETTINGS)))
+
+.PHONY: eco-chain_group
+eco-chain_group: $(CHAIN_GROUP_PLACE)/eco.def
+	@cat $(call REPORTS,chain_group)/6_eco.txt

@@ -25,14 +25,14 @@ chain_group_CHECK_NETLISTS := $(BUILD)/chain_group/final/chain_group.v
 chain_group_CHECK_SPEF := $(BUILD)/chain_group/final/chain_group.spef
 chain_group_CHECK_PARTITION_SPEF :=
 chain_group_CHECK_COPIES :=
-chain_group_CHECK_DATABASE := $(call RESULTS,chain_group)/6_final.odb
+chain_group_CHECK_DATABASE := $(call RESULTS,chain_group)/6_eco.odb
 chain_group_CHECK_CLOCK_MODES := func
 
 skimmer_cal_CHECK_NETLISTS := $(BUILD)/skimmer_cal/final/skimmer_cal.v $(BUILD)/chain_group/final/chain_group.v
 skimmer_cal_CHECK_SPEF := $(BUILD)/skimmer_cal/final/skimmer_cal.spef
 skimmer_cal_CHECK_PARTITION_SPEF := $(BUILD)/chain_group/final/chain_group.spef
 skimmer_cal_CHECK_COPIES := $(foreach index,0 1 2 3 4 5 6 7,u_group$(index))
-skimmer_cal_CHECK_DATABASE := $(call RESULTS,skimmer_cal)/6_final.odb
+skimmer_cal_CHECK_DATABASE := $(call RESULTS,skimmer_cal)/6_eco.odb
 skimmer_cal_CHECK_CLOCK_MODES := func shift
 
 # Views of the partition for the top's own port references

@@ -93,16 +93,16 @@ $(eval $(call stage,skimmer_cal,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
   $$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) RUN_LOG_NAME_STEM=6_timing \
     > $(BUILD)/skimmer_cal/place/final_timing.log 2>&1 || { tail -40 $(BUILD)/skimmer_cal/place/final_timing.log; exit 1; }))
 
-# Hand-off files of the routed top
+# Hand-off files of the routed top, from the ECO stage
 SKIMMER_CAL_FINAL := $(BUILD)/skimmer_cal/final
 SKIMMER_CAL_FINAL_FILES := $(addprefix $(SKIMMER_CAL_FINAL)/skimmer_cal,.def .gds .v .spef .sdc)
 
-$(SKIMMER_CAL_FINAL_FILES) &: $(SKIMMER_CAL_PLACE)/final.def
+$(SKIMMER_CAL_FINAL_FILES) &: $(SKIMMER_CAL_PLACE)/eco.def
 	@mkdir -p $(SKIMMER_CAL_FINAL)
-	cp -f $(SKIMMER_CAL_RESULTS)/6_final.gds $(SKIMMER_CAL_FINAL)/skimmer_cal.gds
-	cp -f $(SKIMMER_CAL_RESULTS)/6_final.v $(SKIMMER_CAL_FINAL)/skimmer_cal.v
-	cp -f $(SKIMMER_CAL_RESULTS)/6_final.spef $(SKIMMER_CAL_FINAL)/skimmer_cal.spef
-	cp -f $(SKIMMER_CAL_RESULTS)/6_final.sdc $(SKIMMER_CAL_FINAL)/skimmer_cal.sdc
+	cp -f $(SKIMMER_CAL_RESULTS)/6_eco.gds $(SKIMMER_CAL_FINAL)/skimmer_cal.gds
+	cp -f $(SKIMMER_CAL_RESULTS)/6_eco.v $(SKIMMER_CAL_FINAL)/skimmer_cal.v
+	cp -f $(SKIMMER_CAL_RESULTS)/6_eco.spef $(SKIMMER_CAL_FINAL)/skimmer_cal.spef
+	cp -f $(SKIMMER_CAL_RESULTS)/6_eco.sdc $(SKIMMER_CAL_FINAL)/skimmer_cal.sdc
 	cp -f $< $(SKIMMER_CAL_FINAL)/skimmer_cal.def
 
 .PHONY: cts-skimmer_cal route-skimmer_cal final-skimmer_cal
@@ -172,3 +172,19 @@ doc/images/skimmer_cal_routed.png: $(SKIMMER_CAL_FINAL)/skimmer_cal.def flow/com
 	@mkdir -p $(@D)
 	IMAGE_LEFS='$(SKIMMER_CAL_IMAGE_LEFS)' IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.25 \
 	$(VIEWER) flow/common/save_image.tcl > $(SKIMMER_CAL_FINAL)/image.log 2>&1 || { tail -20 $(SKIMMER_CAL_FINAL)/image.log; exit 1; }
+
+# ------------------------------------------------------------------------------------------------
+# ECO stage
+# Repairs what still fails after routing on the routed database and routes the change. Its
+# files (6_eco.*) are the level's hand-off files, and a database with nothing failing is copied
+# through unchanged.
+SKIMMER_CAL_ECO_SETTINGS := ECO_ROUNDS=3 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3 \
+  ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
+
+$(eval $(call stage,skimmer_cal,eco,run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco,6_eco.odb,\
+  flow/common/eco.tcl tools/eco_hold_repair.tcl $(skimmer_cal_SDC) constraints/skimmer_cal_shift.sdc,\
+  $(SKIMMER_CAL_PLACE)/final.def,,$(SKIMMER_CAL_ECO_SETTINGS)))
+
+.PHONY: eco-skimmer_cal
+eco-skimmer_cal: $(SKIMMER_CAL_PLACE)/eco.def
+	@cat $(SKIMMER_CAL_REPORTS)/6_eco.txt
