@@ -1,4 +1,7 @@
-include = "signoff/skimmer_cal.limits.toml"
+# The second file holds the IR check's supply sources (power.sources): each bump as points on
+# its rail's M9 straps under its 16 um pad. flow/skimmer_cal/ir_sources.py writes it from the
+# floorplan (make ir-sources-skimmer_cal).
+include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml"]
 design = "designs/skimmer_cal.json"
 patience = 4
 

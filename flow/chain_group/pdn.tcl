@@ -21,7 +21,39 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grids
-# The SRAMs and the register file have their supply on M4 stripes; the core's M5 straps cross
-# them and drop vias onto those stripes.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# The SRAMs and the register file have their supply on M4 stripes that span the macro from
+# east to west. Each master gets its own M5 straps every 1.08 um, which replace the core's
+# straps over the macro and its halo, so that every M4 stripe takes several vias and every
+# core M6 strap that crosses the macro takes a two-cut via from each M5 strap.
+# The straps are centred on the macro and stay at least 0.5 um inside both edges, clear of
+# the signal pins on the M4 edge in either orientation.
+# The macro grids draw no M6 of their own, because that would cut the core's M6 straps,
+# which are the block's supply pins, at every macro.
+set macro_strap_width 0.12
+set macro_strap_spacing 0.072
+set macro_strap_pitch 1.08
+set macro_strap_margin 0.5
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $macro_masters [$master getName]] < 0} {
+    lappend macro_masters [$master getName]
+    set macro_width([$master getName]) [expr {double([$master getWidth]) / $microns}]
+  }
+}
+
+foreach master $macro_masters {
+  # centre the straps on the macro
+  set pair [expr {2 * $macro_strap_width + $macro_strap_spacing}]
+  set count [expr {int(floor(($macro_width($master) - 2 * $macro_strap_margin - $pair) / $macro_strap_pitch)) + 1}]
+  set span [expr {($count - 1) * $macro_strap_pitch + $pair}]
+  set offset [expr {($macro_width($master) - $span) / 2 + $macro_strap_width / 2}]
+  puts "macro grid $master: $count strap pairs, offset [format %.3f $offset] um"
+
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid $master -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
+    -pitch $macro_strap_pitch -offset [format %.3f $offset]
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+}

@@ -5,8 +5,8 @@ import argparse
 import math
 import re
 
-# bumps: a checkerboard of VDD and VSS on a 25 um grid, so each rail repeats every 50 um
-BUMP_STEP = 25.0
+# bumps: each rail on its own 50 um square grid, the VSS grid shifted by half a pitch in x and y
+BUMP_PITCH = 50.0
 PAD = 16.0
 POINTS_ALONG = (-6.0, 0.0, 6.0)
 LAYER = "M9"
@@ -51,16 +51,21 @@ def read_grid(path):
     return die, straps
 
 
+# place the bumps on a half-pitch lattice: VDD where row and column are both even, VSS where both
+# are odd, and no bump where they differ
 def bump_sites(die):
+    step = BUMP_PITCH / 2
     width, height = die[2] - die[0], die[3] - die[1]
-    columns = int((width - PAD) / BUMP_STEP) + 1
-    rows = int((height - PAD) / BUMP_STEP) + 1
-    x0 = die[0] + (width - (columns - 1) * BUMP_STEP) / 2
-    y0 = die[1] + (height - (rows - 1) * BUMP_STEP) / 2
+    columns = int((width - PAD) / step) + 1
+    rows = int((height - PAD) / step) + 1
+    x0 = die[0] + (width - (columns - 1) * step) / 2
+    y0 = die[1] + (height - (rows - 1) * step) / 2
     for row in range(rows):
         for column in range(columns):
-            rail = "VDD" if (row + column) % 2 == 0 else "VSS"
-            yield rail, round(x0 + column * BUMP_STEP, 3), round(y0 + row * BUMP_STEP, 3)
+            if row % 2 != column % 2:
+                continue
+            rail = "VDD" if row % 2 == 0 else "VSS"
+            yield rail, round(x0 + column * step, 3), round(y0 + row * step, 3)
 
 
 def main():

@@ -160,10 +160,10 @@ doc/images/skimmer_cal_congestion.png: $(SKIMMER_CAL_PLACE)/placed.def flow/comm
 	$(VIEWER) flow/common/save_image.tcl > $(SKIMMER_CAL_PLACE)/congestion_image.log 2>&1 || { tail -20 $(SKIMMER_CAL_PLACE)/congestion_image.log; exit 1; }
 
 # Supply source points for the IR check, under each bump's pad on the M9 straps
-ir-sources-skimmer_cal: $(SKIMMER_CAL_FLOORPLAN)/ir_sources.toml
-
-$(SKIMMER_CAL_FLOORPLAN)/ir_sources.toml: $(SKIMMER_CAL_PLACE)/floorplan.def flow/skimmer_cal/ir_sources.py
-	$(PYTHON) flow/skimmer_cal/ir_sources.py --def $< --out $@
+# The sign-off configuration includes the file, so it is committed, and this target writes it
+# again from the floorplan when the grid moves.
+ir-sources-skimmer_cal: $(SKIMMER_CAL_PLACE)/floorplan.def flow/skimmer_cal/ir_sources.py
+	$(PYTHON) flow/skimmer_cal/ir_sources.py --def $< --out signoff/skimmer_cal_sources.toml
 
 # Picture of the routed top
 image-routed-skimmer_cal: doc/images/skimmer_cal_routed.png
