@@ -32,6 +32,13 @@ proc read_parasitics {file} {
 }
 read_parasitics $results/6_final.spef
 
+# Hold the ports against each corner's own reference register too
+if {[info exists ::env(PORT_HOLD_GROUPS)]} {
+  source [file join [file dirname [info script]] clock_cells.tcl]
+  source [file join [file dirname [info script]] port_hold_references.tcl]
+  add_port_hold_references
+}
+
 # Timing figures and reports
 proc worst_slack {delay} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]

@@ -30,6 +30,13 @@ foreach mode {shift func} {
 }
 estimate_parasitics -placement
 
+# Hold the ports against each corner's own reference register too
+if {[info exists ::env(PORT_HOLD_GROUPS)]} {
+  source [file join [file dirname [info script]] clock_cells.tcl]
+  source [file join [file dirname [info script]] port_hold_references.tcl]
+  add_port_hold_references
+}
+
 # Order the scan chains by leaf clock net, and buffer the ports that earlier repairs left bare
 source $::env(SCAN_REORDER_TCL)
 source $::env(BARE_PORTS_TCL)

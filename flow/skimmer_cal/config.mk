@@ -105,9 +105,10 @@ export PARTITION_LATENCY = $(PARTITION_VIEWS)/chain_group_SS.latency
 # cells scale with the corner). The pass-through input bank goes early, for pt_in's hold
 # against the register nearest the mean over the top's registers, from which the port budgets
 # count, and the 120 ps block skew bounds how far. Run 022 measured pt_in hold at -10.8 ps in
-# func and -25.7 ps in shift at FF with the bank 60 ps early, and hold repair then took 2.6
-# cells a bit; with the bank 130 ps early it took none, but the block skew was 146 ps. The
-# feedback input bank, on fb_clk, which no skew limit covers, goes further.
+# func and -25.7 ps in shift at FF with the input bank 60 ps early, which took 2.6 hold cells a
+# bit, and with both banks 50 ps from the partitions, early and late, pt_in took 2.9 a bit.
+# 95 ps early, with the output bank on time, took one delay cell a bit, and the block skew was
+# 106 ps. The feedback input bank, on fb_clk, which no skew limit covers, goes further.
 export CLOCK_BANK_OFFSETS = smp_clk:west_ports -95 smp_clk:east_ports 0 fb_clk:west_ports -100
 CLOCK_CELLS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
 export CTS_ARGS = -max_skew 25 -max_slew 50 -sink_clustering_size 32 \
@@ -120,6 +121,15 @@ export BARE_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/skimmer_cal_shift.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 8
+
+# Port groups by mode and clock, inputs then outputs, which the repairs also hold against the
+# register that each corner alone picks as the port budgets' reference, as sign-off does
+export PORT_HOLD_GROUPS = func smp_clk {pt_in*} {pt_out*} \
+  func fb_clk {fb_data* fb_valid} {} \
+  func core_clk {coef_ready} {coef_data* coef_valid} \
+  func pclk {paddr* psel penable pwrite pwdata*} {prdata* pready pslverr irq} \
+  shift scan_clk {pt_in* fb_data* fb_valid coef_ready paddr* psel penable pwrite pwdata* scan_in* core_rst_n smp_rst_n fb_rst_n presetn} \
+    {pt_out* coef_data* coef_valid prdata* pready pslverr irq scan_out*}
 
 # Final reports
 export SKIP_REPORT_METRICS = 1
