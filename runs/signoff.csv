@@ -1,0 +1,16 @@
+name,figure,value
+chain_group,bench_lanes,2
+chain_group,bench_pass_cycles,20480
+chain_group,cell_area_um2,8458.28
+chain_group,core_area_um2,16960.6
+chain_group,die_area_um2,17529.8
+chain_group,excepted_endpoints,552
+chain_group,exceptions,6
+chain_group,hold_slack_ns,0.002499
+chain_group,max_delays_ns,0.7407
+chain_group,period_ns,0.7407
+chain_group,power_mw,54.8186
+chain_group,setup_slack_ns,0.009582
+chain_group,synth_cells,41433
+chain_group,timed_endpoints,46744
+chain_group,wire_length_um,446688
