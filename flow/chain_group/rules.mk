@@ -81,7 +81,7 @@ $(eval $(call stage,chain_group,placed,do-3_4_place_resized do-3_5_place_dp do-3
 # The tree is built at the slow corner alone; repair_after_tree.tcl then repairs at every corner.
 $(eval $(call stage,chain_group,cts,do-4_1_cts,4_cts.odb,\
   flow/common/clock_tree.tcl flow/common/clock_cells.tcl flow/common/clock_after_tree.tcl flow/chain_group/clock_trunk.tcl \
-  flow/chain_group/clock_balance.tcl flow/common/repair_after_tree.tcl flow/common/port_hold_references.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl \
+  flow/chain_group/clock_balance.tcl flow/common/repair_after_tree.tcl flow/common/port_references.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl \
   constraints/chain_group_shift.sdc,\
   $(CHAIN_GROUP_PLACE)/placed.def,,\
   CORNERS= DONT_USE_CELLS='$(CLOCK_DONT_USE)',\
@@ -191,7 +191,7 @@ CHAIN_GROUP_ECO_SETTINGS := ECO_ROUNDS=3 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3 \
   ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
 
 $(eval $(call stage,chain_group,eco,run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco,6_eco.odb,\
-  flow/common/eco.tcl flow/common/port_hold_references.tcl flow/common/clock_cells.tcl tools/eco_hold_repair.tcl $(chain_group_SDC) constraints/chain_group_shift.sdc,\
+  flow/common/eco.tcl flow/common/port_references.tcl flow/common/clock_cells.tcl tools/eco_hold_repair.tcl $(chain_group_SDC) constraints/chain_group_shift.sdc,\
   $(CHAIN_GROUP_PLACE)/final.def,,$(CHAIN_GROUP_ECO_SETTINGS)))
 
 .PHONY: eco-chain_group

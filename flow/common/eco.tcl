@@ -32,11 +32,11 @@ proc read_parasitics {file} {
 }
 read_parasitics $results/6_final.spef
 
-# Hold the ports against each corner's own reference register too
-if {[info exists ::env(PORT_HOLD_GROUPS)]} {
+# Time the ports against each corner's own reference register too
+if {[info exists ::env(PORT_GROUPS)]} {
   source [file join [file dirname [info script]] clock_cells.tcl]
-  source [file join [file dirname [info script]] port_hold_references.tcl]
-  add_port_hold_references
+  source [file join [file dirname [info script]] port_references.tcl]
+  add_port_references
 }
 
 # Timing figures and reports

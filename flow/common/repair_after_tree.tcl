@@ -30,11 +30,11 @@ foreach mode {shift func} {
 }
 estimate_parasitics -placement
 
-# Hold the ports against each corner's own reference register too
-if {[info exists ::env(PORT_HOLD_GROUPS)]} {
+# Time the ports against each corner's own reference register too
+if {[info exists ::env(PORT_GROUPS)]} {
   source [file join [file dirname [info script]] clock_cells.tcl]
-  source [file join [file dirname [info script]] port_hold_references.tcl]
-  add_port_hold_references
+  source [file join [file dirname [info script]] port_references.tcl]
+  add_port_references
 }
 
 # Order the scan chains by leaf clock net, and buffer the ports that earlier repairs left bare

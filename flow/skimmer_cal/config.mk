@@ -80,7 +80,11 @@ export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_placed.tcl
 
 # Global routing
+# The repair after global routing works in the functional mode alone and may not use the delay
+# cells, so it padded pt_in with chains of buffers (8,334 in run 022) where the repair after
+# the tree and the ECO stage, in both modes, use one delay cell. Those two repair alone.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree
 # clock_trunk.tcl builds the trunks by script: repeaters from each clock port to its mux at the
@@ -122,14 +126,15 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/skimmer_cal_shift.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 8
 
-# Port groups by mode and clock, inputs then outputs, which the repairs also hold against the
-# register that each corner alone picks as the port budgets' reference, as sign-off does
-export PORT_HOLD_GROUPS = func smp_clk {pt_in*} {pt_out*} \
-  func fb_clk {fb_data* fb_valid} {} \
-  func core_clk {coef_ready} {coef_data* coef_valid} \
-  func pclk {paddr* psel penable pwrite pwdata*} {prdata* pready pslverr irq} \
-  shift scan_clk {pt_in* fb_data* fb_valid coef_ready paddr* psel penable pwrite pwdata* scan_in* core_rst_n smp_rst_n fb_rst_n presetn} \
-    {pt_out* coef_data* coef_valid prdata* pready pslverr irq scan_out*}
+# Port groups by mode and clock, with the SDCs' budgets in ps: inputs and their latest delay,
+# then outputs and theirs. The repairs also time them against the register that each corner
+# alone picks as the budgets' reference, as sign-off does.
+export PORT_GROUPS = func smp_clk {pt_in*} 915 {pt_out*} 915 \
+  func fb_clk {fb_data* fb_valid} 815 {} 0 \
+  func core_clk {coef_ready} 370 {coef_data* coef_valid} 370 \
+  func pclk {paddr* psel penable pwrite pwdata*} 5000 {prdata* pready pslverr irq} 5000 \
+  shift scan_clk {pt_in* fb_data* fb_valid coef_ready paddr* psel penable pwrite pwdata* scan_in* core_rst_n smp_rst_n fb_rst_n presetn} 5000 \
+    {pt_out* coef_data* coef_valid prdata* pready pslverr irq scan_out*} 5000
 
 # Final reports
 export SKIP_REPORT_METRICS = 1

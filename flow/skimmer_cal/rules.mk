@@ -75,7 +75,7 @@ $(eval $(call stage,skimmer_cal,placed,do-3_1_place_gp_skip_io do-3_2_place_iop 
 $(eval $(call stage,skimmer_cal,cts,do-4_1_cts,4_cts.odb,\
   flow/common/clock_tree.tcl flow/common/clock_cells.tcl flow/common/clock_after_tree.tcl flow/skimmer_cal/clock_trunk.tcl \
   flow/skimmer_cal/clock_balance.tcl $(SKIMMER_CAL_PARTITION_VIEWS)/chain_group_SS.latency \
-  flow/common/repair_after_tree.tcl flow/common/port_hold_references.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/skimmer_cal_shift.sdc,\
+  flow/common/repair_after_tree.tcl flow/common/port_references.tcl flow/common/scan_reorder.tcl flow/common/bare_ports.tcl constraints/skimmer_cal_shift.sdc,\
   $(SKIMMER_CAL_PLACE)/placed.def,,\
   CORNERS= DONT_USE_CELLS='$(CLOCK_DONT_USE)',\
   $$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/common/repair_after_tree.tcl) RUN_LOG_NAME_STEM=4_2_repair \
@@ -182,7 +182,7 @@ SKIMMER_CAL_ECO_SETTINGS := ECO_ROUNDS=3 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3 \
   ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
 
 $(eval $(call stage,skimmer_cal,eco,run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco,6_eco.odb,\
-  flow/common/eco.tcl flow/common/port_hold_references.tcl flow/common/clock_cells.tcl tools/eco_hold_repair.tcl $(skimmer_cal_SDC) constraints/skimmer_cal_shift.sdc,\
+  flow/common/eco.tcl flow/common/port_references.tcl flow/common/clock_cells.tcl tools/eco_hold_repair.tcl $(skimmer_cal_SDC) constraints/skimmer_cal_shift.sdc,\
   $(SKIMMER_CAL_PLACE)/final.def,,$(SKIMMER_CAL_ECO_SETTINGS)))
 
 .PHONY: eco-skimmer_cal

@@ -1,9 +1,9 @@
-# Port hold against each corner's own reference register
+# Port budgets against each corner's own reference register
 
 # The port budgets count from the register nearest the mean clock arrival. With every corner
 # in one session that register is chosen over all of them, while sign-off reads one corner at
-# a time and takes the register nearest that corner's mean, which can arrive some ps earlier
-# and tighten the hold of input ports. Each port group here gets a second minimum delay of 0
+# a time and takes the register nearest that corner's mean, which can arrive some ps apart and
+# tighten the ports' hold or setup. Each port group here gets its budgets a second time,
 # against the register that each corner alone would choose, so that repairs meet both.
 
 # Return the register clock pin nearest the mean arrival of a clock at a scene
@@ -31,11 +31,12 @@ proc corner_reference {clock scene} {
   return [lindex $best 1]
 }
 
-# Add the minimum delays of every group at every scene of its mode
-# PORT_HOLD_GROUPS lists mode, clock, input ports and output ports, four words a group.
-proc add_port_hold_references {} {
+# Add the budgets of every group at every scene of its mode
+# PORT_GROUPS lists mode, clock, input ports, their latest delay, output ports and theirs,
+# six words a group; the earliest delay is 0 throughout, as in the SDCs.
+proc add_port_references {} {
   set added 0
-  foreach {mode clock inputs outputs} $::env(PORT_HOLD_GROUPS) {
+  foreach {mode clock inputs input_max outputs output_max} $::env(PORT_GROUPS) {
     set_mode $mode
     foreach scene [lmap scene [sta::scenes] { $scene name }] {
       if {($mode eq "shift") != [string match shift_* $scene]} continue
@@ -45,13 +46,15 @@ proc add_port_hold_references {} {
       set output_ports [get_ports -quiet $outputs]
       if {[llength $input_ports]} {
         set_input_delay -add_delay -min 0 -clock $clock -reference_pin $reference $input_ports
+        set_input_delay -add_delay -max $input_max -clock $clock -reference_pin $reference $input_ports
       }
       if {[llength $output_ports]} {
         set_output_delay -add_delay -min 0 -clock $clock -reference_pin $reference $output_ports
+        set_output_delay -add_delay -max $output_max -clock $clock -reference_pin $reference $output_ports
       }
-      puts "port hold: $mode $clock at $scene against [get_full_name $reference]"
+      puts "port references: $mode $clock at $scene against [get_full_name $reference]"
       incr added
     }
   }
-  puts "port hold: $added references added"
+  puts "port references: $added added"
 }
