@@ -57,9 +57,12 @@ Findings
      - high
      - Each bump is modelled as points under its 16 um pad. The drop is split 0.75% and
        2.25%, and the M8 and M9 straps widen if needed. Each macro gets straps of its own.
-     - The sign-off ``ir`` check at both levels. The partition fails at 1.90% on VDD and
-       1.92% on VSS (run 016, *Partition sign-off run*). The top's has not run, because
-       its workload power is not known (run 018, *Top sign-off run*).
+     - The sign-off ``ir`` check at both levels. With straps over every macro the
+       partition passes at 0.62% on VDD and 0.63% on VSS, estimate (run 019, *Supply grid
+       over the macros*), where run 016 failed at 1.90% and 1.92%. The top, measured once
+       on the layout of run 017 before its feedback SRAMs had straps and without the
+       partitions' current, gave 4.01% and 2.55% (run 019). Its sign-off run on the
+       closure layout is recorded in ``runs/023``.
    * - DR-5
      - A 70 um spine offered about 1,914 usable tracks against at least 2,512 wires.
      - medium
@@ -73,9 +76,12 @@ Findings
      - medium
      - Trunks matched to 30 ps, the partition's shift constraints apply the difference
        both ways, and ``scan_en`` is left free in the flow. DR-12 widens the difference.
-     - The partition's shift run passes at +2.2 ps at FF with 30 ps (run 015). Flat timing
-       in shift (``make check-flat-timing-skimmer_cal``) fails at -24.2 ps at FF, with the
-       pins 51 ps apart (run 017).
+     - Flat crossing hold in shift (``make check-flat-timing-skimmer_cal``) passes at
+       +103.1, +62.1 and +36.9 ps at SS, TT and FF, with the pins at most 1.9 ps apart
+       (``make check-clocks-skimmer_cal``). The partition's own shift run, with 55 ps
+       between the pins, passes at +80.7, +32.8 and +4.5 ps (``make
+       check-flat-timing-chain_group``). All from ``make check-implementation`` at commit
+       ``271adcb``. Run 017 failed at -24.2 ps at FF with the pins 51 ps apart.
    * - DR-7
      - Two snapshots and the initial values need 9,216 bits in an 8,192-bit SRAM. With one
        bank, a stalled stream or an APB read met a publish and saw a torn set.
@@ -105,8 +111,11 @@ Findings
      - medium
      - Port budgets count from the mean arrival at the port registers, which sit at their
        pins within 5% of the period.
-     - The sign-off ``clocks`` check passes and its port hold items fail, ``pt_in`` at
-       -95.7 ps at SS (run 018). DR-13 narrows the window.
+     - Flat setup and hold on every port at SS, TT and FF in both modes, with every port
+       reference outside the partition copies (``make check-flat-timing-skimmer_cal`` at
+       commit ``271adcb``), which pass. The sign-off port items on the closure layout are
+       recorded in ``runs/023``. Run 018 failed ``pt_in`` hold at -95.7 ps at SS. DR-13
+       narrows the window.
    * - DR-11
      - The insertion budget brought the partition pins and the top's leaf buffers to the
        same point. The partitions' registers then arrive 250 ps later and the top's after
@@ -116,10 +125,11 @@ Findings
      - high
      - Each leaf tap of the top gets a delay segment equal to the partition's internal
        latency at each corner, built of the same buffer types.
-     - The own clock check's block skew at SS, TT and FF (``make
-       check-clocks-skimmer_cal``) and flat hold at FF (``make
-       check-flat-timing-skimmer_cal``). Not run since the fix. On the stock tree of run
-       017 the skew was 47, 41 and 38 ps on ``core_clk`` and flat hold at FF -71.8 ps.
+     - The own clock check's skew between the top's and the partitions' registers
+       (``make check-clocks-skimmer_cal``), 41.5, 36.7 and 34.9 ps on ``core_clk`` at SS,
+       TT and FF, and flat hold at FF (``make check-flat-timing-skimmer_cal``), +11.41 ps
+       in ``func`` and +5.23 ps in ``shift``. Both pass at commit ``271adcb`` (run 022,
+       *Top clock structure*). On the stock tree of run 017 flat hold at FF was -71.8 ps.
    * - DR-12
      - The two clock pins of a partition part at the ``scan_clk`` buffer at the spine
        centre, with about 245 ps of trunk at SS not common. Its 5% derates add 24.5 ps at
@@ -130,8 +140,10 @@ Findings
        are repaired against it. Two test-clock muxes at each partition's pin pair on one
        ``scan_clk`` branch are the alternative, an RTL change that this finding justifies.
      - Flat crossing hold in shift at SS, TT and FF (``make
-       check-flat-timing-skimmer_cal``). Not run since the fix. Run 017 gave -30.1, -22.0
-       and -24.2 ps with 51 ps between the pins.
+       check-flat-timing-skimmer_cal``), +103.1, +62.1 and +36.9 ps, and the pin pair
+       (``make check-clocks-skimmer_cal``), +1.9, +1.2 and -1.0 ps against 30 ps. Both pass
+       at commit ``271adcb``. The first fix was taken, and the muxes at the pins were not
+       needed. Run 017 gave -30.1, -22.0 and -24.2 ps with 51 ps between the pins.
    * - DR-13
      - With each bank of port registers on its own branch, about 249 ps is not common with
        the reference at FF, 24.9 ps of OCV. An input bank then has about +1 ps at zero
@@ -141,20 +153,25 @@ Findings
      - medium
      - Each bank's window is set from FF hold against all three references: the top's own
        run, flat timing and shift. One delay cell goes on ``coef_ready``, and one delay
-       cell per ``pt_in`` bit (about 120 um2) is the fallback.
-     - Port hold at FF in the top's run (``make check-routed-skimmer_cal``), in flat timing
-       and in shift (``make check-flat-timing-skimmer_cal``), on ``pt_in``, ``pt_out``,
-       ``fb_data``, ``coef_ready`` and ``coef_data``. Not run since the fix.
+       cell per ``pt_in`` bit (about 120 um2) is the fallback, which the layout uses with
+       the input bank 95 ps early. The repairs time every port against each corner's own
+       reference register too.
+     - Port hold at FF in flat timing and in shift (``make
+       check-flat-timing-skimmer_cal``), +11.41 and +5.23 ps at worst, with the port
+       references outside every partition copy. Both pass at commit ``271adcb``. The port
+       items of the top's own run on the closure layout are recorded in ``runs/023``.
    * - DR-14
      - 7% of cell area with the other cells of runs 015 and 017 is 0.07 / 0.93 x 7,277.1 =
        547.7 um2 at the top (about 5,460 cells of 0.1003 um2) and 625.4 um2 in a
        partition (about 7,490 of 0.0835 um2). The 6,000 and 8,000 cells first allowed
        would be 7.6% and 7.4%.
      - low
-     - The allowance is stated in um2 per level, and every repair counts against it.
+     - The allowance is stated in um2 per level and taken from each layout's other cells,
+       and every repair counts against it.
      - The hold-share check per level and corner (``make check-hold-share-chain_group``
-       and ``-skimmer_cal``). Not run since the fix. Runs 015 and 017 gave 5.22% and
-       20.89%.
+       and ``-skimmer_cal``) passes at commit ``271adcb``: 2.82% (238.6 of 618.7 um2
+       allowed) in the partition and 5.69% (361.0 of 450.0 um2) at the top, at SS, TT and
+       FF. Runs 015 and 017 gave 5.22% and 20.89%.
    * - S-1
      - The feedback SRAMs were rotated by 90 degrees, which ASAP7 cannot build although the
        abstracts pass. Upright in a 100 um spine they leave 2,078 tracks for 2,512 wires.
@@ -250,17 +267,19 @@ These cases were worked through in the same way and showed no fault.
    * - Trees padded with buffers, from SS to FF
      - They drift by 5 to 16 ps.
    * - The macro strap fix in the partition
-     - Near 3 mV against the 5.25 mV allowed (estimate).
+     - Near 3 mV against the 5.25 mV allowed (estimate). Run 019 measured 4.36 mV, at a
+       clock leaf buffer beside a capture SRAM.
    * - The insertion total
      - Within 650 ps, with the port-to-root segment about 20 ps over its 150 ps and taking
-       part of the reserve.
+       part of the reserve. The layout gives 560.8 ps on ``core_clk`` at SS.
 
 Runs so far
 ===========
 
 The model's checks, the bench regression, the four-state reset check, both levels
-through routing and GDS, and a whole sign-off run of each level have been made. The run
-records are listed in the run index.
+through routing and GDS, and a whole sign-off run of each level on the first full pass
+have been made. After it the closure was built and checked. The run records are listed
+in the run index.
 
 * ``model/convergence.py`` passes (DR-3). Over 20 random sequences the relative error of
   the estimate against the generating responses is -41.2 dB at worst, against a bound of
@@ -270,9 +289,17 @@ records are listed in the run index.
 * The 12 runs of the bench regression pass in the simulator (run record 012). The sign-off
   bench runs ``workload``, ``registers`` and ``phase`` at ``fb_phase_ps=0``.
 * The four-state reset check passes on the RTL and on the synthesized top (run record 014).
-* The partition's whole sign-off run passes every check but ``ir`` and ``record`` (run
-  record 016). The top's passes all but ``electrical``, ``slack``, ``power``, ``ir`` and
-  ``levels`` (run record 018).
+* On the first full pass the partition's sign-off run passed every check but ``ir`` and
+  ``record`` (run record 016), and the top's all but ``electrical``, ``slack``,
+  ``power``, ``ir`` and ``levels`` (run record 018).
+* The macro straps and the bump sources (run 019), the ECO stage after routing at both
+  levels (run 020) and the scripted clock structure of the partition and the top (runs
+  021 and 022) answer those misses.
+* The partition's whole sign-off run on the closure layout gives SIGNOFF PASS with 29
+  checks passed. Its figures are in ``runs/signoff.csv``.
+* ``make check-implementation`` at commit ``271adcb`` passes every check of both levels
+  (DR-6, DR-10 to DR-14).
+* Continuous integration proves each routed netlist equal to the RTL.
 
-Not run yet: every check of DR-11 to DR-14 on a layout built with the closure, and the
-top's ``ir`` check (DR-4).
+Still open on the closure layout: the top's whole sign-off run, which is in progress,
+with its ``ir`` check (DR-4). Its figures are recorded in ``runs/023``.

@@ -9,13 +9,17 @@ if you place the block, route to it, build the chip's clock trees and grid aroun
 or time and test it at the chip level. The function, the ports and the registers are
 given in the specification and the interface specification.
 
-Every figure here names the run that produced it. Layout figures come from the routed
-partition of run 015 (*Partition clock tree and routing*) and the routed top of run 017
-(*Top clock tree and routing*), which are the first full pass and precede the clock
-closure. The read-back figures come from ``make handoff`` on those two layouts, at
-commit ``cb3b96b``, and are kept in ``build/handoff/skimmer_cal/readback.txt``. Every
-figure that includes an SRAM rests on the abstract, typical-only SRAM models and is an
-estimate.
+Every figure here names the run that produced it. The layout is that of the clock
+closure. The partition of run 021 (*Partition clock structure*) carries the supply grid
+of run 019 (*Supply grid over the macros*), the top is that of run 022 (*Top clock
+structure*), and both levels end in the ECO stage of run 020 (*ECO stage on routing*),
+which writes the routed files that the hand-off reads. Clock, timing and hold-cell
+figures come from ``make check-implementation`` at commit ``271adcb``, which times the
+top flat with its eight partition copies, each on its own parasitics. The file sizes and
+the read-back under *Views* were taken from ``make handoff`` on the first full pass
+(runs 015 and 017, commit ``cb3b96b``) and are kept in
+``build/handoff/skimmer_cal/readback.txt``. Every figure that includes an SRAM rests on
+the abstract, typical-only SRAM models and is an estimate.
 
 Views
 =====
@@ -25,9 +29,10 @@ manifest into ``build/handoff/manifest.txt``. It reads the routed files of each 
 from ``build/LEVEL/final`` and the partition's views from ``build/chain_group/views``,
 and it never starts the layout flow. If one of them is missing, it stops and names the
 target that builds it (``make final-chain_group views-chain_group final-skimmer_cal``).
-A routed file that is replaced in place, for example by an ECO, makes the views again on
-the next call. On the layouts of runs 015 and 017 the whole target takes about two
-minutes at three threads.
+The routed files in ``build/LEVEL/final`` are those of the ECO stage (``make eco-LEVEL``),
+which ends each level's flow. A routed file that is replaced in place makes the views
+again on the next call. On the layouts of runs 015 and 017 the whole target takes about
+two minutes at three threads.
 
 .. list-table:: Files of the top, in ``build/handoff/skimmer_cal/``
    :header-rows: 1
@@ -131,7 +136,7 @@ pins on alternate M4 and M6 tracks inside the spine's height, ordered from north
 and the north pins on alternate M7 tracks centred on the die, with the clocks and resets
 in the middle. No pin is on the south edge.
 
-.. list-table:: Pins by edge (LEF of the ``make handoff`` read-back, run 017)
+.. list-table:: Pins by edge (routed top of run 022)
    :header-rows: 1
    :widths: 10 10 12 22 46
 
@@ -141,29 +146,28 @@ in the middle. No pin is on the south edge.
      - Span (um)
      - Ports
    * - west
-     - 2,085
+     - 2,084
      - M4, M6
      - y 128.208 to 255.952
-     - ``pt_in``, ``fb_data``, ``fb_valid``, ``fb_clk``, ``fb_rst_n``, ``smp_clk``,
-       ``smp_rst_n``
+     - ``pt_in``, ``fb_data``, ``fb_valid``, ``fb_clk``, ``fb_rst_n``, ``smp_rst_n``
    * - east
      - 2,114
      - M4, M6
      - y 128.208 to 255.952
      - ``pt_out``, ``coef_data``, ``coef_valid``, ``coef_ready``
    * - north
-     - 505
+     - 506
      - M7
-     - x 274.960 to 339.472
-     - APB, ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, ``scan_clk``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``, ``irq``
+     - x 274.960 to 339.600
+     - APB, ``core_clk``, ``core_rst_n``, ``smp_clk``, ``pclk``, ``presetn``, ``scan_clk``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``irq``
    * - south
      - 0
      -
      -
      -
 
-.. list-table:: Clock, reset and test control ports (pin centres, run 017)
+.. list-table:: Clock, reset and test control ports (pin centres, routed top of run 022)
    :header-rows: 1
 
    * - Port
@@ -171,30 +175,35 @@ in the middle. No pin is on the south edge.
      - Layer
      - x (um)
      - y (um)
-   * - ``core_clk``
-     - north
-     - M7
-     - 307.984
-     - 384.045
    * - ``core_rst_n``
      - north
      - M7
      - 307.856
      - 384.045
-   * - ``scan_clk``
+   * - ``smp_clk``
+     - north
+     - M7
+     - 307.984
+     - 384.045
+   * - ``core_clk``
      - north
      - M7
      - 308.112
      - 384.045
-   * - ``scan_en``
+   * - ``scan_clk``
      - north
      - M7
      - 308.240
      - 384.045
-   * - ``test_mode``
+   * - ``scan_en``
      - north
      - M7
      - 308.368
+     - 384.045
+   * - ``test_mode``
+     - north
+     - M7
+     - 308.496
      - 384.045
    * - ``pclk``
      - north
@@ -206,11 +215,6 @@ in the middle. No pin is on the south edge.
      - M7
      - 301.712
      - 384.045
-   * - ``smp_clk``
-     - west
-     - M6
-     - 0.035
-     - 193.232
    * - ``smp_rst_n``
      - west
      - M4
@@ -218,19 +222,19 @@ in the middle. No pin is on the south edge.
      - 193.164
    * - ``fb_clk``
      - west
+     - M6
+     - 0.035
+     - 193.104
+   * - ``fb_rst_n``
+     - west
      - M4
      - 0.042
      - 193.068
-   * - ``fb_rst_n``
-     - west
-     - M6
-     - 0.035
-     - 192.976
 
-The clock closure moves ``smp_clk`` from the west edge to the north centre beside
-``core_clk``, to fit the insertion budget (interface specification, *Clock ports*).
-The views of run 017 still have it on the west edge at the spine centre. Plan the chip's
-``smp_clk`` route for both places until the closure layout is handed off.
+``smp_clk`` enters at the north centre beside ``core_clk``, and the chip must route it to
+the north edge. Its reset ``smp_rst_n`` stays on the west edge. The reason for each
+clock port's place is given in the interface specification (*Clock ports*). The views of
+run 017 have ``smp_clk`` on the west edge.
 
 The partition's abstract (``build/handoff/chain_group/chain_group.lef``) is 143.64 x
 122.04 um, with all signal pins on its south edge on M5 and its supply pins on M6. You
@@ -243,14 +247,27 @@ Each clock enters at one port and is distributed inside the block. In mode ``shi
 ``test_mode`` makes the four clock muxes pass ``scan_clk`` to all domains, partitions
 included.
 
+The trees are built by script at both levels. At the top, repeaters take each clock port
+to its mux. The four muxes stand side by side at the spine centre behind one ``scan_clk``
+buffer, and each drives a root buffer. ``core_clk`` and ``smp_clk`` run an H-tree of the
+same cells from their roots to the 16 partition clock pins. The leaf of the top's
+registers in each column is padded until they arrive with the partitions' registers in
+that column, and each bank of port registers hangs on a branch of its own from the root.
+The roots and leaves of ``fb_clk`` and ``pclk`` are padded so that their registers arrive
+as late after their muxes as the partitions' registers after the ``core_clk`` mux, so in
+``shift`` the four trees agree at every crossing. Inside a partition each clock pin drives a root buffer
+and a trunk to a tap, the tree below the tap is in SLVT, and ``smp_clk`` is padded to
+arrive with ``core_clk``.
+
 The timing views carry the latency from each clock port to the block's registers as
 clock tree paths. The chip's tree must bring the clock to the port so that the chip's
 registers that exchange data with the block are balanced against the port plus that
-latency, since the port budgets count from the mean arrival at the block's port
-registers. The four clocks are asynchronous to each other, and no latency has to match
-another clock's.
+latency, because the port budgets count from a register of the block (*Port budgets*).
+The four clocks are asynchronous to each other, and no latency has to match another
+clock's. The views of run 017 precede the closure and carry its longer latencies. Use
+views written from the closure layout, whose insertion delays are given below.
 
-.. list-table:: Latency inside the block in ps, minimum to maximum (timing views of run 017)
+.. list-table:: Insertion delay to the farthest register or SRAM in ps (``make check-implementation`` at commit ``271adcb``)
    :header-rows: 1
 
    * - Clock
@@ -259,41 +276,37 @@ another clock's.
      - SS
      - TT
      - FF
+     - Limit
    * - ``core_clk``
      - north centre
      - 1.35 GHz
-     - 601.1 to 689.6
-     - 430.9 to 500.8
-     - 332.5 to 392.5
+     - 560.8
+     - 436.3
+     - 372.1
+     - 650 at SS
    * - ``smp_clk``
-     - west, at the spine
+     - north centre
      - 491.52 MHz
-     - 602.4 to 685.7
-     - 439.1 to 500.7
-     - 340.7 to 399.7
+     - 536.9
+     - 415.6
+     - 354.6
+     - 650 at SS
    * - ``fb_clk``
      - west, at the spine
      - 491.52 MHz
-     - 442.3 to 481.9
-     - 325.0 to 354.3
-     - 256.9 to 280.7
+     - 536.7
+     - 412.4
+     - 350.2
+     -
    * - ``pclk``
      - north centre
      - 100 MHz
-     - 213.4 to 235.6
-     - 153.5 to 169.7
-     - 118.3 to 131.5
-   * - ``scan_clk``
-     - north centre
-     - 100 MHz
-     - not in the views
-     - not in the views
-     - not in the views
+     - 521.0
+     - 398.8
+     - 335.0
+     -
 
-The flat clock check of run 017 (``make check-clocks``), which times all registers of
-the top and of the eight partitions, gives the insertion delay to the farthest register.
-
-.. list-table:: Insertion delay to the farthest register in ps (run 017)
+.. list-table:: Skew in ps, block-wide and within the worst partition copy (``make check-implementation`` at commit ``271adcb``)
    :header-rows: 1
 
    * - Clock
@@ -301,42 +314,97 @@ the top and of the eight partitions, gives the insertion delay to the farthest r
      - TT
      - FF
      - Limit
-   * - ``core_clk``
-     - 766.8
-     - 547.8
-     - 424.5
-     - 650 at SS
-   * - ``smp_clk``
-     - 758.8
-     - 547.7
-     - 433.3
-     - 650 at SS
-   * - ``fb_clk``
-     - 546.0
-     - 395.2
-     - 308.9
-     -
-   * - ``pclk``
-     - 289.6
-     - 200.9
-     - 151.6
-     -
+   * - ``core_clk``, block-wide
+     - 44.0
+     - 36.7
+     - 34.9
+     - 120
+   * - ``smp_clk``, block-wide
+     - 115.3
+     - 87.5
+     - 73.5
+     - 120
+   * - ``core_clk``, within a partition
+     - 37.6
+     - 30.2
+     - 27.5
+     - 60
+   * - ``smp_clk``, within a partition
+     - 12.1
+     - 11.7
+     - 11.9
+     - 60
 
-``core_clk`` and ``smp_clk`` miss the specification's 650 ps at SS. The clock closure
-rebuilds both trees to a budget of 150 + 200 + 250 + 50 = 650 ps (specification,
-*Clock insertion budget*), and the views of that layout will carry the new latencies.
+Most of the ``smp_clk`` skew is intended. The pass-through input bank is clocked 95 ps
+before the partitions' registers at SS, so that ``pt_in`` meets hold against the
+reference register with one delay cell a bit (*Port budgets*).
+
+If you time the block flat from the netlists, or read the partition alone, you need the
+partition's own mean latency from its clock pins to its registers. The partition's views
+give it in ``chain_group_CORNER.latency``, and the top's tree is balanced against these
+figures.
+
+.. list-table:: Mean latency of ``chain_group`` from its clock pins in ps (partition views of the closure layout)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 199.6
+     - 154.6
+     - 131.0
+   * - ``smp_clk``
+     - 195.1
+     - 148.6
+     - 124.1
+
+In ``shift`` both clock pins of every partition carry ``scan_clk`` through trunks that part
+at the ``scan_clk`` buffer. The partition's shift constraints assume 55 ps between its two
+pins, the 30 ps match plus the OCV of the trunks that are not common to both, and its
+crossings are repaired against that.
+
+.. list-table:: Clocks in ``shift`` (``make check-implementation`` at commit ``271adcb``)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - ``core_clk`` pin minus ``smp_clk`` pin, worst partition copy
+     - +1.9 ps
+     - +1.2 ps
+     - -1.0 ps
+     - 30 ps
+   * - Capture minus launch clock at the worst crossing between trees (``fb_clk`` to
+       ``core_clk``)
+     - +17.7 ps
+     - +20.2 ps
+     - +22.1 ps
+     - 30 ps
+   * - Flat hold between ``smp_clk`` and ``core_clk`` inside the partitions
+     - +103.1 ps
+     - +62.1 ps
+     - +36.9 ps
+     - 0 ps
+   * - The same in the partition's own run, with 55 ps between the pins
+     - +80.7 ps
+     - +32.8 ps
+     - +4.5 ps
+     - 0 ps
 
 Port budgets
 ============
 
-Every port budget counts from the mean clock arrival at the port registers of its
-interface, not from the clock port. The port registers sit at their pins and are clocked
-within 5% of the period of that mean. The input delay is the time that the chip takes
-from its launch edge to the block's pin, and the output delay is the time that the chip
-needs from the block's pin to its capture edge. Both are counted against the mean arrival
-of the block's port registers. With minimum delays of 0 the block meets hold with
-data that change at that edge. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
-see 4 fF.
+Every port budget counts from the clock arrival at one register of the block, the one
+nearest the mean arrival of the port's clock over the top's registers at that corner, and
+not from the clock port. The port registers sit at their pins. The input delay is the
+time that the chip takes from its launch edge to the block's pin, and the output delay is
+the time that the chip needs from the block's pin to its capture edge. With minimum
+delays of 0 the block meets hold with data that change at that edge. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs see 4 fF.
 
 .. list-table:: Port budgets (``constraints/skimmer_cal_func.sdc`` and ``_shift.sdc``)
    :header-rows: 1
@@ -378,6 +446,14 @@ see 4 fF.
      - 5 / 0 ns
      - 5 / 0 ns
      - 500 ps
+
+Each bank of port registers is clocked inside the window around the partitions'
+registers, on a branch of its own. At SS the pass-through input bank is 95 ps early, the
+output bank on time and the feedback input bank 100 ps early, because an input bank needs
+its clock early to meet hold against the reference register. The pads that set these
+offsets are of the same cells as the tree, so the offsets scale with the corner. Flat
+timing at commit ``271adcb`` meets setup and hold on every port at SS, TT and FF in both
+modes, with the port references outside every partition copy.
 
 The reset ports are asynchronous and have no budget. Each is bounded by one period of
 its clock to the first stage of its synchronizer, without a hold check.
@@ -467,212 +543,146 @@ While the tester shifts, it must hold these inputs still:
   and are timed only with two shift periods to the outputs.
 
 Every timed port in shift has 5 ns of input and output delay against ``scan_clk``.
+``scan_en`` reaches every scan enable and every clock gate's test enable through a buffer
+tree below its port, with a branch for each row of partitions, one for each port register
+bank and one for the rest of the spine.
 
 Supply
 ======
 
-The block takes its supply from bumps over its area. The bumps lie on a
-checkerboard of VDD and VSS on a 25 um grid, so that each rail repeats every 50 um along
-a row or a column, centred on the die. That gives 24 columns and 15 rows, 360 bumps, 180
-for each rail. Each bump has a 16 um pad that lands on the rail's M9 straps under it,
-and the IR check takes each bump as points on those straps
-(``flow/skimmer_cal/ir_sources.py``, ``make ir-sources-skimmer_cal``).
+The block takes its supply from bumps over its area. Each rail has its own square grid of
+bumps on a 50 um pitch, centred on the die, and the VSS grid is offset from the VDD grid
+by 25 um in x and in y. That gives 96 VDD bumps and 84 VSS bumps. Each bump has a 16 um
+pad that lands on the rail's M9 straps under it, and the IR check takes each bump as six
+points on those straps. ``flow/skimmer_cal/ir_sources.py`` writes them from the floorplan
+into ``signoff/skimmer_cal_sources.toml`` (``make ir-sources-skimmer_cal``).
 
 The top's grid has M8 and M9 straps over the whole die, 1.6 um wide, on an 8.0 um pitch
 for each rail, with VDD and VSS 4 um apart, M8 running east-west and M9 north-south. The
 LEF gives them as the shapes of the supply pins (VDD 138 on M8 and 228 on M9, VSS 141 and
 228), so the chip's bumps and grid land on them directly. M7 straps (0.544 um on a
-10.8 um pitch) take the supply down to each partition's M6 pins.
+10.8 um pitch) take the supply down to each partition's M6 pins. Every macro at both
+levels has M5 straps of its own that take a via on each of its M4 supply stripes.
 
 The static drop is limited to 3% of the supply on each rail, counted from the bumps to
 every cell. The block uses all of it, 0.75% inside each partition (5.25 mV at 0.7 V) and
 2.25% from the bumps to the partition pins and the top's cells (15.75 mV). None of the
 3% is left for the chip, which must deliver the full supply at the bumps.
 
-.. list-table:: Supply figures
+.. list-table:: Supply figures (estimates)
    :header-rows: 1
 
    * - Item
      - Figure
      - Run
    * - Power of one partition on the workload (SRAMs at the specification's figures)
-     - 55.1 mW, estimate
-     - 016 (*Partition sign-off run*)
+     - 54.8 mW
+     - the partition's sign-off run (``runs/signoff.csv``)
    * - Current of each rail, one partition, at 0.7 V
-     - 78.7 mA, estimate
-     - 016
+     - 78.3 mA
+     - the partition's sign-off run
    * - Current of each rail, eight partitions, at 0.7 V
-     - 629 mA, estimate
-     - 016
-   * - Current of each rail, the top's cells
-     - not measured
-     - 018 (*Top sign-off run*)
+     - 626 mA
+     - the partition's sign-off run
+   * - Power of the top's own cells, partitions left out
+     - 51.4 mW
+     - 019
    * - Drop inside a partition, VDD and VSS (limit 0.75%)
-     - 1.90%, 1.92%, estimate
-     - 016
-   * - Drop from the bumps, top (limit 2.25%)
-     - not measured
-     - 018
+     - 0.62%, 0.63%
+     - 019
+   * - Drop from the bumps, top, VDD and VSS (limit 2.25%)
+     - 4.01%, 2.55%, at the feedback SRAMs before they had straps of their own, without the
+       partitions' current
+     - 019
+   * - Drop from the bumps, top, as built now
+     - in the record of the top's sign-off run
+     - ``runs/023``
 
-The eight partitions alone draw 441 mW on the workload, above the specification's
-first estimate of 250 to 350 mW for the whole block. The top's power and drop were not
-measured, because the workload of run 018 ran ``pclk`` at 1 ns.
+The worst point inside the partition is a ``core_clk`` leaf buffer beside the west capture
+SRAM. The top's drop was measured once, on the layout of run 017, before the feedback
+SRAMs had straps of their own and with no current in the partitions. It has not been
+measured again. The top's sign-off run measures it on the closure layout, and its figures
+are in ``runs/023``. The eight partitions draw 439 mW on the workload and the top's own
+cells 51.4 mW, above the specification's first estimate of 250 to 350 mW for the whole
+block.
 
 Hold buffers and delay cells
 ============================
 
 Hold buffers and delay cells must stay under 7% of the standard-cell area of each level
-at each corner. With the other cells of runs 015 and 017 that allows 625.4 um2 in a
-partition and 547.7 um2 at the top (specification, *Hold budget*). One database is
-repaired for all three corners. The cells are the same at each corner, and only the
-hold slack that they reach differs.
+at each corner. One database is repaired for all three corners. The cells are the same
+at each corner, and only the hold slack that they reach differs. The repair after the
+tree and the ECO stage may use the delay cells ``HB1xp67`` to ``HB4xp67``, so a port or
+crossing path takes one delay cell instead of a chain of buffers. The top's repair after
+global routing is off, because it works in ``func`` alone without the delay cells.
 
-.. list-table:: Today's figures (``make check-hold-share``, runs 015 and 017)
+.. list-table:: Hold buffers and delay cells (``make check-implementation`` at commit ``271adcb``)
    :header-rows: 1
 
    * - Level
      - Corner
-     - Hold buffers
-     - Other delay cells
+     - Cells
      - Area (um2)
      - Share
      - Allowance (um2)
-     - Worst hold, func / shift (ps)
-     - Run
+     - Worst hold (ps)
    * - ``chain_group``
      - SS
-     - 5,593
-     - 445
-     - 458.0
-     - 5.22%
-     - 625.4
-     - +34.2 / +1.1
-     - 015
+     - 3,445
+     - 238.6
+     - 2.82%
+     - 618.7
+     - +28.72
    * - ``chain_group``
      - TT
-     - 5,593
-     - 445
-     - 458.0
-     - 5.22%
-     - 625.4
-     - +21.0 / +0.9
-     - 015
+     - 3,445
+     - 238.6
+     - 2.82%
+     - 618.7
+     - +18.64
    * - ``chain_group``
      - FF
-     - 5,593
-     - 445
-     - 458.0
-     - 5.22%
-     - 625.4
-     - +12.8 / +2.2
-     - 015
+     - 3,445
+     - 238.6
+     - 2.82%
+     - 618.7
+     - +2.53
    * - ``skimmer_cal``
      - SS
-     - 19,155
-     - 0
-     - 1,921.7
-     - 20.89%
-     - 547.7
-     - -85.4 / -110.4
-     - 017
+     - 4,553
+     - 361.0
+     - 5.69%
+     - 450.0
+     - +24.58
    * - ``skimmer_cal``
      - TT
-     - 19,155
-     - 0
-     - 1,921.7
-     - 20.89%
-     - 547.7
-     - -75.6 / -86.3
-     - 017
+     - 4,553
+     - 361.0
+     - 5.69%
+     - 450.0
+     - +12.38
    * - ``skimmer_cal``
      - FF
-     - 19,155
-     - 0
-     - 1,921.7
-     - 20.89%
-     - 547.7
-     - -71.8 / -72.7
-     - 017
+     - 4,553
+     - 361.0
+     - 5.69%
+     - 450.0
+     - +5.23
 
-The share counts the cells that the repair marked as hold buffers and the other
-``HB*`` delay cells, against all standard cells but fill, decap and taps. The top's worst
-hold is from flat timing with each partition copy on its parasitics.
-
-The rows below are filled from ``make check-hold-share`` on the first routed layout after
-the clock closure, and name its run record. That run has not been made.
-
-.. list-table:: After the clock closure (not run)
-   :header-rows: 1
-
-   * - Level
-     - Corner
-     - Hold buffers
-     - Other delay cells
-     - Area (um2)
-     - Share
-     - Allowance (um2)
-     - Worst hold, func / shift (ps)
-     - Run
-   * - ``chain_group``
-     - SS
-     -
-     -
-     -
-     -
-     - 625.4
-     -
-     -
-   * - ``chain_group``
-     - TT
-     -
-     -
-     -
-     -
-     - 625.4
-     -
-     -
-   * - ``chain_group``
-     - FF
-     -
-     -
-     -
-     -
-     - 625.4
-     -
-     -
-   * - ``skimmer_cal``
-     - SS
-     -
-     -
-     -
-     -
-     - 547.7
-     -
-     -
-   * - ``skimmer_cal``
-     - TT
-     -
-     -
-     -
-     -
-     - 547.7
-     -
-     -
-   * - ``skimmer_cal``
-     - FF
-     -
-     -
-     -
-     -
-     - 547.7
-     -
-     -
+The share counts the hold buffers and the ``HB*`` delay cells against all standard cells
+but fill, decap and taps, 8,458.3 um2 in the partition and 6,339.1 um2 at the top. The
+allowance is 7/93 of the other cells' area. The worst hold is the worse of ``func`` and
+``shift``, from flat timing with each partition copy on its parasitics. In the first full
+pass the top used 1,921.7 um2 (20.89%, runs 017 and 018).
 
 What is open
 ============
 
-The block is not signed off. The views are those of the first full pass, and each item
-below stands in ``signoff/pending`` with its figure.
+The block is not signed off. The partition's whole sign-off run gives SIGNOFF PASS, with
+29 checks passed, setup +9.6 ps, hold +2.5 ps, 8,458.3 um2 of cells and 54.8 mW
+(estimate). Its figures are in ``runs/signoff.csv``. Every own implementation check of
+both levels passes at commit ``271adcb``, and the equivalence of each routed netlist with
+the RTL runs in continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -681,37 +691,18 @@ below stands in ``signoff/pending`` with its figure.
    * - Item
      - Figure
      - Run
-   * - Hold at the top in ``shift``, on the crossings between the four trees
-     - -110.4 ps at SS, -86.3 at TT, -72.7 at FF (flat)
-     - 017, 018
-   * - Flat hold at the top in ``func``, on port paths and ``coef_ready``
-     - -85.4 ps at SS, -75.6 at TT, -71.8 at FF
-     - 017
-   * - Hold buffers and delay cells at the top
-     - 20.89% against 7% (1,921.7 um2 against 547.7)
-     - 017
-   * - Insertion delay at SS
-     - ``core_clk`` 766.8 ps, ``smp_clk`` 758.8 ps, against 650
-     - 017
-   * - Partition clock pins in ``shift``
-     - 51 ps apart at SS against 30
-     - 017
-   * - Flat crossing hold inside the partitions in ``shift``
-     - -30.1 ps at SS, -22.0 at TT, -24.2 at FF
-     - 017
-   * - Static drop inside a partition
-     - 1.90% on VDD, 1.92% on VSS, against 0.75%
-     - 016
-   * - Power and static drop of the top
-     - not measured
-     - 018
-   * - Slew on ``scan_en`` at the pass-through registers
-     - 0.351 ns against 0.32 ns
-     - 018
-   * - ``smp_clk`` port on the north edge
-     - on the west edge in these views
-     - 017
+   * - The top's whole sign-off run on the closure layout
+     - in progress, figures in its record
+     - ``runs/023``
+   * - Static drop of the top
+     - 4.01% on VDD and 2.55% on VSS against 2.25%, before the feedback SRAMs' straps and
+       without the partitions' current, not measured since
+     - 019, ``runs/023``
+   * - Slew, capacitance and fanout at the top, ``scan_en`` included
+     - checked by the top's sign-off run
+     - ``runs/023``
 
-The clock closure addresses the first six items, and the macro straps in the partition
-the seventh (specification, *Clock insertion budget* and *Supply*). The views will be
-written again from that layout by the same target.
+The items of the first full pass that the closure answers (insertion delay, the pin pair
+and the crossings in ``shift``, flat hold in ``func`` and ``shift``, the hold-buffer share
+of the top and the partition's static drop) are no longer open. Their
+figures are given in the sections above.

@@ -102,8 +102,12 @@ the trees and the clock muxes sit at the spine centre below it.
 |              |                       | spine beside these pins.                                   |
 +--------------+-----------------------+------------------------------------------------------------+
 
-Note that the routed top of run 017 (*Top clock tree and routing*) still has ``smp_clk``
-on the west edge, at y = 193.232 um.
+The chip must bring ``smp_clk`` to the north edge, where the routed top of run 022 (*Top
+clock structure*) has it on M7 at x = 307.984 um, beside ``core_clk`` at 308.112 um. Its
+reset ``smp_rst_n`` stays on the west edge. From the north centre the path from the
+port to the partition pins takes 311.7 ps on ``core_clk`` and 307.8 ps on ``smp_clk`` at
+SS, against the 350 ps that the first two segments of the insertion budget allow (``make check-implementation`` at commit ``271adcb``). The
+views of run 017 (*Top clock tree and routing*) still have ``smp_clk`` on the west edge.
 
 Pass-through bus
 ================

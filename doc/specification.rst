@@ -449,31 +449,42 @@ stand next to each other, so the four trees share the path up to that buffer. Th
 clock pins of a partition are fed by trunks that part at that buffer and are matched
 to within 30 ps at each corner. About 245 ps of those trunks at SS are not common to
 both pins, and their 5% derates add 24.5 ps at SS, 17.5 ps at TT and 13.5 ps at FF
-that the partition's own run does not see. The partition's shift constraints must
-therefore assume the match plus that OCV, about 55 ps, and be repaired against it,
-and flat timing at the top checks the real arrivals. The constraints of run 015 still
-assume 30 ps. ``pclk``'s and ``fb_clk``'s trees
-get root stages so that, at the registers of every crossing in shift, launch and
-capture clocks arrive within 30 ps of each other at every corner, and each crossing
-endpoint then needs about one delay cell. ``scan_en`` is left free in the flow,
-because a clock gate whose test enable is held at 1 passes no clock edge in the timer
-and would leave the gated registers unrepaired. It is distributed by a scripted buffer
-tree from its north port, with one branch for each partition row, one for each
-pass-through bank and one for the other flops of the spine.
+that the partition's own run does not see. The partition's shift constraints therefore
+assume 55 ps between its two pins, the match plus that OCV, in both directions, and the
+partition is repaired against it. Flat timing at the top checks the real arrivals.
+``pclk``'s and ``fb_clk``'s registers are padded to arrive as late after their muxes as
+the partitions' registers after ``core_clk``'s mux, so that at the registers of every
+crossing in shift launch and capture clocks arrive within 30 ps of each other at every
+corner, and each crossing endpoint needs about one delay cell. ``scan_en`` is left free
+in the flow, because a clock gate whose test enable is held at 1 passes no clock edge in
+the timer and would leave the gated registers unrepaired. It is distributed by a
+scripted buffer tree from its north port, with one branch for each partition row, one
+for each port register bank and one for the other flops of the spine.
 
-The roots of ``core_clk`` and ``smp_clk`` sit at the spine centre, beside the clock
-muxes. Each trunk is a scripted structure, not left to the tree builder: a root buffer
-at the mux output, wires on the two top signal layers of the level (M6 and M7 at the
-top, M5 and M6 in a partition) at double width and spacing, repeaters at a spacing set
-from the measured stage delay, and an H-tree from the spine centre to the 16 partition
-clock pins with the same length and stage count for both clocks. The tree builder
-builds only the leaves below the trunk's taps. In a partition both clock pins sit side
-by side at the midpoint of the spine edge, and the ``smp_clk`` tree gets the same stage
-count as ``core_clk``, so that the two latencies from the pins agree within 20 ps at SS,
-TT and FF. The partition's timing views carry those latencies. The clock ports are
-placed as the interface specification gives (*Clock ports*). The insertion budget and
-the port register windows are derived below (*Clock insertion budget*, *Port register
-windows*).
+The trees are built by script at both levels, and the tree builder builds only the
+leaves below the scripted taps, in SLVT. At the top, repeaters about every 100 um take
+each clock port to its mux, the first at the spine's north edge where the channel enters
+it, and each mux drives a root buffer at the spine centre. ``core_clk`` and ``smp_clk``
+run an H-tree from the root with the same cells at the same places: a repeater halfway
+to each half's branch buffer, the branch between its two columns of partitions, and a
+tap on the spine's centre line that drives the two partition pins of its column. Every
+trunk net has a rule of double width and spacing and is kept from the tree builder. Each
+tap also drives, through a segment, a leaf for the top's registers nearest its column,
+and each port register bank hangs on a branch of its own from the root.
+
+After the tree, pads of SLVT buffers go in front of the leaves. Each column's leaf is
+padded until the top's registers arrive with the partitions' registers in that column,
+which is the pin arrival plus the partition's own latency from its views. Each port
+register bank is padded to the mean of the columns plus its offset (*Port register
+windows*). ``fb_clk`` and ``pclk`` are padded as given above.
+
+In a partition each clock pin drives a root buffer and a trunk of double width and
+spacing to a tap buffer, at the core's centre for ``core_clk`` and at the centre of its
+registers for ``smp_clk``. Pads in front of the ``smp_clk`` tap bring its registers to
+the time of ``core_clk``'s, so that the two latencies from the pins agree at SS, TT and
+FF. The partition's timing views carry those latencies. The clock ports are placed as
+the interface specification gives (*Clock ports*). The insertion budget and the port
+register windows are derived below (*Clock insertion budget*, *Port register windows*).
 
 Clock gates use the ICGx1 cell behind a wrapper, with their test enable on
 ``scan_en``. Gated groups hold only data registers without reset (the capture write
@@ -587,8 +598,8 @@ the spine, together with every cell between a port and its register. The APB, sc
 and run down the channel between ``u_group1`` and ``u_group2`` and on M7 over the
 partitions. The west edge carries 2,084 pins and the east edge 2,114, all within the
 spine's height. At every second M4 and M6 track the spine edge offers 2,367 pin places.
-The routed top of run 017 still has ``smp_clk`` on the west edge (505 pins on the north
-edge and 2,085 on the west), since the port moves with the clock closure.
+The routed top of run 022 (*Top clock structure*) has ``smp_clk`` at the north centre
+beside ``core_clk``, with 506 pins on the north edge and 2,084 on the west.
 
 Macro orientation
 -----------------
@@ -624,8 +635,9 @@ The spine is 130 um. The router places about a third of the crossing nets on M2,
 which the spine's cells (8% of its area) leave largely free, and the global route has
 an overflow of 18 at 130 um against 22 at 120 um (run 008). The 130 um spine stays
 within 2 um of carrying the crossing on M4 and M6 alone, which leaves M2 for the clock
-tree, the hold buffers and the scan wiring still to come. Detailed routing has not
-been run, so these figures are a global route's.
+tree, the hold buffers and the scan wiring. These figures are a global route's. The
+routed top has no overflow and no router DRC violation (run record 017, *Top clock tree
+and routing*).
 
 Partition
 ---------
@@ -676,18 +688,21 @@ over the partitions. M8 and M9 carry power.
 A partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top's grid has M8 and M9 straps over the whole die and M7 straps that reach
 each partition's M6 pins. The M8 and M9 straps are 1.6 um wide on an 8.0 um pitch for
-each rail. Supply enters from bumps on a checkerboard of VDD and VSS on a 25 um grid,
-so that each rail repeats every 50 um along a row or a column. Over the die that gives
-24 columns and 15 rows, 180 bumps for each rail. The IR check models each bump as
-source points on the M9 straps under its 16 um pad, not as one point, because a single
-point overstates the drop near each bump.
+each rail. Supply enters from bumps on a 50 um pitch for each rail. Each rail has its own
+square grid centred on the die, and the VSS grid is offset from the VDD grid by 25 um in
+x and in y, which gives 96 VDD and 84 VSS bumps. The IR check models each bump as six
+source points on the rail's M9 straps under its 16 um pad, not as one point, because a
+single point overstates the drop near each bump.
 
-Each SRAM and the register file get M5 straps of their own at a pitch that lands a via
-on every M4 supply stripe of the macro, and M6 straps over them, so that no macro hangs
-on the one or two partition straps that happen to cross it. The register file missed
-the partition's share without them (1.90% against 0.75%, run record 016, *Partition
-sign-off run*), because its M4 stripes reached the M6 pins only through the M5 straps
-that cross its 8.4 um width. The grid of run 015 has the core straps alone.
+Every macro gets M5 straps of its own over it, a pair every 1.08 um that lands a via on
+every M4 supply stripe of the macro and a two-cut via on every core M6 strap that
+crosses it. Over the macro and its halo they replace the core's M5 straps. The core's M6
+straps already cross every macro every 5.4 um and are the partition's supply pins, so the
+macro grids draw no M6. Without these straps the register file missed the partition's
+share at 1.90% (run record 016, *Partition sign-off run*), because its M4 stripes
+reached the M6 pins only through the one core M5 strap a rail that crossed its 8.36 um
+width. With them the partition's drop is 0.62% on VDD and 0.63% on VSS (run record 019,
+*Supply grid over the macros*, estimate). The top's feedback SRAMs get the same straps.
 
 Budgets
 =======
@@ -707,12 +722,12 @@ Budgets
 | Hold                       | SS, TT and FF in ``func`` and  | uncertainty 10 ps                                |
 |                            | ``shift``                      |                                                  |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| Hold buffers and delay     | under 7% of standard-cell area | 625.4 um2 per partition and 547.7 um2 at the top |
+| Hold buffers and delay     | under 7% of standard-cell area | 618.7 um2 per partition and 450.0 um2 at the top |
 | cells                      | at each level and corner       | (*Hold budget* below)                            |
-|                            |                                |                                                  |
 +----------------------------+--------------------------------+--------------------------------------------------+
-| SLVT                       | at most 28% of cells           | 11.3% after synthesis, 8.7% placed (runs 001,    |
-|                            |                                | 003)                                             |
+| SLVT                       | at most 28% of cells           | 11.3% after synthesis (run 001), 4.43% in the    |
+|                            |                                | routed partition and 1.34% at the top (make      |
+|                            |                                | check-implementation at commit ``271adcb``)      |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Utilization                | 62% at the first placement     | partition size above                             |
 +----------------------------+--------------------------------+--------------------------------------------------+
@@ -727,7 +742,8 @@ Budgets
 |                            | within a partition             |                                                  |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Shift clock pins           | within 30 ps                   | the two clock pins of every partition, at each   |
-|                            |                                | corner                                           |
+|                            |                                | corner. The partition assumes 55 ps, the match   |
+|                            |                                | plus the OCV of the trunks not common to both    |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Error loop                 | 5 cycles, budget 8             | gap margin 49 cycles at ``L = 2``                |
 +----------------------------+--------------------------------+--------------------------------------------------+
@@ -743,8 +759,8 @@ Budgets
 | SRAM power (estimate)      | 132 mW                         | 6 mW per 256x128 and 2 mW per other SRAM         |
 +----------------------------+--------------------------------+--------------------------------------------------+
 | Block power (estimate)     | 250 to 350 mW                  | 1.1 to 1.5 W/mm2 over the 0.236 mm2 die. One     |
-|                            |                                | partition took 55.1 mW on the workload, 3.1      |
-|                            |                                | W/mm2 over its area (run 016)                    |
+|                            |                                | partition took 54.8 mW on the workload, 3.1      |
+|                            |                                | W/mm2 over its area (its sign-off run)           |
 +----------------------------+--------------------------------+--------------------------------------------------+
 
 The sample FIFO is written once per ``smp_clk`` cycle during a capture and read once
@@ -756,10 +772,10 @@ never fills at full rate. The feedback FIFO has the same rates and depth.
 The SRAM figures are estimates, because the SRAM models are abstracts characterized
 at the typical corner only. The power estimate covers the SRAMs, about 99,000 flops at
 up to 1.35 GHz, 16 lanes that never idle during a pass, the bus wires, the clock
-trees and leakage. The partition's workload power replaced it at the first routed run,
-and eight partitions alone then come to 441 mW, above the estimate. The top's own power
-has not been measured on a workload at the specification's ``pclk`` (run record 018,
-*Top sign-off run*). The M8 and M9 straps are widened if the drop needs it.
+trees and leakage. The partition's workload power replaced it at the first routed run.
+Eight partitions now draw 439 mW and the top's own cells 51.4 mW (run record 019,
+*Supply grid over the macros*), above the estimate. The M8 and M9 straps are widened if
+the drop needs it.
 
 Clock insertion budget
 ----------------------
@@ -798,15 +814,41 @@ partitions' registers after 250 ps, so the top's registers would be about 175 ps
 That breaks the 120 ps block skew and misses hold by about 85 ps at FF on every path from
 a top output register into a partition.
 
-In the first full pass the partition's tree took 349 ps and the whole insertion was
-766.8 ps on ``core_clk`` and 758.8 ps on ``smp_clk`` at SS (run records 015, *Partition
-clock tree and routing*, and 017, *Top clock tree and routing*).
+The scripted trees meet the budget. ``make check-implementation`` at commit ``271adcb``
+gives the insertion at the farthest register, which lies in ``u_group0``, and the
+partition's own insertion from its pin. The segment from the port to the partition pin is
+their difference. The figures do not split it at the root.
+
+.. table:: Insertion at SS, measured (``make check-implementation`` at commit ``271adcb``)
+
+   +--------------------------------------------------+--------+--------------+-------------+
+   | Segment                                          | Budget | ``core_clk`` | ``smp_clk`` |
+   +==================================================+========+==============+=============+
+   | Clock port to every partition clock pin (first   | 350 ps | 311.7 ps     | 307.8 ps    |
+   | two segments)                                    |        |              |             |
+   +--------------------------------------------------+--------+--------------+-------------+
+   | Partition clock pin to its registers and SRAMs   | 250 ps | 249.0 ps     | 229.1 ps    |
+   +--------------------------------------------------+--------+--------------+-------------+
+   | Reserve left                                     | 50 ps  | 89.2 ps      | 113.1 ps    |
+   +--------------------------------------------------+--------+--------------+-------------+
+   | Total                                            | 650 ps | 560.8 ps     | 536.9 ps    |
+   +--------------------------------------------------+--------+--------------+-------------+
+
+At TT and FF the insertion is 436.3 and 372.1 ps on ``core_clk`` and 415.6 and 354.6 ps
+on ``smp_clk``. The block skew is 44.0 ps on ``core_clk`` and 115.3 ps on ``smp_clk`` at
+SS, against 120 ps. Most of the ``smp_clk`` skew is the pass-through input bank, which is
+clocked 95 ps early (*Port register windows*). Inside a partition the skew is 37.6 ps on
+``core_clk`` and 12.1 ps on ``smp_clk``, against 60 ps. In the first full pass the
+partition's tree took 349 ps and the whole insertion was 766.8 ps on ``core_clk`` and
+758.8 ps on ``smp_clk`` at SS (run records 015, *Partition clock tree and routing*, and
+017, *Top clock tree and routing*).
 
 Port register windows
 ---------------------
 
-Port budgets count from the mean clock arrival at each interface's port registers. The
-sign-off check allows the registers 5% of the period around that mean, which is 37.0 ps
+Port budgets count from the top's register nearest the mean arrival of the port's clock
+over the top's registers, at each corner. The sign-off check allows the port registers
+5% of the period around that mean, which is 37.0 ps
 for ``core_clk``, 101.7 ps for ``smp_clk`` and ``fb_clk`` and 500 ps for ``pclk``. Hold
 at the ports allows less at FF. Each bank of port registers (R1 at the west, R2 at the
 east, the coefficient and the feedback registers) is fed by its own trunk branch from
@@ -820,7 +862,34 @@ Each bank's window is therefore set from FF hold against all three references th
 meets: the top's own run, which takes the mean over the top's registers, flat timing,
 which takes it over every register, and shift. ``coef_ready`` gets one delay cell rather
 than a move of the coefficient bank. One delay cell per ``pt_in`` bit, about 120 um2 for
-the 2,048 bits, is the fallback for the pass-through.
+the 2,048 bits, was the fallback for the pass-through, and the layout uses it.
+
+The banks hang on their own branches and are padded to fixed offsets from the
+partitions' registers, set at SS in the flow's settings. Pads of the same cells as the
+tree scale the offsets with the corner.
+
+.. table:: Port register banks, offset from the partitions' registers at SS
+
+   +----------------------------------------+--------------+---------------+
+   | Bank                                   | Clock        | Offset        |
+   +========================================+==============+===============+
+   | Pass-through input (R1, ``pt_in``)     | ``smp_clk``  | 95 ps early   |
+   +----------------------------------------+--------------+---------------+
+   | Pass-through output (R2, ``pt_out``)   | ``smp_clk``  | 0             |
+   +----------------------------------------+--------------+---------------+
+   | Feedback input (``fb_data``)           | ``fb_clk``   | 100 ps early  |
+   +----------------------------------------+--------------+---------------+
+   | Coefficient port                       | ``core_clk`` | 0             |
+   +----------------------------------------+--------------+---------------+
+
+The input bank of the pass-through wants its clock early for ``pt_in`` hold, and the
+120 ps block skew bounds how early. At 60 ps early ``pt_in`` took 2.6 hold cells a bit
+(run record 022, *Top clock structure*). At 95 ps it takes one delay cell a bit, and the
+block skew of ``smp_clk`` is 115.3 ps at SS (``make check-implementation`` at commit
+``271adcb``). ``fb_clk`` has no skew limit, so its bank goes further. The repairs also
+time every port against the register that each corner alone picks as the reference, as
+sign-off does, because the register picked over all corners at once can differ by some
+ps.
 
 Hold budget
 -----------
@@ -830,21 +899,38 @@ each corner. With ``H`` the hold cells and ``A`` all other standard cells::
 
     H / (A + H) < 0.07,   so   H < 0.07 / 0.93 x A
 
-.. table:: Hold allowance, with the other cells of runs 015 and 017
+.. table:: Hold allowance, with the other cells of the layouts checked at commit ``271adcb``
 
    +-----------------+-----------+-----------------+----------------------------+----------------------+
-   | Level           | A (um2)   | Allowance (um2) | Mean cell there (um2)      | Cells in the         |
+   | Level           | A (um2)   | Allowance (um2) | Mean hold cell there (um2) | Cells in the         |
    |                 |           |                 |                            | allowance            |
    +=================+===========+=================+============================+======================+
-   | ``chain_group`` | 8,308.6   | 625.4           | 0.0835                     | about 7,490          |
+   | ``chain_group`` | 8,219.7   | 618.7           | 0.0693                     | about 8,930          |
    +-----------------+-----------+-----------------+----------------------------+----------------------+
-   | ``skimmer_cal`` | 7,277.1   | 547.7           | 0.1003                     | about 5,460          |
+   | ``skimmer_cal`` | 5,978.1   | 450.0           | 0.0793                     | about 5,680          |
    +-----------------+-----------+-----------------+----------------------------+----------------------+
 
 Every repair counts against the allowance. Crossings, short scan links (the chains are
 ordered by leaf clock net) and port paths are the only places where hold cells are
-expected. In the first full pass the partition used 458.0 um2 (5.22%) and the top
-1,921.7 um2 (20.89%), 3.5 times its allowance (run records 015 and 017).
+expected. The repair after the tree and the ECO stage may use the delay cells
+``HB1xp67`` to ``HB4xp67``, which close a port or crossing path with one cell. The top's
+repair after global routing is off, because it works in ``func`` alone without the delay
+cells and padded ``pt_in`` with chains of buffers.
+
+.. table:: Hold cells per level (``make check-implementation`` at commit ``271adcb``)
+
+   +-----------------+-------+------------+--------+-------------------------------------+
+   | Level           | Cells | Area (um2) | Share  | Worst hold, SS / TT / FF (ps)       |
+   +=================+=======+============+========+=====================================+
+   | ``chain_group`` | 3,445 | 238.6      | 2.82%  | +28.72 / +18.64 / +2.53             |
+   +-----------------+-------+------------+--------+-------------------------------------+
+   | ``skimmer_cal`` | 4,553 | 361.0      | 5.69%  | +24.58 / +12.38 / +5.23             |
+   +-----------------+-------+------------+--------+-------------------------------------+
+
+The cells are the same at every corner, so the share is too. The worst hold is the worse
+of ``func`` and ``shift``, flat with eight partition copies at the top. In the first full
+pass the partition used 458.0 um2 (5.22%) and the top 1,921.7 um2 (20.89%), 3.5 times its
+allowance then (run records 015 and 017).
 
 Supply
 ------
@@ -868,3 +954,23 @@ A partition is fed over all its M6 strap pins, so its share covers its own grid 
 The top's share holds only with each bump modelled as points under its 16 um pad, which
 gave 1.3% at 1.6 W/mm2 against 2.7% with one point per bump (design review, DR-4). None
 of the 3% is left above the bumps, so the chip must deliver the full supply there.
+
+.. table:: Static drop, measured on the workload (estimates)
+
+   +------------------------------------------+---------+---------+--------------------------------+
+   | Level                                    | VDD     | VSS     | Run                            |
+   +==========================================+=========+=========+================================+
+   | Partition, with the macro straps         | 0.62%   | 0.63%   | run record 019                 |
+   +------------------------------------------+---------+---------+--------------------------------+
+   | Top, layout of run 017, before the       | 4.01%   | 2.55%   | run record 019                 |
+   | feedback SRAMs had straps of their own   |         |         |                                |
+   +------------------------------------------+---------+---------+--------------------------------+
+   | Top, closure layout                      | open    | open    | the top's sign-off run,        |
+   |                                          |         |         | ``runs/023``                   |
+   +------------------------------------------+---------+---------+--------------------------------+
+
+The top's figures of run record 019 miss its share at the feedback SRAMs, for the cause
+that the partition's register file had, and they leave out the partitions' current. The
+feedback SRAMs now have straps of their own, and the top's drop has not been measured
+since. The top's sign-off run measures it on the closure layout and on the workload at
+the specification's ``pclk``.

@@ -338,7 +338,7 @@ def check_capture_srams(report, macros, lefs, die):
 
 TOP_SIDES = [
     ("pt_in", "west"), ("pt_out", "east"), ("fb_data", "west"), ("fb_valid", "west"), ("fb_clk", "west"),
-    ("fb_rst_n", "west"), ("smp_clk", "west"), ("smp_rst_n", "west"), ("coef_data", "east"), ("coef_valid", "east"),
+    ("fb_rst_n", "west"), ("smp_clk", "north"), ("smp_rst_n", "west"), ("coef_data", "east"), ("coef_valid", "east"),
     ("coef_ready", "east"), ("core_clk", "north"), ("core_rst_n", "north"), ("pclk", "north"), ("presetn", "north"),
     ("paddr", "north"), ("psel", "north"), ("penable", "north"), ("pwrite", "north"), ("pwdata", "north"),
     ("prdata", "north"), ("pready", "north"), ("pslverr", "north"), ("irq", "north"), ("scan_clk", "north"),
