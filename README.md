@@ -9,11 +9,14 @@ the block with exactly two `smp_clk` cycles of latency.
 
 <img src="doc/images/skimmer_cal_routed.png" alt="Routed top level: eight partitions either side of the spine" width="480">
 
-**Status: not signed off.** Both levels are routed to GDS at full size at the specification's
-clocks, and the sign-off command has run in full at both levels. The partition passes every check
-but the ones listed below; the top misses hold in shift, its hold-buffer share and its insertion
-delay (see below). RTL freeze: commit `69ac7a1`. Since then an RTL change needs a reason from a
-report, a review or a failing test.
+**Status: the partition is signed off (SIGNOFF PASS, runs/023); the top is not.** The top
+passes 27 of the sign-off command's checks and fails `electrical` (scan_en slew at the error
+tree's scan enables) and `ir` (3.17% against its 2.25% share with the partitions' current).
+Figures below the table of the first pass are superseded by runs 019 to 023 and
+`doc/integration.rst`, which carry the figures of commit `271adcb`: insertion 560.8 / 536.9 ps
+at SS, hold cells 2.82% and 5.69%, flat setup and hold met at every corner in both modes. The
+last clean-clone CI run (commit `a42d8a9`) passed 31 of 32 steps; the one miss, the floorplan
+check's edge for `smp_clk`, is mended in `3e99ce7` and not yet rerun. RTL freeze: commit `69ac7a1`.
 
 ## Targets and results
 
