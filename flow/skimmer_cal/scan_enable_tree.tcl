@@ -92,6 +92,12 @@ proc drive {iterms cell name} {
   set inst [insert_buffer -load_pins $pins -buffer_cell $cell -location [centre_of $iterms] -buffer_name $name -net_name ${name}_net]
   set inst [[ord::get_db_block] findInst [get_name $inst]]
   $inst setPlacementStatus PLACED
+  # Later repairs time shift with scan_en free and took tree buffers out for setup, which left
+  # thousands of scan enables on one net; the tree's cells and nets are kept from them.
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+  }
   incr ::scan_enable_buffers
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { return $iterm }
@@ -147,5 +153,30 @@ dict for {branch iterms} $branches {
   lappend inputs [build $iterms scan_en_$branch]
   puts "scan_en tree: $branch branch with [llength $iterms] loads"
 }
-drive $inputs $branch_cell scan_en_root
-puts "scan_en tree: $::scan_enable_buffers buffers"
+set root_input [drive $inputs $branch_cell scan_en_root]
+[$root_input getNet] setDoNotTouch 1
+if {[info exists port_buffer]} { $port_buffer setDoNotTouch 1 }
+
+# Report the tree: buffers, depth and the largest fanout of a tree net
+proc tree_depth {iterm} {
+  set inst [$iterm getInst]
+  if {![string match scan_en_* [$inst getName]]} { return 0 }
+  set depth 0
+  foreach other [$inst getITerms] {
+    if {![$other isOutputSignal]} continue
+    foreach load [[$other getNet] getITerms] {
+      if {[$load isInputSignal]} { set depth [expr {max($depth, [tree_depth $load])}] }
+    }
+  }
+  return [expr {$depth + 1}]
+}
+set largest 0
+foreach inst [$block getInsts] {
+  if {![string match scan_en_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set largest [expr {max($largest, [llength [[$iterm getNet] getITerms]] - 1)}]
+    }
+  }
+}
+puts "scan_en tree: $::scan_enable_buffers buffers, depth [tree_depth $root_input], largest fanout $largest, kept from repairs"
