@@ -1,13 +1,14 @@
 # scan_en buffer tree
 
 # The flow sources this inside a procedure; these names are shared with the procedures below.
-global branch_cell leaf_cell leaf_size
+global branch_cell leaf_cell leaf_size feed_distance
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set branch_cell $::env(SCAN_ENABLE_BRANCH_CELL)
 set leaf_cell $::env(SCAN_ENABLE_LEAF_CELL)
 set leaf_size $::env(SCAN_ENABLE_LEAF_SIZE)
+set feed_distance 80.0
 
 # Find the net behind the port's buffer
 set net [[$block findBTerm scan_en] getNet]
@@ -86,22 +87,40 @@ proc centre_of {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Put a buffer at the centre of some pins, driving them, and return its input pin
-proc drive {iterms cell name} {
+# Put a buffer at a place (by default the centre of some pins), driving them, and return its
+# input pin
+proc place_buffer {iterms cell name location} {
   set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  set inst [insert_buffer -load_pins $pins -buffer_cell $cell -location [centre_of $iterms] -buffer_name $name -net_name ${name}_net]
+  set inst [insert_buffer -load_pins $pins -buffer_cell $cell -location $location -buffer_name $name -net_name ${name}_net]
   set inst [[ord::get_db_block] findInst [get_name $inst]]
   $inst setPlacementStatus PLACED
-  # Later repairs time shift with scan_en free and took tree buffers out for setup, which left
-  # thousands of scan enables on one net; the tree's cells and nets are kept from them.
-  $inst setDoNotTouch 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
-  }
+  lappend ::scan_enable_cells $inst
   incr ::scan_enable_buffers
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { return $iterm }
   }
+}
+
+# Drive some pins from a buffer at their centre
+# A pin further than the feed distance from the centre is reached through repeaters spaced
+# evenly on the way: a branch buffer at the die's centre drove the port banks 300 um away, and
+# a row's node its partitions' pins 225 um away, with 0.4 to 0.6 ns of slew at SS.
+proc drive {iterms cell name} {
+  lassign [centre_of $iterms] centre_x centre_y
+  set fed {}
+  set index 0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    set repeaters [expr {int((abs($x - $centre_x) + abs($y - $centre_y)) / $::feed_distance)}]
+    for {set step $repeaters} {$step >= 1} {incr step -1} {
+      set fraction [expr {double($step) / ($repeaters + 1)}]
+      set location [list [expr {$centre_x + ($x - $centre_x) * $fraction}] [expr {$centre_y + ($y - $centre_y) * $fraction}]]
+      set iterm [place_buffer [list $iterm] $::branch_cell ${name}_feed${index}_$step $location]
+    }
+    lappend fed $iterm
+    incr index
+  }
+  return [place_buffer $fed $cell $name [list $centre_x $centre_y]]
 }
 
 # Build a tree over some pins: leaves drive small clusters, each node drives four subtrees
@@ -147,13 +166,26 @@ foreach iterm [$net getITerms] {
 
 # Build each branch, then one buffer below the port that drives the branches
 set ::scan_enable_buffers 0
+set ::scan_enable_cells {}
 set inputs {}
 dict for {branch iterms} $branches {
   if {![llength $iterms]} continue
+  # Each partition's pin gets a leaf of its own beside it: one leaf for a row of four partitions
+  # drove 450 um of wire, and the pins saw 0.78 ns of slew at SS.
+  set ::leaf_size [expr {$branch in {north south} ? 1 : $::env(SCAN_ENABLE_LEAF_SIZE)}]
   lappend inputs [build $iterms scan_en_$branch]
   puts "scan_en tree: $branch branch with [llength $iterms] loads"
 }
 set root_input [drive $inputs $branch_cell scan_en_root]
+
+# Later repairs time shift with scan_en free and took tree buffers out for setup, which left
+# thousands of scan enables on one net; once built, the tree's cells and nets are kept from them.
+foreach inst $::scan_enable_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
 [$root_input getNet] setDoNotTouch 1
 if {[info exists port_buffer]} { $port_buffer setDoNotTouch 1 }
 
