@@ -188,3 +188,13 @@ $(eval $(call stage,skimmer_cal,eco,run RUN_SCRIPT=$(abspath flow/common/eco.tcl
 .PHONY: eco-skimmer_cal
 eco-skimmer_cal: $(SKIMMER_CAL_PLACE)/eco.def
 	@cat $(SKIMMER_CAL_REPORTS)/6_eco.txt
+
+# Picture of the merged GDS of the top: the partitions' and SRAMs' layout inside, the top's grid
+# drawn over it with a sparse stipple
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+.PHONY: image-gds-skimmer_cal
+image-gds-skimmer_cal: doc/images/skimmer_cal_gds.png
+
+doc/images/skimmer_cal_gds.png: $(SKIMMER_CAL_FINAL)/skimmer_cal.gds scripts/gds_image.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) scripts/gds_image.py --gds $< --out $@ --width 900
