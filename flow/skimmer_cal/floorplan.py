@@ -295,14 +295,23 @@ def write_regions(path, block, strips):
 # power grid: rails and M5 and M6 straps for the spine's cells, M7 over the
 # whole core to the partitions' M6 pins, M8 and M9 over the whole die
 # (layer, width, pitch of a VDD and VSS pair, offset). M6 straps are four times sparser than
-# the stock grid's because M6 carries half of the bus in the spine.
+# the stock grid's because M6 carries half of the bus in the spine. M8 straps are 1.92 um wide,
+# which took the worst M8 drop down by a sixth (run 025); on a 6.0 um pitch the global route
+# of the spine failed twice.
 GRID = [
     ("M5", 0.12, 5.4, 0.3),
     ("M6", 0.288, 21.6, 1.5),
     ("M7", 0.544, 10.8, 2.0),
-    ("M8", 1.6, 8.0, 2.0),
+    ("M8", 1.92, 8.0, 2.0),
     ("M9", 1.6, 8.0, 2.0),
 ]
+
+# M7 straps over the partitions (width, pitch of a VDD and VSS pair, offset from the partition's
+# edge), in place of the core's: the IR check takes each partition pin's current at one point
+# on it, and with a strap of each rail every 10.8 um, up to 5.4 um of the 0.288 um M6 pin lay
+# between that point and the nearest via, which was half of the top's worst drop (run 025).
+# The top routes no signal over six of the partitions and uses 9% of M7 over the other two.
+PARTITION_M7 = (0.544, 5.4, 1.0)
 
 # M5 straps of the feedback SRAMs' own grid (width, spacing, pitch of a VDD and VSS pair, and
 # the least distance from either macro edge). The core's M5 straps, 5.4 um apart, cross an
@@ -345,7 +354,9 @@ def write_grid(path, sram_width):
         "add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114",
         "",
         "define_pdn_grid -name partitions -macro -cells {chain_group} -voltage_domains CORE",
+        f"add_pdn_stripe -grid partitions -layer M7 -width {PARTITION_M7[0]} -spacing {round(PARTITION_M7[1] / 2 - PARTITION_M7[0], 3)} -pitch {PARTITION_M7[1]} -offset {PARTITION_M7[2]}",
         "add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078",
+        "add_pdn_connect -grid partitions -layers {M7 M8}",
         "",
         "define_pdn_grid -name srams -macro -cells {fakeram7_256x32} -halo 2.0 -voltage_domains CORE",
         f"add_pdn_stripe -grid srams -layer M5 -width {strap_width} -spacing {strap_spacing} -pitch {strap_pitch} -offset {sram_strap_offset(sram_width)}",
