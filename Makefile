@@ -142,17 +142,24 @@ check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 
 # Sign-off of both levels
 # Builds both levels to GDS, runs the sign-off command on the partition and then on the top,
-# and the project's own checks; each part runs even when an earlier one fails, and the exit
+# writing their figures to runs/signoff.csv, and the project's own checks beside the top's run
+# (its log is printed when it ends); each part runs even when an earlier one fails, and the exit
 # status is that of the whole.
+SIGNOFF_OWN_CHECKS := check-implementation check-routed-chain_group check-routed-skimmer_cal \
+  check-floorplan-chain_group check-floorplan-skimmer_cal \
+  scan-shift-chain_group scan-shift-skimmer_cal sim-reset-x sim-reset-x-netlist
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-chain_group views-chain_group final-skimmer_cal || status=1; \
-	signoff run signoff/chain_group.toml --out $(BUILD)/signoff/chain_group || status=1; \
-	signoff run signoff/skimmer_cal.toml --out $(BUILD)/signoff/skimmer_cal || status=1; \
-	for target in check-implementation check-routed-chain_group check-routed-skimmer_cal \
-	  scan-shift-chain_group scan-shift-skimmer_cal sim-reset-x sim-reset-x-netlist; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	signoff run signoff/chain_group.toml --record --out $(BUILD)/signoff/chain_group || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/skimmer_cal.toml --record --out $(BUILD)/signoff/skimmer_cal > $(BUILD)/signoff/skimmer_cal.log 2>&1 & top=$$!; \
+	for target in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "own check: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "own check failed: $$target"; }; \
 	done; \
+	wait $$top || status=1; \
+	cat $(BUILD)/signoff/skimmer_cal.log; \
 	if [ $$status -eq 0 ]; then echo "signoff: every part passed"; else echo "signoff: some parts failed"; fi; \
 	exit $$status
