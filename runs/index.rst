@@ -204,6 +204,76 @@ therefore an estimate.
      - 0 (router)
      - 9,199 um2 of cells
      - ``018-top-signoff.rst``
+   * - 019
+     - partition (top floorplan database)
+     - macro straps; routed partition rebuilt; IR measured at both levels
+     - +25.2 ps (sign-off)
+     - 0
+     - -24.2 ps (shift, SS, one port path)
+     - 0
+     - 0
+     - partition drop 0.62% / 0.63%; top 4.01% / 2.55% without the partitions' current
+     - ``019-supply.rst``
+   * - 020
+     - both
+     - ECO stage after routing
+     - +19.9 ps (scratch copy)
+     - 0
+     - +2.7 ps after the ECO (scratch copy with 57 misses)
+     - not run
+     - 0
+     - not run
+     - ``020-eco-stage.rst``
+   * - 021
+     - partition
+     - clock structure by script, routed, views
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - insertion 250.9 ps from the pin at SS
+     - ``021-partition-clock.rst``
+   * - 022
+     - top
+     - clock structure by script, routed
+     - met (flat)
+     - 0
+     - met (flat, every corner and mode)
+     - 0
+     - 0
+     - hold cells 0.96% in the trial, 5.69% at commit ``271adcb``
+     - ``022-top-clock.rst``
+   * - 023
+     - both
+     - whole sign-off runs: partition PASS (29), top 27 pass, electrical fail, ir open
+     - +9.6 ps / met
+     - 0
+     - +2.5 ps / met
+     - 0
+     - 0 (drc 4,126 s at the top)
+     - 54.8 mW a partition, 439 mW for eight (estimates)
+     - ``023-signoff-closure.rst``
+   * - 024
+     - top
+     - scan_en tree kept from repairs, leaf per partition pin, repeaters
+     - +26.7 ps (sign-off)
+     - 0
+     - +2.7 ps (sign-off)
+     - 0
+     - 0
+     - scan-enable slew 0.215 ns at SS (was 2.825 ns)
+     - ``024-top-scan-enable.rst``
+   * - 025
+     - top
+     - IR diagnosis and three attempts on the grid (power and ir only)
+     - +20.2 ps (attempt 1)
+     - 0
+     - +3.6 ps (attempt 1)
+     - 0 (attempt 2 on a 6 um M8 pitch failed global routing)
+     - 0
+     - drop 3.17% / 2.74% before, 2.20% / 2.17% after (estimates)
+     - ``025-top-supply.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A
