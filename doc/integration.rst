@@ -9,15 +9,17 @@ if you place the block, route to it, build the chip's clock trees and grid aroun
 or time and test it at the chip level. The function, the ports and the registers are
 given in the specification and the interface specification.
 
-Every figure here names the run that produced it. The layout is that of the clock
-closure. The partition of run 021 (*Partition clock structure*) carries the supply grid
-of run 019 (*Supply grid over the macros*), the top is that of run 022 (*Top clock
-structure*), and both levels end in the ECO stage of run 020 (*ECO stage on routing*),
-which writes the routed files that the hand-off reads. Clock, timing and hold-cell
-figures come from ``make check-implementation`` at commit ``271adcb``, which times the
-top flat with its eight partition copies, each on its own parasitics. The file sizes and
-the read-back under *Views* were taken from ``make handoff`` on the first full pass
-(runs 015 and 017, commit ``cb3b96b``) and are kept in
+Every figure here names the run that produced it. The layout is that of release 1.0: both
+levels rebuilt from a clean checkout of commit ``1fd23ee`` by ``make signoff`` (run 026,
+*Release run*). The partition is that of run 021 (*Partition clock structure*) with the
+supply grid of run 019 (*Supply grid over the macros*); the top has the clock structure of
+run 022 (*Top clock structure*), the ``scan_en`` tree of run 024 and the grid of run 025
+(*The top's static drop*); both levels end in the ECO stage of run 020 (*ECO stage on
+routing*), which writes the routed files that the hand-off reads. Clock, timing and
+hold-cell figures come from ``make check-implementation`` in the release run, which times
+the top flat with its eight partition copies, each on its own parasitics. The file sizes
+under *Views* come from ``make handoff`` in the release run's clone after the run, whose
+manifest names commit ``1fd23ee`` (clean); the read-back is kept in
 ``build/handoff/skimmer_cal/readback.txt``. Every figure that includes an SRAM rests on
 the abstract, typical-only SRAM models and is an estimate.
 
@@ -39,10 +41,10 @@ two minutes at three threads.
    :widths: 26 14 60
 
    * - File
-     - Size (run 017)
+     - Size (release run, 026)
      - Contents
    * - ``skimmer_cal.gds``
-     - 203.0 MB
+     - 186.3 MB
      - The top as the flow streams it, with the partition's routed GDS in each copy and
        the SRAM abstracts drawn in
    * - ``skimmer_cal.lef``
@@ -50,16 +52,16 @@ two minutes at three threads.
      - Abstract for the chip: outline, pins with their layers and positions, obstructions,
        and the M8 and M9 supply straps as supply pins
    * - ``skimmer_cal_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 13.2, 12.6, 12.4 MB
+     - 12.5, 12.3, 12.2 MB
      - Timing view of each corner, mode ``func``, with the clock latency inside the block
    * - ``skimmer_cal.v``
-     - 7.7 MB
+     - 5.2 MB
      - Routed netlist, scan chains stitched, partitions as instances of ``chain_group``
    * - ``skimmer_cal.spef``
-     - 212.9 MB
+     - 197.2 MB
      - Parasitics for SS, TT and FF
    * - ``skimmer_cal_func.sdc``, ``skimmer_cal_shift.sdc``
-     - 6.6, 2.3 kB
+     - 7.2, 2.7 kB
      - Constraints of the two modes, as committed
    * - ``readback.txt``
      - 2.6 kB
@@ -98,7 +100,7 @@ Note these points when you read the views:
 The read-back loads the top's LEF into the placer's database, places one copy of the
 block in an empty chip and reads the three timing views into the timer.
 
-.. list-table:: Read-back of the top's views (``make handoff``, layouts of runs 015 and 017)
+.. list-table:: Read-back of the top's views (``make handoff`` after the release run, 026; the same counts as on the layouts of runs 015 and 017)
    :header-rows: 1
 
    * - Item
@@ -267,7 +269,7 @@ The four clocks are asynchronous to each other, and no latency has to match anot
 clock's. The views of run 017 precede the closure and carry its longer latencies. Use
 views written from the closure layout, whose insertion delays are given below.
 
-.. list-table:: Insertion delay to the farthest register or SRAM in ps (``make check-implementation`` at commit ``271adcb``)
+.. list-table:: Insertion delay to the farthest register or SRAM in ps (``make check-implementation`` in the release run, commit ``1fd23ee``)
    :header-rows: 1
 
    * - Clock
@@ -280,33 +282,33 @@ views written from the closure layout, whose insertion delays are given below.
    * - ``core_clk``
      - north centre
      - 1.35 GHz
-     - 560.8
-     - 436.3
-     - 372.1
+     - 553.4
+     - 430.7
+     - 367.4
      - 650 at SS
    * - ``smp_clk``
      - north centre
      - 491.52 MHz
-     - 536.9
-     - 415.6
-     - 354.6
+     - 537.5
+     - 415.7
+     - 353.1
      - 650 at SS
    * - ``fb_clk``
      - west, at the spine
      - 491.52 MHz
-     - 536.7
-     - 412.4
-     - 350.2
+     - 536.1
+     - 412.6
+     - 351.0
      -
    * - ``pclk``
      - north centre
      - 100 MHz
-     - 521.0
-     - 398.8
-     - 335.0
+     - 518.0
+     - 395.8
+     - 331.9
      -
 
-.. list-table:: Skew in ps, block-wide and within the worst partition copy (``make check-implementation`` at commit ``271adcb``)
+.. list-table:: Skew in ps, block-wide and within the worst partition copy (``make check-implementation`` in the release run, commit ``1fd23ee``)
    :header-rows: 1
 
    * - Clock
@@ -315,14 +317,14 @@ views written from the closure layout, whose insertion delays are given below.
      - FF
      - Limit
    * - ``core_clk``, block-wide
-     - 44.0
-     - 36.7
-     - 34.9
+     - 51.6
+     - 40.8
+     - 34.7
      - 120
    * - ``smp_clk``, block-wide
-     - 115.3
-     - 87.5
-     - 73.5
+     - 113.5
+     - 84.2
+     - 70.0
      - 120
    * - ``core_clk``, within a partition
      - 37.6
@@ -365,7 +367,7 @@ at the ``scan_clk`` buffer. The partition's shift constraints assume 55 ps betwe
 pins, the 30 ps match plus the OCV of the trunks that are not common to both, and its
 crossings are repaired against that.
 
-.. list-table:: Clocks in ``shift`` (``make check-implementation`` at commit ``271adcb``)
+.. list-table:: Clocks in ``shift`` (``make check-implementation`` in the release run, commit ``1fd23ee``)
    :header-rows: 1
 
    * - Figure
@@ -373,23 +375,23 @@ crossings are repaired against that.
      - TT
      - FF
      - Limit
-   * - ``core_clk`` pin minus ``smp_clk`` pin, worst partition copy
-     - +1.9 ps
-     - +1.2 ps
-     - -1.0 ps
+   * - ``core_clk`` pin minus ``smp_clk`` pin, worst partition copy (u_group1)
+     - -2.5 ps
+     - -2.2 ps
+     - -2.0 ps
      - 30 ps
-   * - Capture minus launch clock at the worst crossing between trees (``fb_clk`` to
-       ``core_clk``)
-     - +17.7 ps
-     - +20.2 ps
-     - +22.1 ps
+   * - Capture minus launch clock at the worst crossing between trees
+     - +12.2 ps (``smp_clk`` to ``core_clk``)
+     - +12.0 ps (``smp_clk`` to ``core_clk``)
+     - +14.9 ps (``pclk`` to ``core_clk``)
      - 30 ps
    * - Flat hold between ``smp_clk`` and ``core_clk`` inside the partitions
-     - +103.1 ps
-     - +62.1 ps
-     - +36.9 ps
+     - +104.6 ps
+     - +62.9 ps
+     - +37.3 ps
      - 0 ps
-   * - The same in the partition's own run, with 55 ps between the pins
+   * - The same in the partition's own run, with 55 ps between the pins (commit ``271adcb``;
+       the partition is unchanged since)
      - +80.7 ps
      - +32.8 ps
      - +4.5 ps
@@ -452,7 +454,7 @@ registers, on a branch of its own. At SS the pass-through input bank is 95 ps ea
 output bank on time and the feedback input bank 100 ps early, because an input bank needs
 its clock early to meet hold against the reference register. The pads that set these
 offsets are of the same cells as the tree, so the offsets scale with the corner. Flat
-timing at commit ``271adcb`` meets setup and hold on every port at SS, TT and FF in both
+timing in the release run (commit ``1fd23ee``) meets setup and hold on every port at SS, TT and FF in both
 modes, with the port references outside every partition copy.
 
 The reset ports are asynchronous and have no budget. Each is bounded by one period of
@@ -557,12 +559,14 @@ pad that lands on the rail's M9 straps under it, and the IR check takes each bum
 points on those straps. ``flow/skimmer_cal/ir_sources.py`` writes them from the floorplan
 into ``signoff/skimmer_cal_sources.toml`` (``make ir-sources-skimmer_cal``).
 
-The top's grid has M8 and M9 straps over the whole die, 1.6 um wide, on an 8.0 um pitch
-for each rail, with VDD and VSS 4 um apart, M8 running east-west and M9 north-south. The
-LEF gives them as the shapes of the supply pins (VDD 138 on M8 and 228 on M9, VSS 141 and
-228), so the chip's bumps and grid land on them directly. M7 straps (0.544 um on a
-10.8 um pitch) take the supply down to each partition's M6 pins. Every macro at both
-levels has M5 straps of its own that take a via on each of its M4 supply stripes.
+The top's grid has M8 and M9 straps over the whole die on an 8.0 um pitch for each rail,
+with VDD and VSS 4 um apart, M8 running east-west (1.92 um wide) and M9 north-south
+(1.6 um wide). The LEF gives them as the shapes of the supply pins, so the chip's bumps and
+grid land on them directly. M7 straps (0.544 um) take the supply down to each partition's
+M6 pins: over each partition a pair every 5.4 um, with a 4 x 7 cut V6 array at each of
+the 598 crossings a rail, and over the spine and channels a pair every 10.8 um. Every
+macro at both levels has M5 straps of its own that take a via on each of its M4 supply
+stripes (run 025 gives the reasons for each figure).
 
 The static drop is limited to 3% of the supply on each rail, counted from the bumps to
 every cell. The block uses all of it, 0.75% inside each partition (5.25 mV at 0.7 V) and
@@ -581,30 +585,26 @@ every cell. The block uses all of it, 0.75% inside each partition (5.25 mV at 0.
    * - Current of each rail, one partition, at 0.7 V
      - 78.3 mA
      - the partition's sign-off run
-   * - Current of each rail, eight partitions, at 0.7 V
-     - 626 mA
-     - the partition's sign-off run
-   * - Power of the top's own cells, partitions left out
-     - 51.4 mW
-     - 019
-   * - Drop inside a partition, VDD and VSS (limit 0.75%)
-     - 0.62%, 0.63%
-     - 019
-   * - Drop from the bumps, top, VDD and VSS (limit 2.25%)
-     - 4.01%, 2.55%, at the feedback SRAMs before they had straps of their own, without the
-       partitions' current
-     - 019
-   * - Drop from the bumps, top, as built now
-     - in the record of the top's sign-off run
-     - ``runs/023``
+   * - Power of the whole block on the workload
+     - 481.9 mW
+     - 025 (attempt 2), 026
+   * - Drop inside a partition (limit 0.75%)
+     - 0.51%
+     - the partition's sign-off run, 026
+   * - Drop from the bumps to the partition pins and the top's cells (limit 2.25%)
+     - 2.20% on VDD (u_group2), 2.17% on VSS (feedback SRAM)
+     - 025 (attempt 2), 026
+   * - Both levels added, each rail (limit 3%)
+     - within 2.72%
+     - 025, 026
 
-The worst point inside the partition is a ``core_clk`` leaf buffer beside the west capture
-SRAM. The top's drop was measured once, on the layout of run 017, before the feedback
-SRAMs had straps of their own and with no current in the partitions. It has not been
-measured again. The top's sign-off run measures it on the closure layout, and its figures
-are in ``runs/023``. The eight partitions draw 439 mW on the workload and the top's own
-cells 51.4 mW, above the specification's first estimate of 250 to 350 mW for the whole
-block.
+The top's IR check takes each partition's current at one point of each of its M6 supply
+pins, at the partition's centre in x, and not along the pins (run 025 shows this from the
+check's own files). The drop figures of the top are therefore worse near the partitions'
+centres than a model that spreads the current along the pins would give. The worst points
+are the partitions of the middle columns on VDD and the west feedback SRAM on VSS. The
+eight partitions draw 439 mW on the workload and the top's own cells and SRAMs 43 mW,
+above the specification's first estimate of 250 to 350 mW for the whole block.
 
 Hold buffers and delay cells
 ============================
@@ -616,7 +616,7 @@ tree and the ECO stage may use the delay cells ``HB1xp67`` to ``HB4xp67``, so a 
 crossing path takes one delay cell instead of a chain of buffers. The top's repair after
 global routing is off, because it works in ``func`` alone without the delay cells.
 
-.. list-table:: Hold buffers and delay cells (``make check-implementation`` at commit ``271adcb``)
+.. list-table:: Hold buffers and delay cells (``make check-implementation`` in the release run, commit ``1fd23ee``; limit 7%)
    :header-rows: 1
 
    * - Level
@@ -649,28 +649,28 @@ global routing is off, because it works in ``func`` alone without the delay cell
      - +2.53
    * - ``skimmer_cal``
      - SS
-     - 4,553
-     - 361.0
-     - 5.69%
-     - 450.0
-     - +24.58
+     - 2,522
+     - 173.4
+     - 2.80%
+     - 452.6
+     - +8.03
    * - ``skimmer_cal``
      - TT
-     - 4,553
-     - 361.0
-     - 5.69%
-     - 450.0
-     - +12.38
+     - 2,522
+     - 173.4
+     - 2.80%
+     - 452.6
+     - +6.46
    * - ``skimmer_cal``
      - FF
-     - 4,553
-     - 361.0
-     - 5.69%
-     - 450.0
-     - +5.23
+     - 2,522
+     - 173.4
+     - 2.80%
+     - 452.6
+     - +3.16
 
 The share counts the hold buffers and the ``HB*`` delay cells against all standard cells
-but fill, decap and taps, 8,458.3 um2 in the partition and 6,339.1 um2 at the top. The
+but fill, decap and taps, 8,458.3 um2 in the partition and 6,186.0 um2 at the top. The
 allowance is 7/93 of the other cells' area. The worst hold is the worse of ``func`` and
 ``shift``, from flat timing with each partition copy on its parasitics. In the first full
 pass the top used 1,921.7 um2 (20.89%, runs 017 and 018).
@@ -678,11 +678,11 @@ pass the top used 1,921.7 um2 (20.89%, runs 017 and 018).
 What is open
 ============
 
-The block is not signed off. The partition's whole sign-off run gives SIGNOFF PASS, with
-29 checks passed, setup +9.6 ps, hold +2.5 ps, 8,458.3 um2 of cells and 54.8 mW
-(estimate). Its figures are in ``runs/signoff.csv``. Every own implementation check of
-both levels passes at commit ``271adcb``, and the equivalence of each routed netlist with
-the RTL runs in continuous integration.
+Release 1.0 (commit ``1fd23ee``'s layouts, run 026) gives SIGNOFF PASS for the partition
+with 28 checks passed, setup +9.6 ps, hold +2.5 ps, 8,458.3 um2 of cells and 54.8 mW
+(estimate), and SIGNOFF PASS for the top with 29 checks passed, drc included, setup +14.6 ps, hold
++0.6 ps, 6,186.0 um2 of the top's own cells and 481.9 mW in all (estimate). ``signoff/pending`` is empty, so no row of this table is a check
+that the sign-off command fails. Every own check of ``make signoff`` passes.
 
 .. list-table::
    :header-rows: 1
@@ -691,18 +691,14 @@ the RTL runs in continuous integration.
    * - Item
      - Figure
      - Run
-   * - The top's whole sign-off run on the closure layout
-     - in progress, figures in its record
-     - ``runs/023``
-   * - Static drop of the top
-     - 4.01% on VDD and 2.55% on VSS against 2.25%, before the feedback SRAMs' straps and
-       without the partitions' current, not measured since
-     - 019, ``runs/023``
-   * - Slew, capacitance and fanout at the top, ``scan_en`` included
-     - checked by the top's sign-off run
-     - ``runs/023``
-
-The items of the first full pass that the closure answers (insertion delay, the pin pair
-and the crossings in ``shift``, flat hold in ``func`` and ``shift``, the hold-buffer share
-of the top and the partition's static drop) are no longer open. Their
-figures are given in the sections above.
+   * - The IR check takes each partition's current at one point of each supply pin, at the
+       partition's centre, so the top's drop at the partitions is a figure of that model
+     - the top meets 2.25% with 2.20% (VDD) and 2.17% (VSS), estimates
+     - 025, 026
+   * - Mutation survivors that no bench test kills
+     - three at the partition, nine at the top
+     - 026
+   * - The sign-off bench runs three of the twelve bench runs; the simulator regression runs
+       all twelve
+     - 3 of 12
+     - 012

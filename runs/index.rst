@@ -274,6 +274,16 @@ therefore an estimate.
      - 0
      - drop 3.17% / 2.74% before, 2.20% / 2.17% after (estimates)
      - ``025-top-supply.rst``
+   * - 026
+     - both
+     - release run: ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels
+     - +9.6 ps / +14.6 ps
+     - 0
+     - +2.5 ps / +0.6 ps
+     - 0
+     - 0; drc passes (2,249 s at the top)
+     - 8,458.3 / 6,186.0 um2 of cells; 54.8 / 481.9 mW (estimates)
+     - ``026-release.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A

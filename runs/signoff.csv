@@ -16,17 +16,17 @@ chain_group,timed_endpoints,46744
 chain_group,wire_length_um,446688
 skimmer_cal,bench_lanes,2
 skimmer_cal,bench_pass_cycles,20480
-skimmer_cal,cell_area_um2,6339.14
+skimmer_cal,cell_area_um2,6186
 skimmer_cal,core_area_um2,76136
 skimmer_cal,die_area_um2,236040
 skimmer_cal,excepted_endpoints,1046
 skimmer_cal,exceptions,29
-skimmer_cal,hold_slack_ns,0.006061
+skimmer_cal,hold_slack_ns,0.000575
 skimmer_cal,max_delays_ns,32.7752
 skimmer_cal,pass_work,40960
 skimmer_cal,period_ns,0.7407
-skimmer_cal,power_mw,482.804
-skimmer_cal,setup_slack_ns,0.006047
+skimmer_cal,power_mw,481.866
+skimmer_cal,setup_slack_ns,0.014638
 skimmer_cal,synth_cells,19176
 skimmer_cal,timed_endpoints,42976
-skimmer_cal,wire_length_um,2.09109e+06
+skimmer_cal,wire_length_um,1.97297e+06

@@ -7,82 +7,98 @@ across chains. It is built in ASAP7 at 1.35 GHz as a top level, `skimmer_cal`, h
 of one hardened partition, `chain_group`, with 34 SRAMs. The 2,048-bit DFE pipeline passes through
 the block with exactly two `smp_clk` cycles of latency.
 
-<img src="doc/images/skimmer_cal_routed.png" alt="Routed top level: eight partitions either side of the spine" width="480">
+<img src="doc/images/skimmer_cal_gds.png" alt="Merged GDS of the top: eight partitions either side of the spine, the top's M9 straps over them" width="600">
 
-**Status: the partition is signed off (SIGNOFF PASS, runs/023); the top is not.** The top
-passes 27 of the sign-off command's checks and fails `electrical` (scan_en slew at the error
-tree's scan enables) and `ir` (3.17% against its 2.25% share with the partitions' current).
-Figures below the table of the first pass are superseded by runs 019 to 023 and
-`doc/integration.rst`, which carry the figures of commit `271adcb`: insertion 560.8 / 536.9 ps
-at SS, hold cells 2.82% and 5.69%, flat setup and hold met at every corner in both modes. The
-last clean-clone CI run (commit `a42d8a9`) passed 31 of 32 steps; the one miss, the floorplan
-check's edge for `smp_clk`, is mended in `3e99ce7` and not yet rerun. RTL freeze: commit `69ac7a1`.
+(The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
+M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
+
+**Status: release 1.0; both levels are signed off (SIGNOFF PASS at `chain_group` and at `skimmer_cal`, runs/026).** Both levels were rebuilt to GDS from a clean checkout of commit `1fd23ee` with an empty build folder by `make signoff`, which then ran the sign-off command at each level and every own check (release run, runs/026, started 2026-12-23 18:26 UTC). The partition gives SIGNOFF PASS (28 checks passed) and the top SIGNOFF PASS (29 checks passed, drc included); `make signoff` ended with "signoff: every part passed" at 19:39 UTC. `signoff/pending` is empty. Every own check of `make signoff` passed. The last clean-clone CI run (commit `1fd23ee`, empty home directory, sharing the machine with the release run) passed 32 of 32 steps in 1,506 s. RTL freeze: commit `69ac7a1`.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layouts are those of commit `1fd23ee`, from which
+the release run (runs/026) rebuilt both levels to GDS in a clean checkout with an empty build
+folder and ran `make signoff`; the commits after it change documents and run records only.
+It signs off both levels at their targets: SIGNOFF PASS at `chain_group` (28 checks) and at `skimmer_cal` (29 checks, drc included), with `signoff/pending` empty and every own check passing. Not signed off, or weaker than it
+looks, and listed plainly:
+- The IR check takes each partition's current at one point of each of its supply pins, at
+  the partition's centre, so the top's figures near the partitions' centres are a model of
+  the check's own (runs/025). The top meets its 2.25% share with 0.05% (VDD) and 0.08% (VSS)
+  to spare; both rest on the abstract SRAM models and the partitions' simulated workload, and
+  are estimates. The next change for the feedback SRAMs, the worst VSS point, would be a
+  denser spine M6.
+- Mutation: the sign-off command's `mutants` check passes at both levels, but its draws leave
+  survivors that no bench test kills (three at the partition, nine at the top, listed in
+  runs/026). They have not been given better tests yet.
+- The sign-off bench holds three of the twelve runs; all twelve run in the simulator
+  regression (`make sim-regression`).
+- Clock and timing figures that touch the SRAMs rest on their typical-only views.
 
 ## Targets and results
 
-Figures come from the layouts that the flow builds at commit `91d06ce` (runs/015 to runs/018),
-and from the sign-off runs and own checks on them. Timing is with extracted parasitics, 5%
-derates and the 3% setup uncertainty. SRAM figures rest on the abstract, typical-only SRAM models
-and are estimates.
+Figures come from the release run (runs/026, commit `1fd23ee`): the sign-off command's whole
+run at each level (`runs/signoff.csv`) and the own checks of `make signoff` on the same layouts.
+Timing is with extracted parasitics, 5% derates and the 3% setup uncertainty. Figures that rest
+on the abstract, typical-only SRAM models are estimates, marked (est.).
 
-| target | limit | chain_group | skimmer_cal (flat with 8 partitions) | run |
+| target | limit | chain_group | skimmer_cal | source |
 |---|---|---|---|---|
-| setup, SS, func and shift | slack >= 0 | +19.3 ps | +7.6 ps | 015, 017, check-flat-timing |
-| hold at SS, TT, FF, func | slack >= 0 | +34.2, +21.0, +12.8 ps | -85.4, -75.6, -71.8 ps (pending) | check-flat-timing |
-| hold at SS, TT, FF, shift | slack >= 0 | +1.1, +0.9, +2.2 ps | -110.4, -86.3, -72.7 ps (pending) | check-flat-timing |
-| hold buffers and delay cells | < 7% of cell area | 5.22% | 20.89% (pending) | check-hold-share |
-| insertion delay, SS / TT / FF | 650 ps | 349 ps from the partition pin | 767 / 548 / 424 ps on core_clk (SS pending) | check-clocks |
-| skew, block / partition, SS | 120 ps / 60 ps | 31 ps | 47 ps / 31 ps | check-clocks |
-| partition clock pins in shift | within 30 ps | | 51 ps at SS (pending) | check-clocks |
-| SLVT share | <= 28% of cells | 3.6% | 0.02% | check-slvt-share |
-| router DRC | none | 0 | 0 | check-routed |
-| partition utilization at start | 62% | 62.2% of the area left by macros and halos | | 003 |
-| top channels | <= 12 um | | 5.0 to 8.4 um | 008 |
-| scan chain length | <= 600 flops | 24 chains, 464 to 478 flops | 16 own chains, 81 to 572 flops | 013, scan-shift |
-| static IR drop | 0.75% partition, 2.25% top | 1.90% VDD, 1.92% VSS (pending) | not measured (pending) | 016, 018 |
-| cells (synthesized) | 76,000 / 50,000 | 41,437 | 19,922 | 001, 010 |
-| lanes, pass work | 2 to 5; L x pass_cycles <= 40,964 | L = 2, 2 x 20,480 = 40,960 | | sign-off bench |
-| outline | rectangular, partitions in two rows of four | 143.64 x 122.04 um | 614.56 x 384.08 um, spine 130 um | 008, 017 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | runs/026 |
+| setup, SS, func and shift | slack >= 0 | +9.6 ps | +14.6 ps (block's views); flat +6.9 ps | sign-off `slack`; check-flat-timing |
+| hold, worst of SS, TT, FF and both modes | slack >= 0 | +2.5 ps | +0.6 ps (block's views); flat +3.2 ps (shift, FF) | sign-off `slack`; check-flat-timing |
+| flat hold at SS / TT / FF, func | slack >= 0 | +28.7 / +18.6 / +12.4 ps | +28.7 / +18.6 / +10.0 ps | check-flat-timing |
+| flat hold at SS / TT / FF, shift | slack >= 0 | +28.7 / +18.6 / +2.5 ps | +8.0 / +6.5 / +3.2 ps | check-flat-timing |
+| hold buffers and delay cells, each corner | < 7% of cell area | 2.82% at SS, TT and FF (238.6 um2) | 2.80% at SS, TT and FF (173.4 um2) | check-hold-share |
+| insertion delay at SS / TT / FF | 650 ps at SS | 249.0 ps from the partition pin (core_clk, SS) | core_clk 553.4 / 430.7 / 367.4 ps; smp_clk 537.5 / 415.7 / 353.1 ps | check-clocks |
+| skew at SS, block / within a partition | 120 ps / 60 ps | core_clk 37.6, smp_clk 12.1 ps | core_clk 51.6, smp_clk 113.5 ps / 37.6 ps | check-clocks |
+| partition clock pins in shift, SS | within 30 ps | | 2.5 ps | check-clocks |
+| crossings between trees in shift | within 30 ps | | +14.9 ps (FF) | check-clocks |
+| SLVT share | <= 28% of cells | 4.43% | 1.34% | check-slvt-share |
+| static IR drop, VDD / VSS (est.) | 0.75% partition, 2.25% top, 3% in all | 0.51% / 0.50% | 2.20% / 2.17% (15.4 mV at u_group2 / 15.2 mV at a feedback SRAM); in all within 2.72% | sign-off `ir`, runs/025 |
+| power on the workload (est.) | none set | 54.8 mW | 481.9 mW, eight partitions included | sign-off `power` |
+| scan_en slew at SS | 0.32 ns | passes | worst 0.215 ns (runs/024) | sign-off `electrical` |
+| router DRC / kit deck | none | 0 / pass | 0 / pass (484 of 2,418 windows, 2,249 s) | check-routed; sign-off `routing`, `drc` |
+| scan chains | <= 600 flops | 24 chains, longest 478 | 16 own chains, longest 572; 208 chains shifted at the top | check-floorplan, scan-shift |
+| cells, synthesized | 76,000 / 50,000 | 41,433 | 19,176 | sign-off `size` |
+| cell area (no fill, taps) | | 8,458.3 um2, 50,143 placed cells | 6,186.0 um2, 45,618 placed cells | sign-off `placement` |
+| die area | 17,530 / 236,041 um2 (frozen outline) | 17,530 um2 (143.64 x 122.04 um) | 236,040 um2 (614.56 x 384.08 um) | sign-off `goals` |
+| partition utilization at start | 62% | 61.6% of the area left by macros and halos | | check-floorplan |
+| top channels | <= 12 um | | 5.00 to 8.42 um | check-floorplan |
+| lanes, pass work | 2 to 5; L x pass_cycles <= 40,964 | L = 2, 2 x 20,480 = 40,960 | same bench | sign-off `goals` |
+| RTL coverage, lines / branches | | 100% / 99.3% | 99.0% / 96.6% | sign-off `coverage` |
 
 ## What is closed and what is open
 
-Closed, and run by `make check` (26 steps, all passing in 52 minutes on a clean clone of commit
-`ced7b70` with an empty home directory):
-- The specification, interface and design review (`doc/`), and the reference model with its
-  schedule check at 2 to 5 lanes and its convergence study (`model/`).
-- The RTL of both levels and a self-checking testbench: 12 runs pass in the simulator, and the
-  sign-off command's `lock`, `design`, `bench`, `coverage` (lines 98.9% and 100%, branches 96.5%
-  and 99.2%) and `mutants` checks pass.
-- The four-state reset check from X with every reset at its minimum length, on the RTL and on the
-  synthesized top (runs/014), and the scan shift simulation through all 24 chains of the
-  partition and all 208 chains of the top, each seen to fail on a broken chain.
-- Both levels from synthesis through clock tree, routing and GDS, the partition's views for each
-  corner, the early sign-off run on each placed design, the floorplan and scan target check, the
-  routed slack and router DRC against `signoff/pending`, the own implementation checks, and the
-  equivalence of each synthesized netlist with the RTL and of the placed partition with its
-  netlist.
+Closed, each by the release run (runs/026) unless a run is named:
+- Sign-off: the partition's whole run gives SIGNOFF PASS; the top's whole run, drc included, gives SIGNOFF PASS with 29 checks passed, both from the release run of commit `1fd23ee`, recorded in `runs/signoff.csv`.
+- The scan_en tree at the top, kept from later repairs, with a leaf beside each partition pin
+  and repeaters on the long branches: 4,893 scan enables over 0.32 ns became none (runs/024).
+- The top's static drop, read from the IR check's own files and brought from 3.17% / 2.74%
+  to 2.20% / 2.17% by denser M7 over the partitions and wider M8 (runs/025).
+- Clocks by script at both levels, flat timing at SS, TT and FF in both modes with the top's
+  own port references, hold cells under 3% at both levels, insertion, skew and the shift
+  pin pair and crossings (check-implementation, the tables above and `doc/integration.rst`).
+- Scan shift through all 24 chains of the partition and all 208 chains of the top, the
+  four-state reset check on the RTL and the synthesized top, the floorplan and scan targets,
+  routed slack and router DRC, and the equivalence of every netlist with the RTL.
+- The specification, interface, integration guide and design review (`doc/`), the reference
+  model (`model/`), the RTL of both levels and the self-checking testbench.
+- `make check` (continuous integration): 32 steps, all passing on a clean clone of commit
+  `1fd23ee` with an empty home directory in 1,506 s, with the release run on the same machine.
+  Its steps run side by side (function checks beside the partition's flow, the partition's
+  checks beside the top's flow) at 8 layout threads; the previous landing's run took 1,148 s
+  alone on the machine.
+- `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+  and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
-The whole sign-off run (outside continuous integration, part of `make signoff`) has run at both
-levels. The partition passes 26 checks and fails `ir` (1.9% against its 0.75% share) and
-`record` (runs/016). The top's run had not finished its `drc` check when these figures were
-written; of the rest, it passes all but `electrical` and `slack` (on the pending list),
-`power` and `ir`, which did not run on a workload at the specification's `pclk`, and `levels`,
-which waits for the partition (runs/018).
+Open:
+- The mutation survivors listed under *Release 1.0*; no better test has been written for them.
+- The IR check's model of a hardened block (one point a supply pin), which makes the top's
+  drop at the partitions a figure of that model; the top meets its share under it.
+- The sign-off bench runs three of the twelve bench runs, since its cycle-based simulator
+  runs the design at about 3,400 core cycles a second; `make sim-regression` runs all twelve.
 
-Open, each with its figure in `signoff/pending`:
-- Hold at the top in shift, and the hold-buffer share of the top. In shift the test clock drives
-  all four of the top's trees, whose latencies differ by up to 500 ps, and hold is checked on
-  every crossing. The fix is a tree built for both modes, which was tried once (runs/017).
-- Flat hold at the top in func, on port paths whose reference register the sign-off command's SDC
-  helper finds inside a partition on the flat design.
-- Insertion delay at SS (767 ps against 650) and the shift match of the partition clock pins
-  (51 ps against 30).
-- The partition's static IR drop (1.9% against 0.75%) at its register file, and the top's power
-  and IR drop, not yet measured on a workload at the specification's `pclk`.
-- Slew on the top's `scan_en` net into the pass-through registers (0.351 ns against 0.32 ns).
-- The sign-off bench holds three of the twelve runs, because the cycle-based simulator that the
-  sign-off command uses runs the design at about 3,400 core cycles a second. All twelve run in
-  the simulator regression (`make sim-regression`).
+`signoff/pending` is empty: nothing that the sign-off command judges is failing.
 
 ## Using the repository
 
@@ -92,16 +108,19 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | command | what it does |
 |---|---|
 | `make check` | the test command: everything that continuous integration runs, ending in `check: N passed, M failed` |
-| `make signoff` | both levels to GDS, the sign-off command at each level and every own check |
+| `make signoff` | both levels to GDS, the sign-off command at each level (figures into `runs/signoff.csv`) and every own check; fails if any part fails or cannot run |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/`, from the routed files |
 | `make synth-chain_group`, `make place-chain_group`, `make final-chain_group` | synthesis, placement and the routed partition with its GDS, netlist, SPEF and SDC, into `build/` |
 | `make views-chain_group` | the partition's LEF and one timing view for each of SS, TT and FF, for the top |
 | `make synth-skimmer_cal`, `make place-skimmer_cal`, `make final-skimmer_cal` | the same for the top |
 | `make scan-shift-chain_group`, `make scan-shift-skimmer_cal` | scan shift simulation through every chain |
 | `make check-routed-chain_group`, `make check-routed-skimmer_cal` | routed slack in both modes and router DRC against the pending list |
+| `make check-floorplan-chain_group`, `make check-floorplan-skimmer_cal` | floorplan and scan chain targets |
 | `make sim-regression` | the twelve bench runs in the simulator |
 | `make sim-reset-x`, `make sim-reset-x-netlist` | the four-state reset check on the RTL and on the synthesized top |
 | `make equivalence-chain_group`, `make equivalence-skimmer_cal` | netlists against the RTL |
-| `make check-implementation` | flat timing at SS, TT and FF in both modes, clock insertion and skew, and the hold buffer and SLVT shares of the routed levels, into `build/checks/` (`check-flat-timing`, `check-clocks`, `check-hold-share`, `check-slvt-share` for one part, with `-chain_group` or `-skimmer_cal` for one level) |
+| `make check-implementation` | flat timing at SS, TT and FF in both modes, clock insertion and skew, and the hold buffer and SLVT shares of the routed levels, into `build/checks/` |
+| `make image-gds-skimmer_cal` | the picture above, from the top's merged GDS |
 | `signoff run signoff/chain_group.toml` | the sign-off command at one level (`--only`, `--early` for parts) |
 
 | folder | contents |
@@ -114,5 +133,5 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels |
 | `tools/` | everything that names a particular tool, with their versions |
 | `signoff/` | the specification's limits, the configurations and the pending list |
-| `scripts/` | the project's own checks |
-| `doc/`, `runs/` | specification, interface, design review; run records |
+| `scripts/` | the project's own checks, the IR diagnosis and the pictures |
+| `doc/`, `runs/` | specification, interface, integration guide, design review; run records |
