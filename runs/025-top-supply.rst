@@ -157,7 +157,7 @@ Attempt 2: wider M8 straps
 After attempt 1, M8 carried about half of the worst VDD path and 70% of the worst VSS
 path. On top of attempt 1, the core's M8 straps were first made 1.92 um wide on a 6.0 um
 pitch a pair (a third of the die's area a rail, against a fifth). Global routing of the top
-then failed twice with congestion at the spine's centre (GRT-0116, tightest area
+then failed twice with congestion at the spine's centre (the router's congestion error, tightest area
 (295.3, 145.9) um; M5 to M7 overflow), so that layout was not judged. The straps were then
 made 1.92 um wide on the old 8.0 um pitch (commit ``002c14c``), within the deck's 2 um
 maximum width and 1 um spacing of wide M8. Routing and ECO stage clean (0 violations,

@@ -98,7 +98,7 @@ test kills; they have no better test yet:
 
    chain_group:
    survivor 16 (all): rtl/chain_group/decorrelation_control.sv:26: bit 0 of a constant inverted in 'if (reset) begin', in the logic of u_decorrelation_control.matrix_write
-   survivor 98 (control): rtl/chain_group/error_queue.sv:30: bit 1 of the value after 'drain <= drain - 4'd1;' stuck at 0 in 'drain <= 4'(DRAIN_CYCLES);', in the logic of u_error_queue.drain (Yosys's $mux, pin A, bit 1 of 4)
+   survivor 98 (control): rtl/chain_group/error_queue.sv:30: bit 1 of the value after 'drain <= drain - 4'd1;' stuck at 0 in 'drain <= 4'(DRAIN_CYCLES);', in the logic of u_error_queue.drain [...]
    survivor 103 (control): rtl/chain_group/pass_sequencer.sv:210: u_pass_sequencer.pass_done stuck at 1 in 'pass_done && stage_final[LAST_STAGE]', in the logic of u_pass_sequencer.pass_active
    skimmer_cal:
    survivor 10 (all): rtl/chain_group/chain_group.sv:180: u_group5.command_valid stuck at 1 in 'command_valid && command_op == CMD_ABORT', in the logic of u_group5.u_capture_control.abort
