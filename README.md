@@ -32,6 +32,8 @@ looks, and listed plainly:
   runs/026). They have not been given better tests yet.
 - The sign-off bench holds three of the twelve runs; all twelve run in the simulator
   regression (`make sim-regression`).
+- Hold at the top passes by 0.6 ps in the sign-off run on the partition's views (+3.2 ps in
+  flat timing), and setup by 14.6 ps: little margin for a change of the layout.
 - Clock and timing figures that touch the SRAMs rest on their typical-only views.
 
 ## Targets and results
