@@ -12,7 +12,7 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.0; both levels are signed off (SIGNOFF PASS at `chain_group` and at `skimmer_cal`, runs/026).** Both levels were rebuilt to GDS from a clean checkout of commit `1fd23ee` with an empty build folder by `make signoff`, which then ran the sign-off command at each level and every own check (release run, runs/026, started 2026-12-23 18:26 UTC). The partition gives SIGNOFF PASS (28 checks passed) and the top SIGNOFF PASS (29 checks passed, drc included); `make signoff` ended with "signoff: every part passed" at 19:39 UTC. `signoff/pending` is empty. Every own check of `make signoff` passed. The last clean-clone CI run (commit `1fd23ee`, empty home directory, sharing the machine with the release run) passed 32 of 32 steps in 1,506 s. RTL freeze: commit `69ac7a1`.
+**Status: release 1.0; both levels are signed off (SIGNOFF PASS at `chain_group` and at `skimmer_cal`, runs/026).** Both levels were rebuilt to GDS from a clean checkout of commit `1fd23ee` with an empty build folder by `make signoff`, which then ran the sign-off command at each level and every own check (release run, runs/026, started 2026-12-23 18:26 UTC). The partition gives SIGNOFF PASS (28 checks passed) and the top SIGNOFF PASS (29 checks passed, drc included); `make signoff` ended with "signoff: every part passed" at 19:39 UTC. `signoff/pending` is empty. Every own check of `make signoff` passed. The last clean-clone CI run (commit `b1da27e`, empty home directory, the machine to itself) passed 32 of 32 steps in 827 s; one of commit `1fd23ee`, sharing the machine with the release run, passed 32 of 32 in 1,506 s. RTL freeze: commit `69ac7a1`.
 
 ## Release 1.0
 
@@ -86,7 +86,8 @@ Closed, each by the release run (runs/026) unless a run is named:
 - The specification, interface, integration guide and design review (`doc/`), the reference
   model (`model/`), the RTL of both levels and the self-checking testbench.
 - `make check` (continuous integration): 32 steps, all passing on a clean clone of commit
-  `1fd23ee` with an empty home directory in 1,506 s, with the release run on the same machine.
+  `b1da27e` with an empty home directory in 827 s (and of `1fd23ee` in 1,506 s, with the
+  release run on the same machine), within the specification's 30 minutes.
   Its steps run side by side (function checks beside the partition's flow, the partition's
   checks beside the top's flow) at 8 layout threads; the previous landing's run took 1,148 s
   alone on the machine.
