@@ -143,23 +143,26 @@ check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 # Sign-off of both levels
 # Builds both levels to GDS, runs the sign-off command on the partition and then on the top,
 # writing their figures to runs/signoff.csv, and the project's own checks beside the top's run
-# (its log is printed when it ends); each part runs even when an earlier one fails, and the exit
-# status is that of the whole.
+# (its log is printed when it ends). Each part runs even when an earlier one fails, and the
+# parts that failed are listed in build/signoff/failed. Only the build line names $(MAKE), so
+# that a dry run (make -n signoff) prints the rest instead of running it.
 SIGNOFF_OWN_CHECKS := check-implementation check-routed-chain_group check-routed-skimmer_cal \
   check-floorplan-chain_group check-floorplan-skimmer_cal \
   scan-shift-chain_group scan-shift-skimmer_cal sim-reset-x sim-reset-x-netlist
+SIGNOFF_FAILED = $(BUILD)/signoff/failed
+OWN_CHECK_MAKE = $(MAKE) --no-print-directory
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory final-chain_group views-chain_group final-skimmer_cal || status=1; \
-	signoff run signoff/chain_group.toml --record --out $(BUILD)/signoff/chain_group || status=1; \
-	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/skimmer_cal.toml --record --out $(BUILD)/signoff/skimmer_cal > $(BUILD)/signoff/skimmer_cal.log 2>&1 & top=$$!; \
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final-chain_group views-chain_group final-skimmer_cal || echo build >> $(SIGNOFF_FAILED)
+	signoff run signoff/chain_group.toml --record --out $(BUILD)/signoff/chain_group || echo chain_group >> $(SIGNOFF_FAILED)
+	@signoff run signoff/skimmer_cal.toml --record --out $(BUILD)/signoff/skimmer_cal > $(BUILD)/signoff/skimmer_cal.log 2>&1 & top=$$!; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "own check: $$target"; \
-	  $(MAKE) --no-print-directory $$target || { status=1; echo "own check failed: $$target"; }; \
+	  $(OWN_CHECK_MAKE) $$target || { echo $$target >> $(SIGNOFF_FAILED); echo "own check failed: $$target"; }; \
 	done; \
-	wait $$top || status=1; \
-	cat $(BUILD)/signoff/skimmer_cal.log; \
-	if [ $$status -eq 0 ]; then echo "signoff: every part passed"; else echo "signoff: some parts failed"; fi; \
-	exit $$status
+	wait $$top || echo skimmer_cal >> $(SIGNOFF_FAILED); \
+	cat $(BUILD)/signoff/skimmer_cal.log
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: some parts failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
+	else echo "signoff: every part passed"; fi
