@@ -15,6 +15,16 @@ every 8 um), then one rebuild per attempt, each from the floorplan on, at 8 thre
 judged with ``signoff run signoff/skimmer_cal.toml --only power,ir`` in a folder of its own.
 The figures below were read from ``ir/VDD.current.csv``, ``ir/VSS.current.csv`` and the two
 voltage files by ``scripts/ir_diagnosis.py`` and ``scripts/ir_map.py`` (commit ``0adae2c``).
+The current file holds each segment's two nodes (a layer and a place) and its current, and
+neither widths nor cut counts, so the diagnosis takes those per layer from its arguments. For
+each partition it lists the nodes inside the outline that only take current in, their
+voltage and the share of each pin-layer via. It then follows the worst path from the
+partition's worst node up to a source, at each node to the neighbour on the same or a higher
+layer that carries the largest current, and sums each step's drop (sheet resistance times
+length over width for a wire, cut resistance over the cut count for a via) by layer. The sum
+is printed beside the check's own drop as a test of the widths and cuts given. The maps give
+each 1 um pixel the worst drop of the instances whose supply pin lies in it, and fill a
+partition's outline with its one reported voltage.
 
 Diagnosis of the base layout
 ============================

@@ -1,12 +1,4 @@
-"""Draw a small picture of a merged GDS: every cell's layout, hierarchy included.
-
-Usage: python3 scripts/gds_image.py --gds FILE --out FILE.png [--width PX]
-                                    [--draw LAYER/DATATYPE=#RRGGBB[:dim] ...]
-
-Needs the klayout Python module. Only the layers named with --draw are drawn, in the order
-given (the last on top), each in its colour; ':dim' draws a layer with a sparse stipple, so
-that what lies below it stays visible. A named layer that the GDS does not hold is an error.
-"""
+# GDS picture
 
 import argparse
 import sys
@@ -31,11 +23,12 @@ def parse_layer(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Draw a small picture of a merged GDS, every cell's layout included")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
-    parser.add_argument("--draw", nargs="*", default=DEFAULT_LAYERS)
+    parser.add_argument("--draw", nargs="*", default=DEFAULT_LAYERS,
+                        help="LAYER/DATATYPE=#RRGGBB[:dim], drawn in the order given; :dim stipples the layer")
     arguments = parser.parse_args()
 
     try:

@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Where a rail's static drop arises, from the IR check's own files.
-
-Reads the check's segment currents (ir/NET.current.csv: two nodes, each a layer and a place,
-and the current in amperes) and instance voltages (ir/NET.voltage.csv), and the routed DEF.
-Writes, for one rail:
-- for each hardened block: the points inside its outline where the grid's current ends
-  (nodes that only take current in), its voltage, and how its pin-layer vias share the current;
-- the worst path: from the block's worst point, each step to the neighbour on the same or a
-  higher layer with the largest current, up to a supply source, with the drop of each step from its resistance (sheet
-  resistance times length over width for a wire, the cut's resistance over the cut count for a
-  via), summed by layer and via level;
-- the signal wiring on one layer over the blocks.
-
-Widths and cut counts are given per layer, since the current file holds neither; the sum of
-the path's steps is printed beside the check's own drop as a test of them.
-"""
+# Rail drop diagnosis
 
 import argparse
 import collections
@@ -164,7 +149,7 @@ def resistance(a, b, sheet, widths, cut_ohms, cuts, order):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Where a rail's static drop arises, from the IR check's own files")
     parser.add_argument("--current", required=True)
     parser.add_argument("--voltage", required=True)
     parser.add_argument("--def", dest="def_path", required=True)

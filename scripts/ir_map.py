@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Voltage map of one rail from the IR check's instance voltages, as a small PNG.
-
-Each pixel (one um square by default) takes the worst drop of the instances whose supply pin
-lies in it; a hardened block, which the check reports as one voltage, fills its outline. The
-colour runs from blue (no drop) through green and yellow to red (the scale's top, by default
-the worst drop). Written with the standard library and numpy alone.
-
-Usage: python3 scripts/ir_map.py --voltage ir/VDD.voltage.csv --def LAYOUT.def --master chain_group
-                                 --size 143.64x122.04 --supply 0.7 [--ground] --out map.png
-"""
+# Rail voltage map
 
 import argparse
 import csv
@@ -59,7 +50,7 @@ def write_png(path, pixels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Voltage map of one rail from the IR check's instance voltages, as a small PNG")
     parser.add_argument("--voltage", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--master", required=True)
