@@ -2015,6 +2015,37 @@ module skimmer_cal_tb;
     staged_known = 1'b0;
   endtask
 
+  // one matrix entry of partition index / 64 through MATRIX_I, MATRIX_ADDR and MATRIX_Q
+  // write matrix entry process
+  int write_matrix_entry_arg_index;
+  logic [35:0] write_matrix_entry_arg_word;
+  int write_matrix_entry_calls = 0;
+  int write_matrix_entry_returns = 0;
+
+  task automatic write_matrix_entry(int index, logic [35:0] word);
+    write_matrix_entry_arg_index = index;
+    write_matrix_entry_arg_word = word;
+    write_matrix_entry_calls++;
+    wait (write_matrix_entry_returns == write_matrix_entry_calls);
+  endtask
+
+  initial begin
+    forever begin
+      wait (write_matrix_entry_calls > write_matrix_entry_returns);
+      serve_write_matrix_entry(write_matrix_entry_arg_index, write_matrix_entry_arg_word);
+      write_matrix_entry_returns++;
+    end
+  end
+
+  task automatic serve_write_matrix_entry(int index, logic [35:0] word);
+    write_reg(REG_MATRIX_I, {{14{word[17]}}, word[17:0]});
+    write_reg(REG_MATRIX_ADDR, {21'd0, 3'(index / 64), 2'd0, 6'(index % 64)});
+    write_reg(REG_MATRIX_Q, {{14{word[35]}}, word[35:18]});
+    reference.d_i[index / 64][(index % 64) / 8][index % 8] = cal_reference::sign_extend(longint'(word[17:0]), 18);
+    reference.d_q[index / 64][(index % 64) / 8][index % 8] = cal_reference::sign_extend(longint'(word[35:18]), 18);
+    staged_known = 1'b0;
+  endtask
+
   // APB write whose outcome is checked against pslverr
   // probe write process
   logic [11:0] probe_write_arg_address;
@@ -2420,6 +2451,38 @@ module skimmer_cal_tb;
     expect_aligned = keep;
   endtask
 
+  // fb_rst_n cuts a capture while its level is high, and a START follows as soon as the
+  // discard is seen. The reset may open a late window, which the next capture waits for, so
+  // only the outcome and the alignment are checked.
+  task automatic fb_reset_then_start(int aligned_offset);
+    capture_outcome_t outcome;
+    int reset_at;
+    note("fb_rst_n while the capture level is high, then START at once");
+    set_offset(aligned_offset);
+    start_capture(0, config_mu);
+    reset_at = start_fb_count + window_latency_min + 40;
+    wait (fb_count >= reset_at);
+    pulse_fb_reset(FB_RESET_MIN);
+    await_capture(outcome);
+    note($sformatf("cut capture ended as %s", outcome.name()));
+    if (outcome != CAPTURE_DISCARDED)
+      fail($sformatf("capture cut by fb_rst_n ended as %s, expected discarded", outcome.name()));
+    clear_irq(32'h3F);
+    expect_aligned = 1'b1;
+    start_capture(0, config_mu);
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED) begin
+      fail($sformatf("START after the discarded capture ended as %s, expected accepted", outcome.name()));
+    end
+    else begin
+      clear_irq(32'h1);
+      record_capture(0, config_mu);
+      note($sformatf("window opened %0d fb cycles after START, ordinary captures %0d to %0d", window_latency,
+                     window_latency_min, window_latency_max));
+    end
+    expect_aligned = 1'b0;
+  endtask
+
   // Large working taps in partition 0 drive the error past both saturation limits, and the
   // tap writes after the matrix must leave the matrix of every partition as loaded.
   task automatic check_error_limits();
@@ -2472,11 +2535,25 @@ module skimmer_cal_tb;
         probe_phase(stamps[probe], distances[probe], offsets[probe]);
         if (distances[probe] != distances[0])
           fail($sformatf("position difference moves at a fixed phase: %0d then %0d", distances[0], distances[probe]));
+        window_latency_min = (probe == 0 || window_latency < window_latency_min) ? window_latency : window_latency_min;
+        window_latency_max = (probe == 0 || window_latency > window_latency_max) ? window_latency : window_latency_max;
       end
+      note($sformatf("feedback window opens %0d to %0d fb cycles after START is issued", window_latency_min, window_latency_max));
       read_reg(REG_STAMP_RANGE, value);
       note($sformatf("position difference %0d, STAMP_RANGE min %0d max %0d", distances[0], signed16(value), signed16(value >> 16)));
       if (signed16(value >> 16) - signed16(value) > 1)
         fail($sformatf("stamps spread over more than two adjacent values at a fixed phase, STAMP_RANGE %h", value));
+      // fb_rst_n while the capture level is high, then START as soon as the block is idle
+      fb_reset_then_start(offsets[0]);
+
+      // An entry written last, then core_rst_n alone: the pass below must use the matrix
+      // as written, because a core reset keeps it.
+      note("matrix entry written, then core_rst_n alone, then a pass");
+      write_matrix_entry(3 * 64 + 8 * 2 + 5, {18'h3_FF80, 18'h0_0140});
+      pulse_core_reset(CORE_RESET_MIN);
+      core_state_lost();
+      restore_offset();
+
       set_offset(offsets[0]);
       expect_aligned = 1'b1;
       checked_capture(1, 5);
@@ -2924,6 +3001,49 @@ module skimmer_cal_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // core_rst_n while the samples of a capture flow
+
+  task automatic test_core_reset_capture();
+    capture_outcome_t outcome;
+    logic [31:0] value;
+    int reset_at;
+
+    release_resets(100, 20, 20, 8);
+    write_reg(REG_IRQ_ENABLE, 32'h3F);
+    expect_aligned = 1'b0;
+    align_offset();
+
+    // The capture ends in every domain, and nothing of it is reported
+    for (int delay = 0; delay < 3; delay++) begin
+      note($sformatf("core_rst_n %0d fb cycles into the samples of a capture", 20 + 60 * delay));
+      start_capture(0, config_mu);
+      reset_at = start_fb_count + window_latency + 20 + 60 * delay;
+      wait (fb_count >= reset_at);
+      pulse_core_reset(CORE_RESET_MIN);
+      core_state_lost();
+      probe_write(REG_STAMP_THRESH, 32'h0000_0123, 32'h0000_7FFF, "first access after core_rst_n");
+      repeat (2000) @(posedge core_clk);
+      read_reg(REG_IRQ_STATUS, value);
+      if (value !== 32'h0)
+        fail($sformatf("IRQ_STATUS %h after a capture cut by core_rst_n", value));
+      read_reg(REG_STATUS, value);
+      if (value !== 32'h0)
+        fail($sformatf("STATUS %h after a capture cut by core_rst_n, expected idle", value));
+      expect_reg(REG_COUNTS, 32'h0, "capture cut by core_rst_n not counted");
+      restore_offset();
+      expect_aligned = 1'b1;
+      start_capture(0, config_mu);
+      await_capture(outcome);
+      if (outcome != CAPTURE_ACCEPTED)
+        fail($sformatf("capture after core_rst_n ended as %s, expected accepted", outcome.name()));
+      else
+        record_capture(0, config_mu);
+      expect_aligned = 1'b0;
+      clear_irq(32'h3F);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
 
   task automatic run_test(string name);
@@ -2937,6 +3057,7 @@ module skimmer_cal_tb;
       "fb_gap": test_fb_gap();
       "coef_reset": test_coef_reset();
       "snapshots": test_snapshots();
+      "core_reset_capture": test_core_reset_capture();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
