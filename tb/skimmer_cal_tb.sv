@@ -2924,6 +2924,73 @@ module skimmer_cal_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // STATUS.FAULT
+
+  // No port of the top can raise a partition fault, so this test expects the fault to be
+  // forced from outside. It passes only under the wrapper skimmer_cal_fault_tb, which holds
+  // one partition's err_valid low during the pass below.
+  task automatic test_fault();
+    logic [31:0] value;
+    capture_outcome_t outcome;
+    bit seen;
+
+    release_resets(100, 20, 20, 8);
+    setup_after_reset();
+    expect_aligned = 1'b1;
+    align_offset();
+    read_reg(REG_STATUS, value);
+    if (value[11])
+      fail($sformatf("STATUS.FAULT set before the forced fault, STATUS %h", value));
+
+    // The snapshot of the faulted pass is not predicted, so its stream is held back.
+    note("capture with one pass, a partition fault forced during it");
+    ready_percent = 0;
+    start_capture(1, 5);
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED)
+      fail($sformatf("capture not accepted (outcome %s)", outcome.name()));
+    clear_irq(32'h1 << IRQ_ACCEPTED);
+    wait_irq(IRQ_ALL_PASSES, 26000, seen);
+    if (!seen)
+      fail("IRQ_STATUS[5] not set after the pass");
+    wait_idle(4000);
+    read_reg(REG_STATUS, value);
+    if (!value[11])
+      fail($sformatf("STATUS.FAULT clear after the forced fault, STATUS %h", value));
+    else
+      note("STATUS.FAULT set after the pass");
+
+    note("STATUS.FAULT through a capture without passes, smp_rst_n and presetn");
+    start_capture(0, 5);
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED)
+      fail($sformatf("capture without passes not accepted (outcome %s)", outcome.name()));
+    pulse_smp_reset(SMP_RESET_MIN);
+    pulse_apb_reset(APB_RESET_MIN);
+    repeat (8) @(posedge pclk);
+    read_reg(REG_STATUS, value);
+    if (!value[11])
+      fail($sformatf("STATUS.FAULT cleared without core_rst_n, STATUS %h", value));
+
+    note("core_rst_n clears STATUS.FAULT");
+    pulse_core_reset(CORE_RESET_MIN);
+    core_state_lost();
+    ready_percent = 100;
+    repeat (5) @(posedge pclk);
+    read_reg(REG_STATUS, value);
+    if (value[11])
+      fail($sformatf("STATUS.FAULT still set after core_rst_n, STATUS %h", value));
+
+    note("checked capture after the reset");
+    write_reg(REG_IRQ_ENABLE, 32'h3F);
+    align_offset();
+    checked_capture(1, 5);
+    read_reg(REG_STATUS, value);
+    if (value[11])
+      fail($sformatf("STATUS.FAULT set by a normal pass, STATUS %h", value));
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
 
   task automatic run_test(string name);
@@ -2937,6 +3004,7 @@ module skimmer_cal_tb;
       "fb_gap": test_fb_gap();
       "coef_reset": test_coef_reset();
       "snapshots": test_snapshots();
+      "fault": test_fault();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
