@@ -90,3 +90,9 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan chain ends of the smp_clk chains; scan_out carries data only in shift, where both clock pins carry the test clock"
+
+# The partition's own bench, which drives chain_group alone through its ports
+[[extra_bench]]
+top = "chain_group_tb"
+files = ["tb/chain_group_tb.sv"]
+plusargs = ["+test=guards +seed=1", "+test=abort +seed=2", "+test=abort_end +seed=3", "+test=abort_errors +seed=6", "+test=fault +seed=4"]

@@ -1087,6 +1087,51 @@ module chain_group_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // errors just after an ABORT, while no pass runs
+
+  // One error word in each of the first 9 cycles after an ABORT, then the first three blocks
+  // of a pass: a word taken into the queue would take the place of e[0] at the first G slot,
+  // and the partial sums of the second block would differ from the baseline's. Later words
+  // are the subject of the run idle_errors.
+  task automatic test_abort_errors();
+    longint abort_edge;
+    longint start;
+    longint psums;
+
+    setup();
+    note("baseline pass");
+    full_pass(BASELINE);
+    baseline_trace = psum_trace;
+
+    for (int delay = 0; delay <= 8; delay++) begin
+      bit same;
+      load_taps(START);
+      send(CMD_ABORT, 6'd0, 48'd0);
+      abort_edge = last_abort_edge;
+      wait_until(abort_edge + delay);
+      extra_errors = 1;
+      wait_cycles(30);
+      if (extra_errors != 0)
+        fail("the error word after ABORT was not sent");
+      psums = psum_total;
+      post(CMD_PASS, 6'd0, pass_word(1));
+      flush(start);
+      wait (psum_total >= psums + 48);
+      send(CMD_ABORT, 6'd0, 48'd0);
+      expect_idle(40, "after the ABORT of a partial pass");
+      same = 1'b1;
+      for (int sample = 0; sample < 48 && same; sample++)
+        if (psum_trace[sample] !== baseline_trace[sample]) begin
+          fail($sformatf("error word %0d cycles after ABORT: partial sum %0d is %h, expected %h", delay, sample,
+                         psum_trace[sample], baseline_trace[sample]));
+          same = 1'b0;
+        end
+      if (same)
+        note($sformatf("error word %0d cycles after ABORT ignored: 48 partial sums as in the baseline", delay));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // status_fault
 
   // These faults are forced by breaking the error loop or the publish timing on purpose, and
@@ -1193,6 +1238,7 @@ module chain_group_tb;
       "abort": test_abort();
       "abort_end": test_abort_end();
       "idle_errors": test_idle_errors();
+      "abort_errors": test_abort_errors();
       "fault": test_fault();
       default: fail($sformatf("unknown test %s", name));
     endcase
