@@ -4,10 +4,24 @@ SIM_THREADS ?= 4
 SIM_CACHE = $(abspath $(BUILD)/sim/cache)
 SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# Three benches: the top's, the partition's, and the top's with a forced partition fault
+SIM_RTL_PARTITION = rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chain_group/*.sv)) \
+  $(sort $(wildcard macros/*.sv)) $(SIM_CELL_MODELS)
+SIM_RTL_TOP = $(SIM_RTL_PARTITION) $(sort $(wildcard rtl/skimmer_cal/*.sv))
+SIM_TOP_BENCH = tb/cal_reference_pkg.sv tb/pass_through_checker.sv tb/coef_monitor.sv tb/skimmer_cal_tb.sv
+SIM_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) SIM_CACHE=$(SIM_CACHE) bash tools/simulation_regression.sh
+
 .PHONY: sim-regression
 sim-regression:
-	SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) SIM_CACHE=$(SIM_CACHE) SIM_CELL_MODELS=$(SIM_CELL_MODELS) \
-	  bash tools/simulation_regression.sh tests/cases/bench_runs.txt $(BUILD)/sim
+	@mkdir -p $(BUILD)/sim/top $(BUILD)/sim/partition $(BUILD)/sim/fault
+	@printf '%s\n' $(SIM_RTL_TOP) $(SIM_TOP_BENCH) > $(BUILD)/sim/top/files.f
+	@printf '%s\n' $(SIM_RTL_PARTITION) tb/chain_group_tb.sv > $(BUILD)/sim/partition/files.f
+	@printf '%s\n' $(SIM_RTL_TOP) $(SIM_TOP_BENCH) tb/skimmer_cal_fault_tb.sv > $(BUILD)/sim/fault/files.f
+	@status=0; \
+	$(SIM_RUN) skimmer_cal_tb tests/cases/bench_runs.txt $(BUILD)/sim/top/files.f $(BUILD)/sim/top || status=1; \
+	$(SIM_RUN) chain_group_tb tests/cases/partition_bench_runs.txt $(BUILD)/sim/partition/files.f $(BUILD)/sim/partition || status=1; \
+	$(SIM_RUN) skimmer_cal_fault_tb tests/cases/fault_bench_runs.txt $(BUILD)/sim/fault/files.f $(BUILD)/sim/fault || status=1; \
+	exit $$status
 
 # Four-state reset check
 # The bench starts the top from X, holds every reset for its minimum length and checks the
