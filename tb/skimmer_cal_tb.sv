@@ -373,6 +373,18 @@ module skimmer_cal_tb;
   int apb_requests = 0;
   int apb_completions = 0;
 
+  // The bridge answers without waiting for the core while it sees the core in reset, and for
+  // up to 4 pclk cycles after core_rst_n rises, so the lower bound of wait states skips those.
+  localparam real CORE_RESET_GRACE = 50.0;
+  realtime core_reset_time = -1.0e9;
+
+  always @(core_rst_n)
+    core_reset_time = $realtime;
+
+  always @(posedge pclk)
+    if (core_rst_n !== 1'b1)
+      core_reset_time = $realtime;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data_in,
                             output logic [31:0] data_out, output bit error, output bit aborted);
     apb_request_write = write;
@@ -390,6 +402,7 @@ module skimmer_cal_tb;
   initial begin
     int waited;
     longint access_start_cycle;
+    realtime access_start_time;
     int allowed;
     forever begin
       if (apb_requests == apb_completions) begin
@@ -403,6 +416,7 @@ module skimmer_cal_tb;
 
       // setup and access phases, back to back when a request waits
       access_start_cycle = pclk_cycle;
+      access_start_time = $realtime;
       psel = 1'b1;
       penable = 1'b0;
       pwrite = apb_request_write;
@@ -443,6 +457,8 @@ module skimmer_cal_tb;
         // a snapshot read also waits for the streamer, whose pace follows coef_ready
         if (pclk_period >= 9.9 && apb_request_address != REG_SNAP_I && waited > allowed)
           fail($sformatf("access to %h took %0d wait states", apb_request_address, waited));
+        if (waited < 2 && core_reset_time < access_start_time - CORE_RESET_GRACE)
+          fail($sformatf("access to %h took %0d wait states, fewer than 2", apb_request_address, waited));
         if (pslverr === 1'b1 && !apb_request_write && prdata !== 32'd0)
           fail($sformatf("read of %h with pslverr returned %h, expected 0", apb_request_address, prdata));
       end
