@@ -166,6 +166,7 @@ module skimmer_cal_tb;
   int fb_line_of_count [65536];
   logic [31:0] fb_data_of_count [65536];
   logic fb_valid_of_count [65536];
+  realtime fb_time_of_count [65536];
   int fb_gap_start = -1;
   int fb_gap_length = 0;
   bit fb_gap_armed = 1'b0;
@@ -293,6 +294,7 @@ module skimmer_cal_tb;
         fb_line_of_count[fb_count % 65536] = fb_line;
         fb_data_of_count[fb_count % 65536] = fb_data;
         fb_valid_of_count[fb_count % 65536] = fb_valid;
+        fb_time_of_count[fb_count % 65536] = $realtime;
       end
       fb_count++;
     end
@@ -373,6 +375,12 @@ module skimmer_cal_tb;
   int apb_requests = 0;
   int apb_completions = 0;
 
+  // launch and end of the latest access
+  int apb_launches = 0;
+  realtime apb_launch_time = 0.0;
+  longint apb_launch_cycle = 0;
+  longint apb_done_cycle = 0;
+
   // The bridge answers without waiting for the core while it sees the core in reset, and for
   // up to 4 pclk cycles after core_rst_n rises, so the lower bound of wait states skips those.
   localparam real CORE_RESET_GRACE = 50.0;
@@ -422,6 +430,10 @@ module skimmer_cal_tb;
       pwrite = apb_request_write;
       paddr = apb_request_address;
       pwdata = apb_request_data;
+      @(posedge pclk);
+      apb_launch_time = $realtime;
+      apb_launch_cycle = core_cycle;
+      apb_launches++;
       @(negedge pclk);
       penable = 1'b1;
 
@@ -445,6 +457,7 @@ module skimmer_cal_tb;
       end
 
       // result and its checks
+      apb_done_cycle = core_cycle;
       apb_result_data = prdata;
       apb_result_error = pslverr;
       last_wait_states = waited;
@@ -2940,6 +2953,894 @@ module skimmer_cal_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // requests that meet a running engine, a held bank or a counted event
+
+  // A pclk faster than core_clk places a request within one core cycle, and irq then shows
+  // an IRQ_STATUS bit that stays set for a single core cycle.
+  localparam real AIM_PCLK = 0.6;
+
+  // latest pclk edge, and first rise of irq since the flag was cleared
+  realtime pclk_edge_time = 0.0;
+  bit irq_seen = 1'b0;
+  realtime irq_rise_time = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+    if (irq === 1'b1 && !irq_seen) begin
+      irq_seen = 1'b1;
+      irq_rise_time = $realtime;
+    end
+  end
+
+  // transfer cycle of every word of the last four streams
+  longint word_cycles [4][512];
+  int timed_streams = 0;
+  int timed_word = 0;
+  longint timed_cycle = 0;
+
+  always @(posedge core_clk) begin
+    timed_cycle++;
+    if (core_rst_n !== 1'b1) begin
+      timed_word = 0;
+    end
+    else if (coef_valid === 1'b1 && coef_ready === 1'b1) begin
+      if (coef_data[63] === 1'b1)
+        timed_word = 0;
+      word_cycles[timed_streams % 4][timed_word] = timed_cycle;
+      if (timed_word == 511) begin
+        timed_streams++;
+        timed_word = 0;
+      end
+      else begin
+        timed_word++;
+      end
+    end
+  end
+
+  // wait for the pclk edge that launches the next access at the target or just after
+  task automatic launch_at(realtime target);
+    while ($realtime < target - pclk_period)
+      @(posedge pclk);
+  endtask
+
+  // time of the first pclk edge at or after a time, with pclk_period unchanged until then
+  function automatic realtime pclk_edge_after(realtime moment);
+    return pclk_edge_time + $ceil((moment - pclk_edge_time) / pclk_period) * pclk_period;
+  endfunction
+
+  function automatic logic [31:0] word_address(int index);
+    return {21'd0, 3'(index / 64), 2'd0, 6'(index % 64)};
+  endfunction
+
+  // offset d' at which the window of the last capture is aligned
+  function automatic int window_offset();
+    return (smp_line_of_count[last_tx_position] - fb_line_of_count[last_fb_position] + FB_LAG + PERIOD) % PERIOD;
+  endfunction
+
+  // matrix entry {Q, I} of line 64p + 8c + c' in the reference
+  function automatic void set_reference_entry(int line, logic [35:0] value);
+    reference.d_i[line / 64][(line % 64) / 8][line % 8] = cal_reference::sign_extend(longint'(value[17:0]), 18);
+    reference.d_q[line / 64][(line % 64) / 8][line % 8] = cal_reference::sign_extend(longint'(value[35:18]), 18);
+  endfunction
+
+  function automatic bit snapshot_word_is(int snapshot, int index, logic [31:0] value_i, logic [31:0] value_q);
+    logic [47:0] word;
+    word = snapshots[snapshot % MAX_SNAPSHOTS][index];
+    return value_i === {{8{word[23]}}, word[23:0]} && value_q === {{8{word[47]}}, word[47:24]};
+  endfunction
+
+  // Cut a MATRIX_Q write with core_rst_n, asserted this many core cycles after its launch.
+  // cut matrix write process
+  int cut_matrix_write_arg_line;
+  logic [35:0] cut_matrix_write_arg_value;
+  int cut_matrix_write_arg_offset;
+  bit cut_matrix_write_arg_error;
+  int cut_matrix_write_calls = 0;
+  int cut_matrix_write_returns = 0;
+
+  task automatic cut_matrix_write(int line, logic [35:0] value, int offset, output bit error);
+    cut_matrix_write_arg_line = line;
+    cut_matrix_write_arg_value = value;
+    cut_matrix_write_arg_offset = offset;
+    cut_matrix_write_calls++;
+    wait (cut_matrix_write_returns == cut_matrix_write_calls);
+    error = cut_matrix_write_arg_error;
+  endtask
+
+  initial begin
+    forever begin
+      wait (cut_matrix_write_calls > cut_matrix_write_returns);
+      serve_cut_matrix_write(cut_matrix_write_arg_line, cut_matrix_write_arg_value, cut_matrix_write_arg_offset,
+                             cut_matrix_write_arg_error);
+      cut_matrix_write_returns++;
+    end
+  end
+
+  task automatic serve_cut_matrix_write(int line, logic [35:0] value, int offset, output bit error);
+    logic [31:0] data;
+    bit aborted;
+    int launches;
+    write_reg(REG_MATRIX_I, {{14{value[17]}}, value[17:0]});
+    write_reg(REG_MATRIX_ADDR, word_address(line));
+    launches = apb_launches;
+    fork
+      apb_access(1'b1, REG_MATRIX_Q, {{14{value[35]}}, value[35:18]}, data, error, aborted);
+      begin
+        wait (apb_launches > launches);
+        repeat (offset) @(posedge core_clk);
+        pulse_core_reset(CORE_RESET_MIN);
+      end
+    join
+    if (aborted)
+      fail($sformatf("MATRIX_Q write cut by core_rst_n %0d core cycles after its launch aborted", offset));
+    core_state_lost();
+    staged_known = 1'b0;
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // writes while busy, the phase in a capture and MATRIX_Q writes cut by core_rst_n
+  task automatic test_busy_writes();
+    logic [31:0] value;
+    logic [35:0] cut_values [16];
+    bit cut_errors [16];
+    longint saved_i [64][8];
+    longint saved_q [64][8];
+    capture_outcome_t outcome;
+    realtime saved_period;
+    longint accepted_cycle;
+    int cut_offset;
+    int line;
+    int aligned;
+    int latency;
+    int written_last;
+    int first_candidate;
+    int matched;
+    int streams_before;
+    logic [31:0] publish_status;
+    bit in_last_publish;
+
+    in_last_publish = $test$plusargs("start_in_last_publish");
+    release_resets(100, 20, 20, 8);
+    setup_after_reset();
+    expect_aligned = 1'b1;
+    align_offset();
+    aligned = window_offset();
+    latency = window_latency;
+    if (aligned < 1)
+      fail("bench error: the aligned offset leaves no room for FB_OFFSET.D = d - 1");
+
+    // Sweep the cut from late to early in the write, each write with a value of its own. The
+    // entry then holds the value of the last cut in that order that reached the matrix.
+    note("MATRIX_Q writes cut by core_rst_n");
+    line = 64 * 3 + 8 * 2 + 5;
+    written_last = -1;
+    for (int cut = 0; cut < 16; cut++) begin
+      cut_offset = 30 - 2 * cut;
+      cut_values[cut] = {18'(-(1024 + 128 * cut)), 18'(2048 + 256 * cut)};
+      cut_matrix_write(line, cut_values[cut], cut_offset, cut_errors[cut]);
+      if (!cut_errors[cut])
+        written_last = cut;
+      note($sformatf("core_rst_n %0d core cycles after the launch of MATRIX_Q: pslverr %b", cut_offset, cut_errors[cut]));
+    end
+    restore_offset();
+
+    // write START, CONFIG, FB_OFFSET and STAMP_THRESH while a capture runs
+    note("START, CONFIG, FB_OFFSET and STAMP_THRESH written during a capture");
+    set_config(0, 3);
+    clear_irq(32'h3F);
+    streams_before = streams_checked;
+    u_coef.quiet = 1'b0;
+    start_fb_count = fb_count;
+    start_issued = 1'b1;
+    write_reg(REG_CTRL, 32'h1);
+    read_reg(REG_STATUS, value);
+    if (!value[0] || value[2:1] != 2'd1)
+      fail($sformatf("STATUS %h during a capture, expected busy in phase 1", value));
+    write_reg(REG_CTRL, 32'h1);
+    write_reg(REG_CONFIG, {20'd0, 4'd5, 8'd1});
+    config_passes = 1;
+    config_mu = 5;
+    set_offset(aligned - 1);
+    set_threshold(-32768);
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[IRQ_ACCEPTED] || value[IRQ_DISCARDED])
+      fail($sformatf("bench error: the capture ended before the writes, IRQ_STATUS %h", value));
+    read_reg(REG_STATUS, value);
+    if (!value[0] || value[2:1] != 2'd1)
+      fail($sformatf("STATUS %h after the writes during a capture, expected busy in phase 1", value));
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED) begin
+      fail($sformatf("capture not accepted (outcome %s)", outcome.name()));
+      return;
+    end
+    accepted_cycle = core_cycle;
+    clear_irq(32'h1 << IRQ_ACCEPTED);
+    record_capture(0, 5);
+    if (window_latency < latency - 1 || window_latency > latency + 1)
+      fail($sformatf("window opened %0d fb cycles after the first START, %0d in the capture before", window_latency, latency));
+    read_reg(REG_STATUS, value);
+    if (!value[0] || value[2:1] != 2'd2 || !value[10])
+      fail($sformatf("STATUS %h after the capture, expected a pass from CONFIG.PASSES = 1 and PLUS_ONE from STAMP_THRESH", value));
+
+    // predict one snapshot for each value that the matrix entry can hold
+    saved_i = reference.h_i;
+    saved_q = reference.h_q;
+    first_candidate = snapshot_count;
+    for (int candidate = -1; candidate < 16; candidate++) begin
+      if (candidate < 0)
+        set_reference_entry(line, 36'd0);
+      else
+        set_reference_entry(line, cut_values[candidate]);
+      reference.run_pass(5, last_offset);
+      push_snapshot();
+      reference.h_i = saved_i;
+      reference.h_q = saved_q;
+    end
+    strict_streams = 1'b0;
+
+    // write START and new values while the pass runs
+    note("START, CONFIG, FB_OFFSET and STAMP_THRESH written during the pass");
+    repeat (2000) @(posedge core_clk);
+    write_reg(REG_CTRL, 32'h1);
+    write_reg(REG_CONFIG, {20'd0, 4'd6, 8'd2});
+    config_passes = 2;
+    config_mu = 6;
+    set_offset(aligned);
+    set_threshold(32767);
+    read_reg(REG_STATUS, value);
+    if (!value[0] || value[2:1] != 2'd2 || !value[10])
+      fail($sformatf("STATUS %h after the writes during the pass, expected phase 2 with PLUS_ONE kept", value));
+
+    // Watch irq for the pass end, so that START lands in the publish that follows the last pass.
+    if (in_last_publish) begin
+      note("START while the last publish is written");
+      while (core_cycle < accepted_cycle + 19000)
+        @(posedge core_clk);
+      write_reg(REG_IRQ_ENABLE, 32'h1 << IRQ_PASS);
+      saved_period = pclk_period;
+      pclk_period = AIM_PCLK;
+      while (irq !== 1'b1 && core_cycle < accepted_cycle + 24000)
+        @(posedge pclk);
+      read_reg(REG_STATUS, publish_status);
+      write_reg(REG_CTRL, 32'h1);
+      read_reg(REG_IRQ_STATUS, value);
+      if (!publish_status[0] || !value[IRQ_PASS] || value[IRQ_PUBLISH])
+        fail($sformatf("bench error: START did not land between the pass end and the publish end, STATUS %h, IRQ_STATUS %h",
+                       publish_status, value));
+      pclk_period = saved_period;
+      write_reg(REG_IRQ_ENABLE, 32'h3F);
+
+      // A capture started by that START would be accepted within 2,500 core cycles.
+      repeat (2500) @(posedge core_clk);
+      read_reg(REG_IRQ_STATUS, value);
+      if (value[IRQ_ACCEPTED] || value[IRQ_DISCARDED]) begin
+        fail($sformatf("START written in the publish after the last pass started a capture, IRQ_STATUS %h", value));
+        write_reg(REG_CTRL, 32'h2);
+        wait_idle(4000);
+        read_reg(REG_STAMP_RANGE, value);
+        stamp_min = signed16(value);
+        stamp_max = signed16(value >> 16);
+        read_reg(REG_TX_POSITION, value);
+        last_tx_position = value[15:0];
+        clear_irq(32'h3);
+      end
+      if (publish_status[2:1] != 2'd2)
+        fail($sformatf("STATUS %h in the publish after the last pass, expected phase 2", publish_status));
+    end
+
+    finish_passes(1, streams_before + 1);
+    strict_streams = 1'b1;
+    matched = last_streamed - first_candidate - 1;
+    if (last_streamed >= first_candidate) begin
+      if (matched < written_last)
+        fail($sformatf("matrix entry holds %s, but the write cut %0d core cycles after its launch completed without pslverr",
+                       (matched < 0) ? "its value before the cuts" : $sformatf("the value of the cut at %0d", 30 - 2 * matched),
+                       30 - 2 * written_last));
+      else if (matched < 0)
+        note("no cut MATRIX_Q write reached the matrix");
+      else
+        note($sformatf("the MATRIX_Q write cut %0d core cycles after its launch reached the matrix (pslverr %b), none cut earlier did",
+                       30 - 2 * matched, cut_errors[matched]));
+      if (matched < 0)
+        set_reference_entry(line, 36'd0);
+      else
+        set_reference_entry(line, cut_values[matched]);
+      reference.run_pass(5, last_offset);
+    end
+
+    // check that no capture follows a START written while busy
+    repeat (3200) @(posedge core_clk);
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[IRQ_ACCEPTED] || value[IRQ_DISCARDED])
+      fail($sformatf("a capture followed a START written while busy, IRQ_STATUS %h", value));
+    read_reg(REG_STATUS, value);
+    if (value[0] || value[2:1] != 2'd0) begin
+      fail($sformatf("STATUS %h 3200 core cycles after the passes, expected idle", value));
+      write_reg(REG_CTRL, 32'h2);
+      wait_idle(50000);
+    end
+    expect_reg(REG_TX_POSITION, last_tx_position, "no capture after a START written while busy");
+
+    // take FB_OFFSET and STAMP_THRESH at the next acceptance and CONFIG when its passes start
+    note("next capture with the values written during the pass");
+    clear_irq(32'h3F);
+    start_fb_count = fb_count;
+    write_reg(REG_CTRL, 32'h1);
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED) begin
+      fail($sformatf("capture not accepted (outcome %s)", outcome.name()));
+      return;
+    end
+    clear_irq(32'h1 << IRQ_ACCEPTED);
+    record_capture(0, 6);
+    read_reg(REG_STATUS, value);
+    if (!value[0] || value[2:1] != 2'd2 || value[10])
+      fail($sformatf("STATUS %h after the next capture, expected a pass from CONFIG.PASSES = 2 and PLUS_ONE clear", value));
+    write_reg(REG_CTRL, 32'h2);
+    wait_idle(2000);
+    expect_reg(REG_PASS_COUNT, pass_total, "pass count after ABORT");
+    coefficients_known = 1'b0;
+    u_coef.quiet = 1'b1;
+    u_coef.quiet_reason = "after a pass cut by ABORT";
+  endtask
+
+  // address registers, a tap written while idle, HOLD while held, ABORT in a publish and
+  // the streamer against SNAP_I
+  task automatic test_held_banks();
+    logic [31:0] value;
+    logic [31:0] value_q;
+    logic [47:0] tap_word;
+    capture_outcome_t outcome;
+    realtime saved_period;
+    longint accepted_cycle;
+    longint rise_cycle;
+    longint read_launch;
+    longint read_done;
+    int read_waits;
+    int tap;
+    int line;
+    int probe;
+    int first;
+    int second;
+    int first_slot;
+    int second_slot;
+    int held_bank;
+    int streams_before;
+    int moved;
+    bit rehold;
+    bit seen;
+
+    rehold = $test$plusargs("hold_twice");
+    release_resets(100, 20, 20, 8);
+    setup_after_reset();
+
+    note("first pass, its stream at full rate");
+    first_slot = timed_streams;
+    checked_capture(1, 5);
+    first = snapshot_count - 1;
+    if (timed_streams != first_slot + 1)
+      fail("bench error: the first stream was not timed");
+
+    // Write each twice at one address, so that an increment would move the second write.
+    note("working tap and matrix entry written twice at one address while idle");
+    tap = 64 * 2 + 8 * 3 + 4;
+    tap_word = {24'hF0_0F0F, 24'h12_3456};
+    write_reg(REG_COEF_ADDR, word_address(tap));
+    write_reg(REG_COEF_I, 32'h0000_1111);
+    write_reg(REG_COEF_Q, 32'h0000_2222);
+    write_reg(REG_COEF_I, {{8{tap_word[23]}}, tap_word[23:0]});
+    write_reg(REG_COEF_Q, {{8{tap_word[47]}}, tap_word[47:24]});
+    expect_reg(REG_COEF_ADDR, word_address(tap), "COEF_ADDR after two tap writes");
+    reference.set_coefficient_word(tap, tap_word);
+    line = 64 * 5 + 8 * 1 + 6;
+    write_reg(REG_MATRIX_ADDR, word_address(line));
+    write_reg(REG_MATRIX_I, 32'h0000_0100);
+    write_reg(REG_MATRIX_Q, 32'h0000_0200);
+    write_reg(REG_MATRIX_I, 32'h0000_0C00);
+    write_reg(REG_MATRIX_Q, 32'hFFFF_F800);
+    expect_reg(REG_MATRIX_ADDR, word_address(line), "MATRIX_ADDR after two matrix writes");
+    set_reference_entry(line, {18'h3_F800, 18'h0_0C00});
+    staged_known = 1'b0;
+
+    // read the tap from the held snapshot before the next publish
+    note("snapshot of the written tap before the next publish");
+    write_reg(REG_SNAP_CTRL, 32'h1);
+    read_reg(REG_SNAP_CTRL, value);
+    if (!value[0]) begin
+      fail($sformatf("APB hold failed with a complete bank, SNAP_CTRL %h", value));
+      return;
+    end
+    held_bank = value[1];
+    if (snapshots[first % MAX_SNAPSHOTS][tap] === tap_word)
+      fail("bench error: the written tap equals its snapshot word");
+    if (snapshots[first % MAX_SNAPSHOTS][tap + 1] === snapshots[first % MAX_SNAPSHOTS][tap])
+      fail("bench error: the snapshot words of the tap and the next one are equal");
+    write_reg(REG_SNAP_ADDR, word_address(tap));
+    for (int read_index = 0; read_index < 2; read_index++) begin
+      read_reg(REG_SNAP_I, value);
+      read_reg(REG_SNAP_Q, value_q);
+      if (value[23:0] === tap_word[23:0] && value_q[23:0] === tap_word[47:24])
+        fail($sformatf("the tap written while idle reads back from the snapshot before a publish (read %0d)", read_index + 1));
+      else if (!snapshot_word_is(first, tap, value, value_q))
+        fail($sformatf("SNAP_I/SNAP_Q read %0d of word %0d: %h %h, expected snapshot %0d word %h", read_index + 1, tap,
+                       value, value_q, first, snapshots[first % MAX_SNAPSHOTS][tap]));
+    end
+    expect_reg(REG_SNAP_ADDR, word_address(tap), "SNAP_ADDR after two snapshot reads");
+
+    // run two passes and ABORT while the first one publishes
+    note("two passes, ABORT while the first one publishes");
+    probe = 64 * 1 + 8 * 2 + 1;
+    write_reg(REG_SNAP_ADDR, word_address(probe));
+    streams_before = streams_checked;
+    second_slot = timed_streams;
+    start_capture(2, 5);
+    await_capture(outcome);
+    if (outcome != CAPTURE_ACCEPTED) begin
+      fail($sformatf("capture not accepted (outcome %s)", outcome.name()));
+      return;
+    end
+    accepted_cycle = core_cycle;
+    clear_irq(32'h1 << IRQ_ACCEPTED);
+    record_capture(1, 5);
+    second = snapshot_count - 1;
+    write_reg(REG_IRQ_ENABLE, 32'h1 << IRQ_PASS);
+    while (core_cycle < accepted_cycle + 19000)
+      @(posedge core_clk);
+    saved_period = pclk_period;
+    pclk_period = AIM_PCLK;
+    while (irq !== 1'b1 && core_cycle < accepted_cycle + 24000)
+      @(posedge pclk);
+    rise_cycle = core_cycle;
+    write_reg(REG_CTRL, 32'h2);
+    read_reg(REG_IRQ_STATUS, value);
+    note($sformatf("ABORT launched %0d core cycles after irq showed the pass end, IRQ_STATUS %h after it",
+                   apb_launch_cycle - rise_cycle, value));
+    // The first pass is counted and its publish-done flag is still clear after the ABORT was
+    // answered, which shows that the ABORT met the publish.
+    if (!value[IRQ_PASS] || value[IRQ_PUBLISH])
+      fail($sformatf("bench error: ABORT did not land between the pass end and the publish end, IRQ_STATUS %h", value));
+    pclk_period = saved_period;
+
+    // read SNAP_I of partition 1 while the stream reads that partition
+    while (!(timed_streams == second_slot && timed_word >= 64) && core_cycle < rise_cycle + 6000)
+      @(posedge core_clk);
+    read_reg(REG_SNAP_I, value);
+    read_launch = apb_launch_cycle;
+    read_done = apb_done_cycle;
+    read_waits = last_wait_states;
+    read_reg(REG_SNAP_Q, value_q);
+    if (!snapshot_word_is(first, probe, value, value_q))
+      fail($sformatf("SNAP_I/SNAP_Q during the stream read %h %h, expected snapshot %0d word %h", value, value_q, first,
+                     snapshots[first % MAX_SNAPSHOTS][probe]));
+    wait_streams(streams_before + 1);
+    if (timed_streams != second_slot + 1) begin
+      fail("bench error: the second stream was not timed");
+    end
+    else begin
+      moved = 0;
+      for (int word = 1; word < 512; word++) begin
+        if (word_cycles[second_slot % 4][word] - word_cycles[second_slot % 4][0] !=
+            word_cycles[first_slot % 4][word] - word_cycles[first_slot % 4][0])
+          moved++;
+      end
+      note($sformatf("SNAP_I launched at core cycle %0d, stream words 64 to 127 at %0d to %0d, read done at %0d after %0d wait states",
+                     read_launch, word_cycles[second_slot % 4][64], word_cycles[second_slot % 4][127], read_done, read_waits));
+      if (read_launch >= word_cycles[second_slot % 4][127])
+        fail("bench error: the SNAP_I read was launched after the stream had left partition 1");
+      if (moved != 0)
+        fail($sformatf("the stream met by a SNAP_I read moved %0d of its words against the stream without one", moved));
+    end
+
+    // check the publish done, one pass counted and no stream after it
+    wait_irq(IRQ_PUBLISH, 4000, seen);
+    wait_idle(4000);
+    pass_total++;
+    expect_reg(REG_PASS_COUNT, pass_total, "pass count after ABORT in a publish");
+    read_reg(REG_STATUS, value);
+    if (value[0] || value[4:3] != 2'b11)
+      fail($sformatf("STATUS %h after ABORT in a publish, expected idle with both banks complete", value));
+    repeat (3000) @(posedge core_clk);
+    if (streams_checked != streams_before + 1 || u_coef.word_index != 0)
+      fail("coefficient stream after the pass cut by ABORT");
+    coefficients_known = 1'b0;
+    u_coef.quiet = 1'b1;
+    u_coef.quiet_reason = "after a pass cut by ABORT";
+    write_reg(REG_IRQ_ENABLE, 32'h3F);
+    clear_irq(32'h3F);
+
+    // write HOLD again while the hold has the older bank
+    if (rehold) begin
+      note("HOLD = 1 while a hold is active");
+      if (snapshots[first % MAX_SNAPSHOTS][tap] === snapshots[second % MAX_SNAPSHOTS][tap])
+        fail("bench error: the two snapshots hold the same word");
+      write_reg(REG_SNAP_CTRL, 32'h1);
+      read_reg(REG_SNAP_CTRL, value);
+      if (value !== {30'd0, 1'(held_bank), 1'b1})
+        fail($sformatf("SNAP_CTRL %h after HOLD = 1 with bank %0d held, expected no change", value, held_bank));
+      read_reg(REG_STATUS, value);
+      if (!value[7] || value[8] !== 1'(held_bank))
+        fail($sformatf("STATUS %h after HOLD = 1 with bank %0d held", value, held_bank));
+      write_reg(REG_SNAP_ADDR, word_address(tap));
+      read_reg(REG_SNAP_I, value);
+      read_reg(REG_SNAP_Q, value_q);
+      if (!snapshot_word_is(first, tap, value, value_q))
+        fail($sformatf("SNAP_I/SNAP_Q after HOLD = 1 while held: %h %h, expected snapshot %0d word %h", value, value_q,
+                       first, snapshots[first % MAX_SNAPSHOTS][tap]));
+    end
+
+    // release, then hold the newest bank, which has the pass from the written tap
+    note("release, then hold the newest bank");
+    write_reg(REG_SNAP_CTRL, 32'h0);
+    expect_reg(REG_SNAP_CTRL, 32'h0, "SNAP_CTRL after release");
+    write_reg(REG_SNAP_CTRL, 32'h1);
+    read_reg(REG_SNAP_CTRL, value);
+    if (value !== {30'd0, 1'(!held_bank), 1'b1})
+      fail($sformatf("SNAP_CTRL %h after a new hold, expected bank %0d", value, !held_bank));
+    write_reg(REG_SNAP_ADDR, word_address(tap));
+    read_reg(REG_SNAP_I, value);
+    read_reg(REG_SNAP_Q, value_q);
+    if (!snapshot_word_is(second, tap, value, value_q))
+      fail($sformatf("SNAP_I/SNAP_Q of word %0d after the publish: %h %h, expected snapshot %0d word %h", tap, value, value_q,
+                     second, snapshots[second % MAX_SNAPSHOTS][tap]));
+    write_reg(REG_SNAP_CTRL, 32'h0);
+  endtask
+
+  // CLEAR_STAMPS launched at an offset from the last sample of a capture's window.
+  // Outcome 0: the range holds only the new stamp. Outcome 1: the range reads cleared.
+  // stamp race process
+  real stamp_race_arg_target;
+  real stamp_race_arg_actual;
+  int stamp_race_arg_outcome;
+  int stamp_race_calls = 0;
+  int stamp_race_returns = 0;
+  real stamp_lead = 0.0;
+  real stamp_irq_lag = 0.0;
+
+  task automatic stamp_race(real target, output real actual, output int outcome);
+    stamp_race_arg_target = target;
+    stamp_race_calls++;
+    wait (stamp_race_returns == stamp_race_calls);
+    actual = stamp_race_arg_actual;
+    outcome = stamp_race_arg_outcome;
+  endtask
+
+  initial begin
+    forever begin
+      wait (stamp_race_calls > stamp_race_returns);
+      serve_stamp_race(stamp_race_arg_target, stamp_race_arg_actual, stamp_race_arg_outcome);
+      stamp_race_returns++;
+    end
+  end
+
+  task automatic serve_stamp_race(real target, output real actual, output int outcome);
+    logic [31:0] range_before;
+    logic [31:0] range;
+    logic [31:0] last;
+    logic [31:0] position;
+    capture_outcome_t result;
+    realtime start_time;
+    realtime clear_time;
+    realtime last_word_time;
+    read_reg(REG_STAMP_RANGE, range_before);
+    clear_irq(32'h3F);
+    repeat (8) @(posedge pclk);
+    irq_seen = 1'b0;
+    write_reg(REG_CTRL, 32'h1);
+    start_time = apb_launch_time;
+    launch_at(start_time + stamp_lead + target);
+    write_reg(REG_CTRL, 32'h4);
+    clear_time = apb_launch_time;
+    await_capture(result);
+    outcome = 1;
+    actual = 0.0;
+    if (result != CAPTURE_ACCEPTED) begin
+      fail($sformatf("capture not accepted (outcome %s)", result.name()));
+      return;
+    end
+    read_reg(REG_STAMP_LAST, last);
+    read_reg(REG_STAMP_RANGE, range);
+    read_reg(REG_FB_POSITION, position);
+    last_word_time = fb_time_of_count[(position[15:0] + 511) % 65536];
+    stamp_lead = last_word_time - start_time;
+    if (irq_seen)
+      stamp_irq_lag = irq_rise_time - last_word_time;
+    actual = clear_time - last_word_time;
+    if (range === {last[15:0], last[15:0]}) begin
+      outcome = 0;
+      note($sformatf("CLEAR_STAMPS %0.2f ns after the last window sample: STAMP_RANGE %h before, only the new stamp after",
+                     actual, range_before));
+    end
+    else if (range === 32'h8000_7FFF) begin
+      note($sformatf("CLEAR_STAMPS %0.2f ns after the last window sample: STAMP_RANGE %h before, cleared after", actual, range_before));
+    end
+    else begin
+      fail($sformatf("CLEAR_STAMPS %0.2f ns after the last window sample left STAMP_RANGE %h, neither only the new stamp %0d nor cleared (before %h)",
+                     actual, range, signed16(last), range_before));
+    end
+  endtask
+
+  // A discard caused by smp_rst_n, which the bench times to the cycle, met by nothing (kind 0),
+  // CTRL.CLEAR_COUNTS (kind 1) or a W1C of IRQ_STATUS bit 1 (kind 2) launched at an offset
+  // from the reset. fb_rst_n keeps the window shut, so that the next START need not wait for it.
+  // Outcome 0: the event counted, or its bit kept. Outcome 1: the event cleared.
+  // discard race process
+  int discard_race_arg_kind;
+  real discard_race_arg_target;
+  real discard_race_arg_actual;
+  int discard_race_arg_outcome;
+  int discard_race_calls = 0;
+  int discard_race_returns = 0;
+  real discard_irq_lag = 0.0;
+
+  task automatic discard_race(int kind, real target, output real actual, output int outcome);
+    discard_race_arg_kind = kind;
+    discard_race_arg_target = target;
+    discard_race_calls++;
+    wait (discard_race_returns == discard_race_calls);
+    actual = discard_race_arg_actual;
+    outcome = discard_race_arg_outcome;
+  endtask
+
+  initial begin
+    forever begin
+      wait (discard_race_calls > discard_race_returns);
+      serve_discard_race(discard_race_arg_kind, discard_race_arg_target, discard_race_arg_actual, discard_race_arg_outcome);
+      discard_race_returns++;
+    end
+  end
+
+  task automatic serve_discard_race(int kind, real target, output real actual, output int outcome);
+    logic [31:0] counts_before;
+    logic [31:0] counts;
+    logic [31:0] status;
+    logic [31:0] flags;
+    realtime reset_time;
+    realtime write_time;
+    real slip;
+    real least_slip;
+    int lead;
+    string what;
+    read_reg(REG_COUNTS, counts_before);
+    clear_irq(32'h3F);
+    repeat (8) @(posedge pclk);
+    irq_seen = 1'b0;
+    write_reg(REG_CTRL, 32'h1);
+    @(posedge fb_clk);
+    #0.1;
+    fb_rst_n = 1'b0;
+    repeat (60) @(posedge core_clk);
+
+    // Choose the smp_clk edge for the reset whose offset to the pclk grid brings a launch
+    // nearest the target, which refines the aim below one pclk cycle.
+    @(posedge smp_clk);
+    lead = 10;
+    least_slip = 1.0e9;
+    for (int edge_index = 10; edge_index < 16; edge_index++) begin
+      reset_time = $realtime + edge_index * smp_period + 0.1;
+      slip = pclk_edge_after(reset_time + target) - (reset_time + target);
+      if (slip < least_slip) begin
+        least_slip = slip;
+        lead = edge_index;
+      end
+    end
+    reset_time = $realtime + lead * smp_period + 0.1;
+    write_time = reset_time;
+    fork
+      begin
+        repeat (lead) @(posedge smp_clk);
+        #0.1;
+        smp_rst_n = 1'b0;
+        repeat (SMP_RESET_MIN) @(posedge smp_clk);
+        #0.1;
+        smp_rst_n = 1'b1;
+      end
+      begin
+        if (kind != 0) begin
+          launch_at(reset_time + target);
+          write_reg((kind == 1) ? REG_CTRL : REG_IRQ_STATUS, (kind == 1) ? 32'h8 : 32'h1 << IRQ_DISCARDED);
+          write_time = apb_launch_time;
+        end
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    @(posedge fb_clk);
+    #0.1;
+    fb_rst_n = 1'b1;
+    repeat (4) @(posedge fb_clk);
+    read_reg(REG_COUNTS, counts);
+    read_reg(REG_STATUS, status);
+    read_reg(REG_IRQ_STATUS, flags);
+    actual = write_time - reset_time;
+    outcome = 0;
+    if (irq_seen)
+      discard_irq_lag = irq_rise_time - reset_time;
+    if (!status[9] || status[0])
+      fail($sformatf("STATUS %h after smp_rst_n cut a capture, expected idle and discarded", status));
+    case (kind)
+      0: begin
+        if (counts !== counts_before + 1 || !flags[IRQ_DISCARDED])
+          fail($sformatf("discard by smp_rst_n: COUNTS %h (before %h), IRQ_STATUS %h", counts, counts_before, flags));
+      end
+      1: begin
+        what = $sformatf("CLEAR_COUNTS %0.2f ns after smp_rst_n", actual);
+        if (!flags[IRQ_DISCARDED])
+          fail($sformatf("%s: IRQ_STATUS %h without the discard", what, flags));
+        if (counts === 32'd1) begin
+          note($sformatf("%s: discard counted after the clear (COUNTS %h before)", what, counts_before));
+        end
+        else if (counts === 32'd0) begin
+          outcome = 1;
+          note($sformatf("%s: discard cleared", what));
+        end
+        else begin
+          fail($sformatf("%s: COUNTS %h, expected 1 or 0 (before %h)", what, counts, counts_before));
+        end
+      end
+      default: begin
+        what = $sformatf("W1C of IRQ_STATUS[1] %0.2f ns after smp_rst_n", actual);
+        if (counts !== counts_before + 1)
+          fail($sformatf("%s: COUNTS %h, before %h", what, counts, counts_before));
+        if (flags[IRQ_DISCARDED]) begin
+          note($sformatf("%s: bit kept", what));
+        end
+        else if (irq_seen) begin
+          outcome = 1;
+          note($sformatf("%s: bit cleared after irq showed it %0.2f ns after smp_rst_n", what, irq_rise_time - reset_time));
+        end
+        else begin
+          outcome = 1;
+          fail($sformatf("%s: bit clear and irq never rose, so the write in the cycle of the event cleared it", what));
+        end
+      end
+    endcase
+  endtask
+
+  // Each sweep keeps the interval of offsets in which its outcome turns from 0 to 1.
+  real sweep_low [3];
+  real sweep_high [3];
+  int sweep_seen [3][2];
+
+  function automatic void narrow(int sweep, real actual, int outcome);
+    real middle;
+    sweep_seen[sweep][outcome]++;
+    if (outcome == 0 && actual > sweep_low[sweep])
+      sweep_low[sweep] = actual;
+    if (outcome == 1 && actual < sweep_high[sweep])
+      sweep_high[sweep] = actual;
+    if (sweep_low[sweep] >= sweep_high[sweep]) begin
+      middle = (sweep_low[sweep] + sweep_high[sweep]) / 2.0;
+      sweep_low[sweep] = middle - AIM_PCLK;
+      sweep_high[sweep] = middle + AIM_PCLK;
+    end
+  endfunction
+
+  function automatic real sweep_target(int sweep);
+    return (sweep_low[sweep] + sweep_high[sweep]) / 2.0;
+  endfunction
+
+  // fb_valid low outside the windows, and CLEAR_STAMPS, CLEAR_COUNTS and W1C aimed at their event
+  task automatic test_event_races();
+    capture_outcome_t outcome;
+    realtime saved_period;
+    real actual;
+    int result;
+    int stamp;
+    int distance;
+    int aligned;
+    int latency_min;
+    int latency_max;
+    int gap_end;
+    int gap_discards;
+    bit gap_open;
+    bit before_seen;
+    bit after_seen;
+
+    release_resets(100, 20, 20, 8);
+    write_reg(REG_IRQ_ENABLE, 32'h3F);
+    expect_aligned = 1'b1;
+    align_offset();
+    latency_min = window_latency;
+    latency_max = window_latency;
+    for (int capture_index = 0; capture_index < 2; capture_index++) begin
+      probe_phase(stamp, distance, aligned);
+      latency_min = (window_latency < latency_min) ? window_latency : latency_min;
+      latency_max = (window_latency > latency_max) ? window_latency : latency_max;
+    end
+    note($sformatf("feedback window opens %0d to %0d fb cycles after START is issued", latency_min, latency_max));
+
+    // Keep fb_valid low from the end of one window up to the cycle before the next, over
+    // idle time and START. A gap reaches its window exactly when the window opens at the
+    // earliest or latest time seen, so repeat until both ends have met one.
+    note("fb_valid low outside the feedback windows");
+    gap_open = 1'b0;
+    gap_discards = 0;
+    before_seen = 1'b0;
+    after_seen = 1'b0;
+    for (int capture_index = 0; capture_index < 8 && !(before_seen && after_seen); capture_index++) begin
+      clear_irq(32'h3F);
+      start_fb_count = fb_count;
+      start_issued = 1'b1;
+      gap_end = start_fb_count + latency_min - 1;
+      if (gap_open)
+        fb_gap_length = gap_end + 1 - fb_gap_start;
+      write_reg(REG_CTRL, 32'h1);
+      wait (fb_count > gap_end);
+      fb_gap_start = start_fb_count + latency_max + 512;
+      fb_gap_length = 1 << 30;
+      fb_gap_armed = 1'b1;
+      await_capture(outcome);
+      gap_open = 1'b1;
+      if (outcome == CAPTURE_DISCARDED) begin
+        note("capture discarded: its window opened outside the times seen before, so the gaps move a cycle away");
+        latency_min--;
+        latency_max++;
+        gap_discards++;
+        wait_idle(4000);
+        continue;
+      end
+      if (outcome != CAPTURE_ACCEPTED) begin
+        fail($sformatf("capture with fb_valid low outside its window not accepted (outcome %s)", outcome.name()));
+        break;
+      end
+      clear_irq(32'h1 << IRQ_ACCEPTED);
+      record_capture(0, 5);
+      note($sformatf("window at fb count %0d: fb_valid low %s and from %0d cycles after its end", last_fb_position,
+                     (capture_index == 0) ? "not before it" :
+                     $sformatf("up to %0d cycles before it", ((last_fb_position - gap_end - 1) % 65536 + 65536) % 65536),
+                     latency_max - window_latency));
+      if (capture_index > 0 && last_fb_position == (gap_end + 1) % 65536)
+        before_seen = 1'b1;
+      if (window_latency == latency_max)
+        after_seen = 1'b1;
+    end
+    fb_gap_armed = 1'b0;
+    if (!before_seen || !after_seen)
+      fail($sformatf("no accepted capture had fb_valid low right up to its window (%b) or right after it (%b), %0d captures discarded",
+                     before_seen, after_seen, gap_discards));
+
+    // The sweeps run at a fast pclk. Each halves the interval in which the outcome turns, so
+    // that its last launches fall around the cycle of the event.
+    saved_period = pclk_period;
+    pclk_period = AIM_PCLK;
+    expect_aligned = 1'b0;
+    foreach (sweep_seen[i, j])
+      sweep_seen[i][j] = 0;
+
+    note("CLEAR_STAMPS aimed at the acceptance of a capture");
+    write_reg(REG_IRQ_ENABLE, 32'h1 << IRQ_ACCEPTED);
+    stamp_lead = (latency_max + 511) * smp_period;
+    stamp_race(200.0, actual, result);
+    sweep_low[0] = stamp_irq_lag - 10.0;
+    sweep_high[0] = stamp_irq_lag + 1.0;
+    for (int turn = 0; turn < 7; turn++) begin
+      stamp_race(sweep_target(0), actual, result);
+      narrow(0, actual, result);
+    end
+
+    // Each W1C launch adds a discard, so every CLEAR_COUNTS launch starts from a count of 1 or more.
+    note("CLEAR_COUNTS and W1C of IRQ_STATUS[1] aimed at a discard");
+    write_reg(REG_IRQ_ENABLE, 32'h1 << IRQ_DISCARDED);
+    discard_race(0, 0.0, actual, result);
+    for (int kind = 1; kind < 3; kind++) begin
+      sweep_low[kind] = discard_irq_lag - 10.0;
+      sweep_high[kind] = discard_irq_lag + 1.0;
+    end
+    for (int turn = 0; turn < 12; turn++) begin
+      discard_race(1 + turn % 2, sweep_target(1 + turn % 2), actual, result);
+      narrow(1 + turn % 2, actual, result);
+    end
+    pclk_period = saved_period;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s: outcome turns between %0.2f and %0.2f ns, %0d launches before and %0d after",
+                     (kind == 0) ? "CLEAR_STAMPS" : (kind == 1) ? "CLEAR_COUNTS" : "W1C", sweep_low[kind], sweep_high[kind],
+                     sweep_seen[kind][0], sweep_seen[kind][1]));
+      if (sweep_seen[kind][0] == 0 || sweep_seen[kind][1] == 0)
+        fail("bench error: a sweep did not reach both sides of its event");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
 
   task automatic run_test(string name);
@@ -2953,6 +3854,9 @@ module skimmer_cal_tb;
       "fb_gap": test_fb_gap();
       "coef_reset": test_coef_reset();
       "snapshots": test_snapshots();
+      "busy_writes": test_busy_writes();
+      "held_banks": test_held_banks();
+      "event_races": test_event_races();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
