@@ -173,9 +173,9 @@ APB
 
 The APB interface follows the APB protocol with ``pready`` and ``pslverr``, a 12-bit
 byte address and 32-bit data. ``paddr[1:0]`` are ignored. Every register lives in
-``core_clk``. An access is launched into ``core_clk`` at the end of its setup phase by
-a request toggle through a two-flop synchronizer, and its acknowledgement returns the
-same way, with ``pready`` low in the meantime.
+``core_clk``. An access is launched into ``core_clk`` at the end of its first access
+cycle by a request toggle through a two-flop synchronizer, and its acknowledgement
+returns the same way, with ``pready`` low in the meantime.
 
 * A register access completes with 2 to 4 wait states.
 * A ``SNAP_I`` read waits in addition while the streamer uses the partition's
@@ -631,65 +631,41 @@ Rules that no test covers
 =========================
 
 The testbench (``tb/``) was read against this specification. Every rule above is
-exercised by at least one run of ``tests/cases/bench_runs.txt``, by the coefficient
-port monitor or by the pass-through checker, except the ones below. Port timing is
-checked by the sign-off timing, not by the testbench, and the scan chains by the scan
-shift simulation.
+exercised by at least one run of ``tests/cases/bench_runs.txt`` (the top's testbench), of
+``tests/cases/partition_bench_runs.txt`` (the partition's testbench, ``chain_group_tb``), of
+``tests/cases/fault_bench_runs.txt`` (the top's testbench under a wrapper that forces a
+partition fault), by the coefficient port monitor or by the pass-through checker, except the
+ones below. Port timing is checked by the sign-off timing, not by the testbench, and the scan
+chains by the scan shift simulation.
 
 +------------------------------------------------------------------+--------------------------------------------------+
 | Rule                                                             | Why it is not covered                            |
 +==================================================================+==================================================+
-| A register access has at least 2 wait states.                    | The bench checks the upper bound of 4 only.      |
+| A publish that falls due while the previous one is still being   | It cannot happen in normal operation, and no     |
+| written is skipped and counted, and the partition reports a      | port of the top can slow a publish. The          |
+| fault.                                                           | partition's testbench raises the fault of a late |
+|                                                                  | publish, but not the skip at the top.            |
 +------------------------------------------------------------------+--------------------------------------------------+
-| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored.            | No run writes START during a capture or a pass.  |
+| ``test_mode`` changes only while every reset is asserted.        | A rule on the chip, and the testbench never      |
+|                                                                  | leaves ``func``.                                 |
 +------------------------------------------------------------------+--------------------------------------------------+
-| ``CONFIG``, ``FB_OFFSET`` or ``STAMP_THRESH`` written during a   | Every run writes them while the block is idle.   |
-| capture or the passes applies from the next point at which it is |                                                  |
-| read.                                                            |                                                  |
+
+These rules have tests that fail on the design, and are listed as open in
+``signoff/pending``:
+
 +------------------------------------------------------------------+--------------------------------------------------+
-| ``CTRL.CLEAR_COUNTS`` or ``CLEAR_STAMPS`` in the cycle of a      | No run aims a clear at the cycle of an event.    |
-| counted event, either outcome.                                   |                                                  |
+| Rule                                                             | What the test shows                              |
++==================================================================+==================================================+
+| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored, and        | During the publish after the last pass, BUSY is  |
+| ``STATUS.PHASE`` reads 2 until the last publish has ended.       | 1 but PHASE reads 0, and a START written there   |
+|                                                                  | starts a capture (run ``busy_writes`` with       |
+|                                                                  | ``+start_in_last_publish``).                     |
 +------------------------------------------------------------------+--------------------------------------------------+
-| A W1C write to ``IRQ_STATUS`` in the cycle in which the same bit | No run aims the write at the cycle of the event. |
-| is set leaves the bit set.                                       |                                                  |
+| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no effect.     | The hold moves to the newest complete bank (run  |
+|                                                                  | ``held_banks`` with ``+hold_twice``).            |
 +------------------------------------------------------------------+--------------------------------------------------+
-| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no effect.     | Every hold is released before the next is taken. |
-+------------------------------------------------------------------+--------------------------------------------------+
-| The address registers (``MATRIX_ADDR``, ``COEF_ADDR``,           | Every access writes its address first.           |
-| ``SNAP_ADDR``) do not increment.                                 |                                                  |
-+------------------------------------------------------------------+--------------------------------------------------+
-| A working tap written while idle appears in a snapshot only after| The runs compare the streams with the reference, |
-| the next pass's publish.                                         | but no run reads a snapshot between the write    |
-|                                                                  | and the next publish.                            |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``STATUS.PHASE`` reads 1 during a capture.                       | The bench reads the phase only during a pass and |
-|                                                                  | when idle.                                       |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``STATUS.FAULT`` and ``status_fault`` are set by an empty error  | Normal operation never raises them, and the      |
-| queue at a G slot, a queue overflow or a publish that has not    | bench checks only that ``FAULT`` stays 0.        |
-| ended before the next pass's first update. A publish that falls  |                                                  |
-| due while the previous one is still being written is skipped and |                                                  |
-| counted.                                                         |                                                  |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``CTRL.ABORT`` during the passes lets a publish in progress      | The abort run checks that no stream follows, not |
-| complete.                                                        | that a running publish ends.                     |
-+------------------------------------------------------------------+--------------------------------------------------+
-| The streamer goes before a ``SNAP_I`` read on one partition's    | The runs check the data of both readers, not     |
-| readback port.                                                   | which one goes first.                            |
-+------------------------------------------------------------------+--------------------------------------------------+
-| A ``MATRIX_Q`` write cut by ``core_rst_n`` may or may not have   | The reset sweep cuts writes to ``STAMP_THRESH``  |
-| written the matrix.                                              | only.                                            |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``fb_valid`` low outside a window has no effect.                 | Every gap run reaches into the window, and the   |
-|                                                                  | captures with it are discarded.                  |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``test_mode`` changes only while every reset is asserted.        | A rule on the chip, and the bench never leaves   |
-|                                                                  | ``func``.                                        |
-+------------------------------------------------------------------+--------------------------------------------------+
-| The partition's own guards: WRITE_H and WRITE_D ignored while a  | The top never sends these commands, and no       |
-| pass runs, ARM and PASS ignored while a pass runs, PASS ignored  | testbench drives the partition alone.            |
-| while a capture is armed and incomplete, PUBLISH ignored while a |                                                  |
-| publish runs, ARM while armed restarts at address 0, PASS with 0 |                                                  |
-| passes and op 7 do nothing, and words that arrive while the      |                                                  |
-| partition is not armed are dropped.                              |                                                  |
+| The partition ignores ``err_valid`` while no pass runs.          | It ignores error words only in the 9 cycles      |
+|                                                                  | after an ABORT (run ``abort_errors``). Words     |
+|                                                                  | sent later while idle enter its error queue, and |
+|                                                                  | the next pass uses them (run ``idle_errors``).   |
 +------------------------------------------------------------------+--------------------------------------------------+
