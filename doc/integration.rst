@@ -681,8 +681,10 @@ What is open
 Release 1.0 (commit ``1fd23ee``'s layouts, run 026) gives SIGNOFF PASS for the partition
 with 28 checks passed, setup +9.6 ps, hold +2.5 ps, 8,458.3 um2 of cells and 54.8 mW
 (estimate), and SIGNOFF PASS for the top with 29 checks passed, drc included, setup +14.6 ps, hold
-+0.6 ps, 6,186.0 um2 of the top's own cells and 481.9 mW in all (estimate). ``signoff/pending`` is empty, so no row of this table is a check
-that the sign-off command fails. Every own check of ``make signoff`` passes.
++0.6 ps, 6,186.0 um2 of the top's own cells and 481.9 mW in all (estimate). No row of this
+table is a check that the sign-off command fails, and every own check of ``make signoff``
+passes. Release 1.0.1 adds tests only (run 027). ``signoff/pending`` lists three bench runs
+that fail on the design, which only the project's simulator regression reads.
 
 .. list-table::
    :header-rows: 1
@@ -695,10 +697,23 @@ that the sign-off command fails. Every own check of ``make signoff`` passes.
        partition's centre, so the top's drop at the partitions is a figure of that model
      - the top meets 2.25% with 2.20% (VDD) and 2.17% (VSS), estimates
      - 025, 026
-   * - Mutation survivors that no bench test kills
-     - three at the partition, nine at the top
-     - 026
-   * - The sign-off bench runs three of the twelve bench runs; the simulator regression runs
-       all twelve
-     - 3 of 12
-     - 012
+   * - Mutation survivors at the top that no bench test kills, each argued unobservable at
+       the top's ports; one of them (the APB bridge's error flag reset to 1) changes
+       ``pslverr`` while ``pready`` is low
+     - nine at the top, none at the partition
+     - 027
+   * - START written in the publish after the last pass starts a capture, and PHASE reads 0
+       there
+     - test ``busy_writes`` with ``+start_in_last_publish`` fails
+     - 027
+   * - HOLD = 1 while a hold is active moves the hold to the newest bank
+     - test ``held_banks`` with ``+hold_twice`` fails
+     - 027
+   * - The partition takes ``err_valid`` words while no pass runs (the top never sends them
+       then)
+     - partition test ``idle_errors`` fails
+     - 027
+   * - The sign-off bench runs three of the top's bench runs; the simulator regression runs
+       all of them
+     - 3 of 18
+     - 012, 027

@@ -284,6 +284,17 @@ therefore an estimate.
      - 0; drc passes (2,249 s at the top)
      - 8,458.3 / 6,186.0 um2 of cells; 54.8 / 481.9 mW (estimates)
      - ``026-release.rst``
+   * - 027
+     - both
+     - tests only: survivors and untested rules; ``bench``, ``mutants``, ``coverage`` and
+       ``gatesim`` rerun on the layouts of 026
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - partition mutants 30 of 30 and 20 of 20; three tests fail on the design
+     - ``027-survivors-and-rules.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A

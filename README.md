@@ -12,11 +12,11 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.0; both levels are signed off (SIGNOFF PASS at `chain_group` and at `skimmer_cal`, runs/026).** Both levels were rebuilt to GDS from a clean checkout of commit `1fd23ee` with an empty build folder by `make signoff`, which then ran the sign-off command at each level and every own check (release run, runs/026, started 2026-12-23 18:26 UTC). The partition gives SIGNOFF PASS (28 checks passed) and the top SIGNOFF PASS (29 checks passed, drc included); `make signoff` ended with "signoff: every part passed" at 19:39 UTC. `signoff/pending` is empty. Every own check of `make signoff` passed. The last clean-clone CI run (commit `b1da27e`, empty home directory, the machine to itself) passed 32 of 32 steps in 827 s; one of commit `1fd23ee`, sharing the machine with the release run, passed 32 of 32 in 1,506 s. RTL freeze: commit `69ac7a1`.
+**Status: release 1.0.1; both levels are signed off (SIGNOFF PASS at `chain_group` and at `skimmer_cal`, release run of 1.0, runs/026), and release 1.0.1 adds tests without changing the RTL or the layouts (runs/027).** In 1.0.1 every mutation survivor at the partition is killed by a sign-off bench run, and each of the nine at the top is argued unobservable at the top's ports in runs/027. Every interface rule that a bench run can reach now has a test, and three of them fail on the design: they are listed as open in `signoff/pending` and described below. The layouts, sign-off figures and own checks of 1.0 stand; the release run of 1.0 rebuilt both levels from a clean checkout of commit `1fd23ee` and gave SIGNOFF PASS at both levels (28 and 29 checks, drc included) with every own check passing. RTL freeze: commit `69ac7a1`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layouts are those of commit `1fd23ee`, from which
+Release 1.0 is commit `ca83020`. Its layouts are those of commit `1fd23ee`, from which
 the release run (runs/026) rebuilt both levels to GDS in a clean checkout with an empty build
 folder and ran `make signoff`; the commits after it change documents and run records only.
 It signs off both levels at their targets: SIGNOFF PASS at `chain_group` (28 checks) and at `skimmer_cal` (29 checks, drc included), with `signoff/pending` empty and every own check passing. Not signed off, or weaker than it
@@ -29,8 +29,8 @@ looks, and listed plainly:
   denser spine M6.
 - Mutation: the sign-off command's `mutants` check passes at both levels, but its draws leave
   survivors that no bench test kills (three at the partition, nine at the top, listed in
-  runs/026). They have not been given better tests yet.
-- The sign-off bench holds three of the twelve runs; all twelve run in the simulator
+  runs/026). Release 1.0.1 answers them.
+- The sign-off bench holds three of the twelve runs of 1.0; all twelve run in the simulator
   regression (`make sim-regression`).
 - Hold at the top passes by 0.6 ps in the sign-off run on the partition's views (+3.2 ps in
   flat timing), and setup by 14.6 ps: little margin for a change of the layout.
@@ -119,7 +119,7 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | `make scan-shift-chain_group`, `make scan-shift-skimmer_cal` | scan shift simulation through every chain |
 | `make check-routed-chain_group`, `make check-routed-skimmer_cal` | routed slack in both modes and router DRC against the pending list |
 | `make check-floorplan-chain_group`, `make check-floorplan-skimmer_cal` | floorplan and scan chain targets |
-| `make sim-regression` | the twelve bench runs in the simulator |
+| `make sim-regression` | every bench run in the four-state simulator: 18 of the top's bench, 6 of the partition's, 1 under the forced-fault wrapper; runs listed in `signoff/pending` count as open |
 | `make sim-reset-x`, `make sim-reset-x-netlist` | the four-state reset check on the RTL and on the synthesized top |
 | `make equivalence-chain_group`, `make equivalence-skimmer_cal` | netlists against the RTL |
 | `make check-implementation` | flat timing at SS, TT and FF in both modes, clock insertion and skew, and the hold buffer and SLVT shares of the routed levels, into `build/checks/` |
@@ -130,7 +130,7 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `rtl/common` holds the wrappers of SRAMs, clock gates, clock muxes and synchronizers |
 | `macros/` | behavioural models of the four SRAM macros |
-| `tb/`, `tests/cases/` | the testbench, its generated inputs and the run list |
+| `tb/`, `tests/cases/` | the top's testbench, the partition's testbench (`chain_group_tb`), the forced-fault wrapper, their generated inputs and run lists |
 | `model/` | the reference model (`python3 -m pytest model`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels |
