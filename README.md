@@ -36,6 +36,49 @@ looks, and listed plainly:
   flat timing), and setup by 14.6 ps: little margin for a change of the layout.
 - Clock and timing figures that touch the SRAMs rest on their typical-only views.
 
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with tests added: the RTL, constraints, flow scripts and layouts
+are those of 1.0, and the figures in the table below still come from the release run of 1.0
+(runs/026). Its content is complete at commit `b0e4e1e`; the commits after it change the
+README and run records only. What it adds, from runs/027:
+- Mutation survivors at the partition: none. The sign-off command's `mutants` check catches
+  30 of 30 and 20 of 20 at `chain_group` (29 and 18 in 1.0). Survivor 16 (a matrix write
+  during a core reset) falls to the sign-off run `phase`, which now writes a matrix entry,
+  resets the core alone and runs its checked pass on the kept matrix. Survivors 98 and 103
+  fall to the new partition testbench, `chain_group_tb`, which the partition's sign-off runs
+  as an extra bench (not counted under `--release`, where the control draw would be 18 of 20).
+- Mutation survivors at the top: the same nine (26 of 30 and 15 of 20 caught, as in 1.0). None
+  of them is seen at the top's ports in any legal use; runs/027 gives the argument for each,
+  established by reading the logic around the mutated line. In short:
+  - 10 (`chain_group.sv:180`) and 91 (`chain_group.sv:177`): the partition's own ABORT and ARM
+    guards, which the top never exercises (it sends ABORT only with a valid command, and ARM
+    only when every partition is idle); the partition testbench tests both guards.
+  - 12 (`cal_apb_bridge.sv:60`): `pslverr` reads 1 after `presetn` only while `pready` is low,
+    where APB gives it no meaning. Not equivalent at the pin; it stays a survivor.
+  - 24 (`cal_feedback_capture.sv:72`): the level's synchronizer restarts from 0 on the same
+    reset, so the held previous level makes no difference.
+  - 30 (`decorrelation_control.sv:26`): an extra register-file read during a core reset,
+    overwritten by each operation's own read before use.
+  - 95 (`pass_sequencer.sv:150`): with two lanes, the high capture SRAM's output register
+    already holds the word that lane groups 2 and 3 would read.
+  - 97 and 99 (`sync_2ff.sv:18` and `:17`): stale sample words after a core reset reach a
+    partition that is not armed and are dropped; the new run `core_reset_capture` shows it.
+  - 105 (`cal_apb_bridge.sv:84`): the request data changes only while the core side does not
+    read it.
+- Tests for every interface rule that a bench run can reach: three new runs of the top's
+  testbench (`busy_writes`, `held_banks`, `event_races`), the run `core_reset_capture`, a lower
+  bound of 2 wait states in the APB master, the partition testbench (`guards`, `abort`,
+  `abort_end`, `abort_errors`, `fault`), and a wrapper that forces one partition's fault to test
+  STATUS.FAULT at the top. `doc/interface.rst` lists what stays untested and why.
+- Three of the new tests fail on the design, and are listed as open in `signoff/pending`
+  (runs/027): START written during the publish after the last pass starts a capture (and
+  PHASE reads 0 there); HOLD = 1 during a hold moves the hold to the newest bank; the partition
+  takes `err_valid` words while no pass runs. `make sim-regression` counts them as open, and
+  fails if one of them passes.
+- The sign-off command's `bench`, `mutants` and `coverage` rerun at both levels, and `gatesim`
+  at both levels with the new runs: each passes (runs/027).
+
 ## Targets and results
 
 Figures come from the release run (runs/026, commit `1fd23ee`): the sign-off command's whole
@@ -72,6 +115,10 @@ on the abstract, typical-only SRAM models are estimates, marked (est.).
 ## What is closed and what is open
 
 Closed, each by the release run (runs/026) unless a run is named:
+- Release 1.0.1 (runs/027): every mutation survivor at the partition killed by a sign-off
+  bench run; a test for every interface rule that a bench run can reach; the partition's own
+  testbench; `bench`, `mutants`, `coverage` and `gatesim` passing at both levels with the new
+  runs. `make -n signoff` now only prints.
 - Sign-off: the partition's whole run gives SIGNOFF PASS; the top's whole run, drc included, gives SIGNOFF PASS with 29 checks passed, both from the release run of commit `1fd23ee`, recorded in `runs/signoff.csv`.
 - The scan_en tree at the top, kept from later repairs, with a leaf beside each partition pin
   and repeaters on the long branches: 4,893 scan enables over 0.32 ns became none (runs/024).
@@ -95,13 +142,21 @@ Closed, each by the release run (runs/026) unless a run is named:
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
 Open:
-- The mutation survivors listed under *Release 1.0*; no better test has been written for them.
+- The three design bugs that the tests of release 1.0.1 show (*Release 1.0.1*, runs/027),
+  each listed in `signoff/pending`; their fixes need a functional ECO.
+- The nine mutation survivors at the top, each argued unobservable at the top's ports
+  (*Release 1.0.1*); survivor 12 changes `pslverr` while `pready` is low.
+- The rules that `doc/interface.rst` lists as untested: a publish skipped at the top because
+  the previous one is still being written, and `test_mode` changing outside reset.
+- The check that the streamer goes before a SNAP_I read assumes that a stream's timing
+  depends only on `coef_ready`.
 - The IR check's model of a hardened block (one point a supply pin), which makes the top's
   drop at the partitions a figure of that model; the top meets its share under it.
-- The sign-off bench runs three of the twelve bench runs, since its cycle-based simulator
-  runs the design at about 3,400 core cycles a second; `make sim-regression` runs all twelve.
+- The sign-off bench runs three of the top's 18 bench runs, since its cycle-based simulator
+  runs the design at about 3,400 core cycles a second; `make sim-regression` runs all of them.
 
-`signoff/pending` is empty: nothing that the sign-off command judges is failing.
+`signoff/pending` holds only the three failing bench runs, under keys that the project's own
+regression reads: nothing that the sign-off command judges is failing.
 
 ## Using the repository
 
