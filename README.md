@@ -55,9 +55,10 @@ README and run records only. What it adds, from runs/027:
     guards, which the top never exercises (it sends ABORT only with a valid command, and ARM
     only when every partition is idle); the partition testbench tests both guards.
   - 12 (`cal_apb_bridge.sv:60`): `pslverr` reads 1 after `presetn` only while `pready` is low,
-    where APB gives it no meaning. Not equivalent at the pin; it stays a survivor.
-  - 24 (`cal_feedback_capture.sv:72`): the level's synchronizer restarts from 0 on the same
-    reset, so the held previous level makes no difference.
+    where APB gives it no meaning. It is the only one of the nine that changes a pin.
+  - 24 (`cal_feedback_capture.sv:72`): on `fb_rst_n` the level's synchronizer restarts from
+    0 too, and a core reset ends the capture level before it ends itself, so the held
+    previous level makes no difference.
   - 30 (`decorrelation_control.sv:26`): an extra register-file read during a core reset,
     overwritten by each operation's own read before use.
   - 95 (`pass_sequencer.sv:150`): with two lanes, the high capture SRAM's output register
