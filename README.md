@@ -134,11 +134,11 @@ Closed, each by the release run (runs/026) unless a run is named:
 - The specification, interface, integration guide and design review (`doc/`), the reference
   model (`model/`), the RTL of both levels and the self-checking testbench.
 - `make check` (continuous integration): 32 steps, all passing on a clean clone of commit
-  `b1da27e` with an empty home directory in 827 s (and of `1fd23ee` in 1,506 s, with the
-  release run on the same machine), within the specification's 30 minutes.
-  Its steps run side by side (function checks beside the partition's flow, the partition's
-  checks beside the top's flow) at 8 layout threads; the previous landing's run took 1,148 s
-  alone on the machine.
+  `fd641dc` (release 1.0.1 with its README) with an empty home directory in 1,318 s, the
+  machine to itself, within the specification's 30 minutes. Release 1.0's last run (commit
+  `b1da27e`) took 827 s; 1.0.1 adds the partition's testbench to its function checks and 13
+  runs to the simulator regression. Its steps run side by side (function checks beside the
+  partition's flow, the partition's checks beside the top's flow) at 8 layout threads.
 - `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
