@@ -26,6 +26,12 @@ equivalence_skimmer_cal_SOURCES = $(skimmer_cal_SOURCES) rtl/chain_group/chain_g
 equivalence_skimmer_cal_LIBS = $(EQUIVALENCE_CELL_LIBS) $(filter-out $(SKIMMER_CAL_PARTITION_LIB),$(skimmer_cal_MACRO_LIBS))
 equivalence_skimmer_cal_BOXES := chain_group
 
+# Release 1.1's top, from the patched sources, with 1.0's partition boxed as above
+equivalence_skimmer_cal_eco_CLOCKS := $(equivalence_skimmer_cal_CLOCKS)
+equivalence_skimmer_cal_eco_SOURCES = $(skimmer_cal_eco_SOURCES) rtl/chain_group/chain_group.sv
+equivalence_skimmer_cal_eco_LIBS = $(equivalence_skimmer_cal_LIBS)
+equivalence_skimmer_cal_eco_BOXES := chain_group
+
 # $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
 define equivalence_run
 @SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) bash $(EQUIVALENCE_CHECK) \
@@ -50,6 +56,7 @@ endef
 
 $(eval $(call equivalence,chain_group))
 $(eval $(call equivalence,skimmer_cal))
+$(eval $(call equivalence,skimmer_cal_eco))
 
 # Placed partition against its synthesized netlist
 # Together with the check above this carries the proof to the layout. The placed netlist is
@@ -81,6 +88,7 @@ equivalence-placed-chain_group: equivalence-chain_group
 EQUIVALENCE_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 equivalence_routed_chain_group_BOXES_FILE :=
 equivalence_routed_skimmer_cal_BOXES_FILE = $(BUILD)/skimmer_cal/equivalence/inputs/reference.v.boxes
+equivalence_routed_skimmer_cal_eco_BOXES_FILE = $(BUILD)/skimmer_cal_eco/equivalence/inputs/reference.v.boxes
 
 # $(call equivalence_routed_run,LEVEL,NETLIST,WORK,EXPECT,LABEL)
 define equivalence_routed_run
@@ -110,3 +118,4 @@ endef
 
 $(eval $(call equivalence_routed,chain_group))
 $(eval $(call equivalence_routed,skimmer_cal))
+$(eval $(call equivalence_routed,skimmer_cal_eco))

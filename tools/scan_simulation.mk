@@ -34,10 +34,10 @@ define scan_shift_write_netlist
 	fi
 endef
 
-# $(call scan_shift_run,LEVEL,WORK,EXTRA OPTIONS)
+# $(call scan_shift_run,LEVEL,WORK,EXTRA OPTIONS[,NETLIST,CHAIN REPORT])
 define scan_shift_run
 	SCAN_SHIFT_SIMULATOR='$(SCAN_SHIFT_SIMULATOR)' $(PYTHON) $(SCAN_SHIFT_SCRIPT) --level $(1) \
-	  --netlist $(call scan_shift_netlist,$(1)) --report $(call REPORTS,$(1))/scan_chains.txt \
+	  --netlist $(or $(4),$(call scan_shift_netlist,$(1))) --report $(or $(5),$(call REPORTS,$(1))/scan_chains.txt) \
 	  --cell-models $(PLATFORM_DIR)/verilog/stdcell --models $(sort $(wildcard macros/*.sv)) \
 	  --bench tb/scan_shift_$(1).sv $(SCAN_SHIFT_BENCH) --work $(2) --timeout $(SCAN_SHIFT_TIMEOUT) $(3)
 endef
@@ -55,6 +55,17 @@ scan-shift-skimmer_cal:
 	$(call scan_shift_run,skimmer_cal,$(BUILD)/skimmer_cal/scan_shift/run,\
 	  --partition chain_group --partition-netlist $(call scan_shift_netlist,chain_group) \
 	  --partition-report $(call REPORTS,chain_group)/scan_chains.txt)
+
+# Release 1.1's top, from its functional ECO, with the chain report that the ECO writes
+.PHONY: scan-shift-skimmer_cal_eco
+scan-shift-skimmer_cal_eco:
+	$(call scan_shift_write_netlist,chain_group)
+	@test -f $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v \
+	  || { echo "scan shift of skimmer_cal_eco: FAIL: no $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v"; exit 1; }
+	$(call scan_shift_run,skimmer_cal,$(BUILD)/skimmer_cal_eco/scan_shift/run,\
+	  --partition chain_group --partition-netlist $(call scan_shift_netlist,chain_group) \
+	  --partition-report $(call REPORTS,chain_group)/scan_chains.txt,\
+	  $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v,$(BUILD)/skimmer_cal_eco/reports/scan_chains.txt)
 
 # Copy of the partition with one link of chain SCAN_SHIFT_BROKEN_CHAIN broken
 # This target is expected to fail on that chain alone, which scripts/test_scan_shift.py checks.

@@ -2,8 +2,9 @@
 # Bench regression in the four-state simulator
 
 # Arguments: the bench's top module, its run list, the file list and the output folder.
-# A run that fails counts as open when signoff/pending lists it as sim.TOP.NAME, where NAME is
-# the run's plusargs joined by commas without their plus signs; a listed run that passes fails.
+# A run that fails counts as open when signoff/pending lists it as KEY.TOP.NAME, where KEY is
+# SIM_KEY (sim by default) and NAME is the run's plusargs joined by commas without their plus
+# signs; a listed run that passes fails.
 set -uo pipefail
 top=$1
 runs=$2
@@ -28,7 +29,7 @@ while read -r line; do
   case "$line" in ''|'#'*) continue ;; esac
   index=$((index + 1))
   name=$(printf 'run%02d' "$index")
-  key="sim.$top.$(echo "$line" | sed 's/+//g; s/ /,/g')"
+  key="${SIM_KEY:-sim}.$top.$(echo "$line" | sed 's/+//g; s/ /,/g')"
   (
     "$SIM_EXE" sim -f "$files" --top "$top" --seed "$index" --threads 1 --build-threads 1 \
       --cache "$SIM_CACHE" $line +period_ns=0.7407 > "$out/$name.log" 2>&1
