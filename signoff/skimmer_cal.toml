@@ -1,114 +1,10 @@
 # The second file holds the IR check's supply sources (power.sources): each bump as points on
 # its rail's M9 straps under its 16 um pad. flow/skimmer_cal/ir_sources.py writes it from the
-# floorplan (make ir-sources-skimmer_cal).
-include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml"]
+# floorplan (make ir-sources-skimmer_cal). The third holds what release 1.1 shares.
+include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml"]
 design = "designs/skimmer_cal.json"
-patience = 4
-
-# The workload for power runs pclk at the specification's 100 MHz; the bench's runs load the
-# APB registers at a 1 ns pclk only to shorten the simulation.
-power.workload = "+test=workload +seed=1"
 
 [files]
 synth = "build/skimmer_cal/synth/skimmer_cal.v"
 def = "build/skimmer_cal/final/skimmer_cal.def"
 gds = "build/skimmer_cal/final/skimmer_cal.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/skimmer_cal_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/skimmer_cal_shift.sdc"]
-
-# hardened partition, from its own run
-[[macro]]
-name = "chain_group"
-lef = "build/chain_group/views/chain_group.lef"
-gds = "build/chain_group/final/chain_group.gds"
-lib = { slow = "build/chain_group/views/chain_group_SS.lib", typical = "build/chain_group/views/chain_group_TT.lib", fast = "build/chain_group/views/chain_group_FF.lib" }
-report = "build/signoff/chain_group/report.json"
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
-
-# scan is stitched in the layout
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL declares the ports and ties the outputs low"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request_toggle", "u_capture_control.capture_level", "u_capture_control.done_toggle", "u_feedback_capture.u_fifo.read_gray", "u_feedback_capture.u_fifo.write_gray", "u_feedback_capture.window_active", "u_registers.ack_toggle", "u_registers.interrupt", "u_sequencer.start_toggle"]
-reason = "toggles, levels and Gray pointers, each into a two-flop synchronizer of the other clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "smp_rst_n", "fb_rst_n", "presetn"]
-to = ["u_reset_control.u_core_rst_sync.first_stage", "u_reset_control.u_smp_rst_sync.first_stage", "u_reset_control.u_fb_rst_sync.first_stage", "u_reset_control.u_apb_rst_sync.first_stage"]
-reason = "the asynchronous reset ports, each into the synchronizer of its own clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_feedback_capture.u_fifo.write_reset_held", "u_reset_control.core_rst", "u_reset_control.u_apb_rst_sync.second_stage", "u_reset_control.u_core_rst_sync.second_stage", "u_reset_control.u_fb_rst_sync.second_stage", "u_reset_control.u_smp_rst_sync.second_stage"]
-reason = "each domain's synchronized reset clears the other side of its FIFOs and handshakes through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.request_write", "u_apb_bridge.request_word", "u_apb_bridge.request_data"]
-to = ["u_registers.write", "u_registers.word", "u_registers.data"]
-reason = "APB request held in pclk and taken in core_clk once the synchronized request toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers.response_data", "u_registers.response_error"]
-to = ["u_apb_bridge.read_q", "u_apb_bridge.error_q"]
-reason = "APB response held in core_clk and taken in pclk once the synchronized acknowledge toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture_control.tx_position"]
-to = ["u_sequencer.tx_position_core"]
-reason = "transmit stamp held in smp_clk and taken in core_clk once the synchronized done toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_feedback_capture.window_position"]
-to = ["u_feedback_capture.fb_position"]
-reason = "feedback stamp held in fb_clk and taken in core_clk once the synchronized window level falls"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_feedback_capture.u_fifo.g_entry[*].entry_data"]
-to = ["u_feedback_capture.fifo_word"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in", "*"]
-to = ["u_group*.scan_in", "scan_out"]
-modes = ["func"]
-reason = "scan ports and chain ends of the chains on other clocks than core_clk; they carry data only in shift, where one test clock drives every register"
-
-# Inputs that reach nothing
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "APB addresses are word addresses, so paddr[1:0] are ignored, and no register has bits 31:24, so synthesis removes the request bits that hold them"
