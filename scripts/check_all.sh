@@ -76,6 +76,11 @@ for file in build/chain_group/final/chain_group.{def,gds,v,spef,sdc} build/chain
   PARTITION_BUILT+=(-o "$file")
 done
 TOP_SYNTH_BUILT=(-o build/skimmer_cal/synth/skimmer_cal.v -o build/skimmer_cal/synth/synth.done)
+TOP_BUILT=()
+for file in build/skimmer_cal/final/skimmer_cal.{def,gds,v,spef,sdc}; do
+  TOP_BUILT+=(-o "$file")
+done
+ECO_SYNTH_BUILT=(-o build/skimmer_cal_eco/synth/skimmer_cal_eco.v -o build/skimmer_cal_eco/synth/synth.done)
 
 # Function checks
 # The top's sign-off run is the longest step of all, so it starts first and the others run
@@ -91,12 +96,25 @@ function_rest() {
   step function-chain_group signoff_step build/check/signoff/function-chain_group signoff/chain_group.toml --only lock,design,bench,coverage
 }
 
+# Release 1.1 on the patched sources, after the others, so that two regressions never share
+# the machine
+function_eco() {
+  step simulation-eco make sim-regression-eco
+  step reset-x-eco make sim-reset-x-eco
+  step function-skimmer_cal_eco signoff_step build/check/signoff/function-skimmer_cal_eco signoff/skimmer_cal_eco.toml --only lock,design,bench,coverage
+}
+
 function_checks() {
   local groups=()
   step lock signoff lock
   start_group function-top function_top
-  start_group function-rest function_rest
+  start_group function-rest function_rest_then_eco
   join_groups
+}
+
+function_rest_then_eco() {
+  function_rest
+  function_eco
 }
 
 # Partition checks, beside the top's flow
@@ -122,6 +140,9 @@ top_netlist_checks() {
   step reset-x-netlist make "${TOP_SYNTH_BUILT[@]}" sim-reset-x-netlist
   step equivalence-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-skimmer_cal
   step equivalence-fault-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal
+  step reset-x-netlist-eco make "${ECO_SYNTH_BUILT[@]}" sim-reset-x-netlist-eco
+  step equivalence-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-skimmer_cal_eco
+  step equivalence-fault-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal_eco
 }
 
 # Top's layout, with its early sign-off run beside the clock tree and routing
@@ -142,9 +163,29 @@ top_routed_checks() {
 }
 
 # The other groups have ended by the time the top is routed, so its sessions get most of the
-# machine. Each takes about 2 GB.
+# machine. Each takes about 2 GB. Release 1.1's checks follow 1.0's.
 top_implementation() {
   step implementation-skimmer_cal make CHECK_SESSIONS=6 check-implementation-skimmer_cal
+  if passed flow-skimmer_cal_eco; then
+    step implementation-skimmer_cal_eco make CHECK_SESSIONS=6 check-implementation-skimmer_cal_eco
+  else
+    not_run flow-skimmer_cal_eco implementation-skimmer_cal_eco
+  fi
+}
+
+# Release 1.1's functional ECO on the routed top, and the checks of its layout
+eco_layout() {
+  step flow-skimmer_cal_eco make "${PARTITION_BUILT[@]}" "${TOP_BUILT[@]}" "${ECO_SYNTH_BUILT[@]}" final-skimmer_cal_eco
+  if ! passed flow-skimmer_cal_eco; then
+    not_run flow-skimmer_cal_eco routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco \
+      equivalence-routed-skimmer_cal_eco equivalence-routed-fault-skimmer_cal_eco
+    return
+  fi
+  step routed-skimmer_cal_eco make check-routed-skimmer_cal_eco
+  step floorplan-skimmer_cal_eco make "${PARTITION_BUILT[@]}" check-floorplan-skimmer_cal_eco
+  step scan-shift-skimmer_cal_eco make scan-shift-skimmer_cal_eco
+  step equivalence-routed-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-routed-skimmer_cal_eco
+  step equivalence-routed-fault-skimmer_cal_eco make equivalence-routed-fault-skimmer_cal_eco
 }
 
 top_layout() {
@@ -159,13 +200,16 @@ top_layout() {
   start_group top-early top_early
   step flow-skimmer_cal make "${PARTITION_BUILT[@]}" final-skimmer_cal
   if passed flow-skimmer_cal; then
+    eco_layout
     start_group top-implementation top_implementation
     top_placement_checks
     top_routed_checks
   else
     top_placement_checks
     not_run flow-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal \
-      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal
+      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal flow-skimmer_cal_eco routed-skimmer_cal_eco \
+      floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco equivalence-routed-skimmer_cal_eco \
+      equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
   fi
   join_groups
 }
@@ -175,6 +219,7 @@ layout_checks() {
   local groups=()
   step flow-chain_group make final-chain_group views-chain_group early-def-chain_group
   step synth-skimmer_cal make synth-skimmer_cal
+  step synth-skimmer_cal_eco make synth-skimmer_cal_eco
   if passed flow-chain_group; then
     start_group partition-early partition_early
     start_group partition-checks partition_checks
@@ -183,13 +228,16 @@ layout_checks() {
       scan-shift-chain_group scan-shift-tests equivalence-chain_group equivalence-placed-chain_group \
       equivalence-routed-chain_group equivalence-routed-fault-chain_group implementation-chain_group
   fi
-  if passed synth-skimmer_cal; then
+  if passed synth-skimmer_cal && passed synth-skimmer_cal_eco; then
     start_group top-netlist top_netlist_checks
     start_group top-layout top_layout
   else
-    not_run synth-skimmer_cal reset-x-netlist equivalence-skimmer_cal equivalence-fault-skimmer_cal flow-placed-skimmer_cal \
-      flow-skimmer_cal early-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal \
-      equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal implementation-skimmer_cal
+    not_run "synth-skimmer_cal or synth-skimmer_cal_eco" reset-x-netlist equivalence-skimmer_cal equivalence-fault-skimmer_cal \
+      flow-placed-skimmer_cal flow-skimmer_cal early-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal routed-skimmer_cal \
+      scan-shift-skimmer_cal equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal implementation-skimmer_cal \
+      reset-x-netlist-eco equivalence-skimmer_cal_eco equivalence-fault-skimmer_cal_eco flow-skimmer_cal_eco \
+      routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco equivalence-routed-skimmer_cal_eco \
+      equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
   fi
   join_groups
 }

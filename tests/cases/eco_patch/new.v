@@ -1,0 +1,20 @@
+module top(clock, in_a, out_c);
+  input clock;
+  input in_a;
+  output out_c;
+  wire a_q;
+  wire b_q;
+  wire c_d;
+  wire d_d;
+  wire e0_d;
+  wire e1_d;
+  DFFHQNx1_ASAP7_75t_R \a_reg  (.CLK(clock), .D(in_a), .QN(a_q));
+  DFFHQNx1_ASAP7_75t_R \b_reg  (.CLK(clock), .D(a_q), .QN(b_q));
+  NOR2xp33_ASAP7_75t_L _11_ (.A(a_q), .B(b_q), .Y(c_d));
+  DFFHQNx1_ASAP7_75t_R \c_reg  (.CLK(clock), .D(c_d), .QN(out_c));
+  NAND2xp5_ASAP7_75t_SL _12_ (.A(a_q), .B(a_q), .Y(d_d));
+  DFFHQNx1_ASAP7_75t_R \d_reg  (.CLK(clock), .D(d_d), .QN(e0_d));
+  DFFHQNx1_ASAP7_75t_R \e_reg[0]  (.CLK(clock), .D(e0_d), .QN());
+  AND2x2_ASAP7_75t_R _13_ (.A(d_d), .B(b_q), .Y(e1_d));
+  DFFHQNx1_ASAP7_75t_R \e_reg[1]  (.CLK(clock), .D(e1_d), .QN());
+endmodule
