@@ -141,28 +141,37 @@ check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 	  --drc $(call REPORTS,skimmer_cal)/6_eco_drc.rpt
 
 # Sign-off of both levels
-# Builds both levels to GDS, runs the sign-off command on the partition and then on the top,
-# writing their figures to runs/signoff.csv, and the project's own checks beside the top's run
-# (its log is printed when it ends). Each part runs even when an earlier one fails, and the
-# parts that failed are listed in build/signoff/failed. Only the build line names $(MAKE), so
-# that a dry run (make -n signoff) prints the rest instead of running it.
-SIGNOFF_OWN_CHECKS := check-implementation check-routed-chain_group check-routed-skimmer_cal \
+# Builds both levels to GDS and, for release 1.1 (RELEASE, the default), the ECO of the top.
+# Runs the sign-off command on the partition and then on the release's top, writing their
+# figures to runs/signoff.csv, and the project's own checks beside the top's run (its log is
+# printed when it ends). Each part runs even when an earlier one fails, and the parts that
+# failed are listed in build/signoff/failed. Only the build line names $(MAKE), so that a dry run
+# (make -n signoff) prints the rest instead of running it.
+SIGNOFF_OWN_CHECKS_1.0 := check-implementation check-routed-chain_group check-routed-skimmer_cal \
   check-floorplan-chain_group check-floorplan-skimmer_cal \
   scan-shift-chain_group scan-shift-skimmer_cal sim-reset-x sim-reset-x-netlist
+SIGNOFF_OWN_CHECKS_1.1 := check-implementation-chain_group check-implementation-skimmer_cal_eco \
+  check-routed-chain_group check-routed-skimmer_cal_eco check-floorplan-chain_group check-floorplan-skimmer_cal_eco \
+  scan-shift-chain_group scan-shift-skimmer_cal_eco sim-reset-x-eco sim-reset-x-netlist-eco \
+  equivalence-routed-skimmer_cal_eco
+SIGNOFF_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS_$(RELEASE))
+SIGNOFF_TOP = $(if $(filter 1.0,$(RELEASE)),skimmer_cal,skimmer_cal_eco)
+SIGNOFF_BUILD = final-chain_group views-chain_group final-skimmer_cal $(if $(filter 1.0,$(RELEASE)),,final-skimmer_cal_eco)
 SIGNOFF_FAILED = $(BUILD)/signoff/failed
 OWN_CHECK_MAKE = $(MAKE) --no-print-directory
 .PHONY: signoff
 signoff:
+	@test -n "$(SIGNOFF_OWN_CHECKS)" || { echo "signoff: RELEASE is 1.0 or 1.1, not $(RELEASE)"; exit 1; }
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory final-chain_group views-chain_group final-skimmer_cal || echo build >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || echo build >> $(SIGNOFF_FAILED)
 	signoff run signoff/chain_group.toml --record --out $(BUILD)/signoff/chain_group || echo chain_group >> $(SIGNOFF_FAILED)
-	@signoff run signoff/skimmer_cal.toml --record --out $(BUILD)/signoff/skimmer_cal > $(BUILD)/signoff/skimmer_cal.log 2>&1 & top=$$!; \
+	@signoff run signoff/$(SIGNOFF_TOP).toml --record --out $(BUILD)/signoff/$(SIGNOFF_TOP) > $(BUILD)/signoff/$(SIGNOFF_TOP).log 2>&1 & top=$$!; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "own check: $$target"; \
 	  $(OWN_CHECK_MAKE) $$target || { echo $$target >> $(SIGNOFF_FAILED); echo "own check failed: $$target"; }; \
 	done; \
-	wait $$top || echo skimmer_cal >> $(SIGNOFF_FAILED); \
-	cat $(BUILD)/signoff/skimmer_cal.log
+	wait $$top || echo $(SIGNOFF_TOP) >> $(SIGNOFF_FAILED); \
+	cat $(BUILD)/signoff/$(SIGNOFF_TOP).log
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: some parts failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
-	else echo "signoff: every part passed"; fi
+	else echo "signoff: every part of release $(RELEASE) passed"; fi

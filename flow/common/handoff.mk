@@ -1,6 +1,9 @@
 # Hand-off views of both levels
 
-HANDOFF := $(BUILD)/handoff
+# RELEASE picks the top: 1.1 is the functional ECO of 1.0's routed top, and both releases
+# share the partition.
+RELEASE ?= 1.1
+HANDOFF := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_LEVELS := chain_group skimmer_cal
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_WORK := $(HANDOFF)/work
@@ -20,12 +23,12 @@ HANDOFF_LIBERTY_FF := $(subst _SS_,_FF_,$(HANDOFF_LIBERTY_SS))
 # stops it, with the target that makes it.
 HANDOFF_PARTITION_FINAL := $(BUILD)/chain_group/final/chain_group
 HANDOFF_PARTITION_VIEWS := $(BUILD)/chain_group/views
-HANDOFF_TOP_FINAL := $(BUILD)/skimmer_cal/final/skimmer_cal
+HANDOFF_TOP_FINAL := $(if $(filter 1.0,$(RELEASE)),$(BUILD)/skimmer_cal/final/skimmer_cal,$(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco)
 chain_group_HANDOFF_INPUTS := $(addprefix $(HANDOFF_PARTITION_FINAL),.gds .v .spef) \
   $(HANDOFF_PARTITION_VIEWS)/chain_group.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_VIEWS)/chain_group_$(corner).lib)
 chain_group_HANDOFF_MAKES := final-chain_group views-chain_group
 skimmer_cal_HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL),.def .gds .v .spef) $(chain_group_HANDOFF_INPUTS)
-skimmer_cal_HANDOFF_MAKES := final-chain_group views-chain_group final-skimmer_cal
+skimmer_cal_HANDOFF_MAKES := final-chain_group views-chain_group final-skimmer_cal$(if $(filter 1.0,$(RELEASE)),, final-skimmer_cal_eco)
 
 # Record the routed inputs by size and time stamp
 # The record changes only when an input does, so an ECO that replaces a final file in place
@@ -124,5 +127,5 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) flow/common/handoff_manifest.py
 	$(PYTHON) flow/common/handoff_manifest.py --folder $(HANDOFF) --build $(BUILD) --levels $(HANDOFF_LEVELS) \
-	  --out $(HANDOFF)/manifest.txt
+	  --release $(RELEASE) --out $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt

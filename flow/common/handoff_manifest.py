@@ -32,6 +32,7 @@ def stage_inputs(build, level, commit):
     checked, differ = 0, []
     signatures = glob.glob(os.path.join(build, level, "synth", "inputs.sha"))
     signatures += sorted(glob.glob(os.path.join(build, level, "place", "*.sha")))
+    signatures += sorted(glob.glob(os.path.join(build, level, "*.sha")))
     for signature in signatures:
         with open(signature) as handle:
             for line in handle:
@@ -53,15 +54,17 @@ def stage_inputs(build, level, commit):
 
 
 # Name the stage that made a file
-def stage_of(level, name):
+# Release 1.1's top comes from the functional ECO of 1.0's routed top.
+def stage_of(level, name, release):
+    final = "final-skimmer_cal_eco" if level == "skimmer_cal" and release == "1.1" else f"final-{level}"
     if name == f"{level}.gds":
         if level == "skimmer_cal":
-            return "final-skimmer_cal, chain_group's final GDS and the SRAM abstracts merged in by handoff"
+            return f"{final}, chain_group's final GDS and the SRAM abstracts merged in by handoff"
         return "final-chain_group, SRAM abstracts drawn in by handoff"
     if name == f"{level}.v":
-        return f"final-{level}, routed netlist with the scan chains"
+        return f"{final}, routed netlist with the scan chains"
     if name == f"{level}.spef":
-        return f"final-{level}, extraction for SS, TT and FF"
+        return f"{final}, extraction for SS, TT and FF"
     match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
     if match:
         return f"constraints/{name}, mode {match.group(1)}"
@@ -85,7 +88,10 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
     arguments = parser.parse_args()
+    if arguments.release == "1.1":
+        DEPENDS["skimmer_cal"] = ["chain_group", "skimmer_cal_eco"]
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
@@ -110,7 +116,7 @@ def main():
         else:
             layout[level] = f"{short} by stage inputs"
 
-    lines = ["Skimmer-CAL hand-off", "",
+    lines = [f"Skimmer-CAL hand-off, release {arguments.release}", "",
              f"commit   {commit}, tree {tree}",
              f"written  {datetime.datetime.now().astimezone().isoformat(timespec='seconds')} by make handoff",
              "spef     ASAP7 has one extraction rule set, so each level's SPEF is the same file for SS, TT and FF",
@@ -122,7 +128,7 @@ def main():
         folder = os.path.join(arguments.folder, level)
         for path in sorted(glob.glob(os.path.join(folder, "*"))):
             name = os.path.basename(path)
-            stage = stage_of(level, name)
+            stage = stage_of(level, name, arguments.release)
             if stage is None:
                 unknown.append(path)
                 continue
