@@ -210,7 +210,8 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | Offset | Register     | Bits  | Field           | Access | Reset       | Meaning                                            |
 +========+==============+=======+=================+========+=============+====================================================+
-| 0x000  | ID           | 31:0  | ID              | R      | 0x5343_0001 | Block identifier.                                  |
+| 0x000  | ID           | 31:0  | ID              | R      | 0x5343_0002 | Block identifier. It differs between releases      |
+|        |              |       |                 |        |             | (*Changes from release 1.0*).                      |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | 0x004  | CTRL         | 0     | START           | W      | 0           | 1 starts a capture if ``STATUS.BUSY`` is 0, and is |
 |        |              |       |                 |        |             | ignored otherwise.                                 |
@@ -273,7 +274,10 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 |        |              | 5     | PASSES_DONE     | R/W1C  | 0           | The passes of a capture ended and the block is     |
 |        |              |       |                 |        |             | idle.                                              |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
-| 0x01C  | IRQ_ENABLE   | 5:0   | ENABLE          | RW     | 0           | Enables for the IRQ_STATUS bits.                   |
+|        |              | 6     | FAULT           | R/W1C  | 0           | A partition reported a fault (``STATUS.FAULT``     |
+|        |              |       |                 |        |             | rose).                                             |
++--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
+| 0x01C  | IRQ_ENABLE   | 6:0   | ENABLE          | RW     | 0           | Enables for the IRQ_STATUS bits.                   |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | 0x020  | STAMP_LAST   | 15:0  | DIFF            | R      | 0           | Stamp difference (tx stamp minus fb stamp) of the  |
 |        |              |       |                 |        |             | last accepted capture, signed.                     |
