@@ -6,7 +6,8 @@ Skimmer-CAL interface specification
 coefficient port, APB and scan. Every signal is active high except the four resets,
 and every timed port is sampled or launched on the rising edge of its clock. The
 function, the number formats, the capture, the offset procedure and the reset lengths
-are given in the specification.
+are given in the specification. This document describes release 1.1 (*Changes
+from release 1.0*).
 
 Top ports
 =========
@@ -347,6 +348,46 @@ change only when a capture is accepted.
 A hold is taken by writing ``SNAP_CTRL.HOLD = 1``. It takes the newest complete bank
 that is not being written. If there is none, the hold fails and ``SNAP_CTRL`` reads 0.
 Reading ``SNAP_CTRL`` after the write tells you which happened.
+
+Changes from release 1.0
+========================
+
+Release 1.1 changes the top's logic by a functional ECO on the routed top of release
+1.0. The partition ``chain_group`` and its layout are the same in both releases. The
+ports are unchanged, and the registers differ as follows.
+
++------------------------------------------------+------------------------------+--------------------------------------+
+| Behaviour                                      | Release 1.0                  | Release 1.1                          |
++================================================+==============================+======================================+
+| ``ID``                                         | 0x5343_0001                  | 0x5343_0002                          |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``IRQ_STATUS`` bit 6                           | Reserved, reads 0            | FAULT, set when ``STATUS.FAULT``     |
+|                                                |                              | rises                                |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``IRQ_ENABLE``                                 | Bits 5:0                     | Bits 6:0                             |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``CTRL.START`` during the publish after the    | Starts a capture             | Ignored                              |
+| last pass (``STATUS.BUSY`` is 1)               |                              |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``STATUS.PHASE`` during that publish           | 0                            | 2                                    |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``MATRIX_Q`` or ``COEF_Q`` write during that   | Taken                        | Refused with ``pslverr = 1``         |
+| publish                                        |                              |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``SNAP_CTRL.HOLD = 1`` while a hold is active  | Moves the hold to the newest | No effect                            |
+|                                                | complete bank                |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+
+In the last four rows release 1.1 follows the rules of this document, which release
+1.0 broke. You tell the releases apart by reading ``ID``. Release 1.0 has no fault
+interrupt, so its software learns of a partition fault only by polling
+``STATUS.FAULT``. Apart from the two fixes, software written for release 1.0 behaves
+the same on 1.1 as long as it writes ``IRQ_ENABLE`` bit 6 as 0. It can then read
+``IRQ_STATUS`` bit 6 as 1, and a write of all ones to ``IRQ_STATUS`` clears that bit
+with the others.
+
+The partition still takes error words while no pass runs (*Rules that no test
+covers*), because release 1.1 leaves the partition as it was.
 
 Resets
 ======
