@@ -482,6 +482,15 @@ Where the order is free, a testbench must accept either result.
 | W1C write to ``IRQ_STATUS`` in the   | The event wins and the bit stays set.                              |
 | cycle in which the same bit is set   |                                                                    |
 +--------------------------------------+--------------------------------------------------------------------+
+| W1C of ``IRQ_STATUS`` bit 6 in the   | The rise wins and bit 6 stays set, as for the other bits.          |
+| cycle in which ``STATUS.FAULT``      |                                                                    |
+| rises                                |                                                                    |
++--------------------------------------+--------------------------------------------------------------------+
+| A partition fault while              | ``STATUS.FAULT`` stays 1 and ``IRQ_STATUS`` bit 6 keeps its value, |
+| ``STATUS.FAULT`` is 1                | so a bit cleared after the first fault stays clear. Only a new     |
+|                                      | rise of ``STATUS.FAULT``, which follows a ``core_rst_n``, sets it  |
+|                                      | again.                                                             |
++--------------------------------------+--------------------------------------------------------------------+
 | Publish against the streamer and an  | The publish takes the bank that neither holds, preferring the bank |
 | APB hold                             | that is not the newest complete one. With both banks held it is    |
 |                                      | skipped, counted in ``COUNTS.SKIPS`` and flagged in ``IRQ_STATUS`` |
