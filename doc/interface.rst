@@ -704,22 +704,24 @@ chains by the scan shift simulation.
 |                                                                  | leaves ``func``.                                 |
 +------------------------------------------------------------------+--------------------------------------------------+
 
-These rules have tests that fail on the design, and are listed as open in
-``signoff/pending``:
+These rules have tests that fail on the design, and their runs are listed as open in
+``signoff/pending``. Release 1.1 fixes the first two at the top. The third is a bug of
+the partition, which release 1.1 leaves as it was, so its test fails on both releases.
+The top sends error words only during a pass, so the top's behaviour is not affected.
 
-+------------------------------------------------------------------+--------------------------------------------------+
-| Rule                                                             | What the test shows                              |
-+==================================================================+==================================================+
-| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored, and        | During the publish after the last pass, BUSY is  |
-| ``STATUS.PHASE`` reads 2 until the last publish has ended.       | 1 but PHASE reads 0, and a START written there   |
-|                                                                  | starts a capture (run ``busy_writes`` with       |
-|                                                                  | ``+start_in_last_publish``).                     |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no effect.     | The hold moves to the newest complete bank (run  |
-|                                                                  | ``held_banks`` with ``+hold_twice``).            |
-+------------------------------------------------------------------+--------------------------------------------------+
-| The partition ignores ``err_valid`` while no pass runs.          | It ignores error words only in the 9 cycles      |
-|                                                                  | after an ABORT (run ``abort_errors``). Words     |
-|                                                                  | sent later while idle enter its error queue, and |
-|                                                                  | the next pass uses them (run ``idle_errors``).   |
-+------------------------------------------------------------------+--------------------------------------------------+
++------------------------------------------------------+-------------+----------------------------------------------------+
+| Rule                                                 | Fails on    | What the test shows                                |
++======================================================+=============+====================================================+
+| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is         | 1.0         | During the publish after the last pass, BUSY is 1  |
+| ignored, and ``STATUS.PHASE`` reads 2 until the last |             | but PHASE reads 0, and a START written there       |
+| publish has ended.                                   |             | starts a capture (run ``busy_writes`` with         |
+|                                                      |             | ``+start_in_last_publish``).                       |
++------------------------------------------------------+-------------+----------------------------------------------------+
+| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no | 1.0         | The hold moves to the newest complete bank (run    |
+| effect.                                              |             | ``held_banks`` with ``+hold_twice``).              |
++------------------------------------------------------+-------------+----------------------------------------------------+
+| The partition ignores ``err_valid`` while no pass    | 1.0 and 1.1 | It ignores error words only in the 9 cycles after  |
+| runs.                                                |             | an ABORT (run ``abort_errors``). Words sent later  |
+|                                                      |             | while idle enter its error queue, and the next     |
+|                                                      |             | pass uses them (run ``idle_errors``).              |
++------------------------------------------------------+-------------+----------------------------------------------------+
