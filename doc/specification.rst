@@ -14,6 +14,13 @@ holds eight copies (``u_group0`` to ``u_group7``) of one hardened partition,
 of partition ``p``. The ports, the register map and the partition's interface are
 given in the interface specification.
 
+This document describes release 1.1. Release 1.0 is the signed-off design, and
+release 1.0.1 added tests to it without changing the design. Release 1.1 adds an
+interrupt for partition faults and fixes two bugs of the top's control logic. It is
+made by a functional ECO on the routed top of release 1.0, and the partition is
+unchanged. The synthesis and layout figures in this document are those of release
+1.0. The interface specification lists the changes (*Changes from release 1.0*).
+
 Function
 ========
 
@@ -327,8 +334,8 @@ A sample's last filter MAC and first gradient MAC are at least two slots apart. 
 gap must hold the whole loop: a lane pipeline of 6 cycles, the partition output
 register, the 8-cycle loop budget and the partition input register, 16 cycles in all.
 Each partition keeps a 4-deep queue of received errors and takes one at each G slot.
-An empty queue at a G slot, or an overflow, sets the partition's fault, which
-``STATUS`` bit 11 shows.
+An empty queue at a G slot, or an overflow, sets the partition's fault. ``STATUS`` bit
+11 shows whether any partition has a fault, and its rise sets ``IRQ_STATUS`` bit 6.
 
 .. table:: Loop margin by lane count
 
