@@ -6,7 +6,8 @@ Skimmer-CAL interface specification
 coefficient port, APB and scan. Every signal is active high except the four resets,
 and every timed port is sampled or launched on the rising edge of its clock. The
 function, the number formats, the capture, the offset procedure and the reset lengths
-are given in the specification.
+are given in the specification. This document describes release 1.1 (*Changes
+from release 1.0*).
 
 Top ports
 =========
@@ -210,7 +211,8 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | Offset | Register     | Bits  | Field           | Access | Reset       | Meaning                                            |
 +========+==============+=======+=================+========+=============+====================================================+
-| 0x000  | ID           | 31:0  | ID              | R      | 0x5343_0001 | Block identifier.                                  |
+| 0x000  | ID           | 31:0  | ID              | R      | 0x5343_0002 | Block identifier. It differs between releases      |
+|        |              |       |                 |        |             | (*Changes from release 1.0*).                      |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | 0x004  | CTRL         | 0     | START           | W      | 0           | 1 starts a capture if ``STATUS.BUSY`` is 0, and is |
 |        |              |       |                 |        |             | ignored otherwise.                                 |
@@ -273,7 +275,10 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 |        |              | 5     | PASSES_DONE     | R/W1C  | 0           | The passes of a capture ended and the block is     |
 |        |              |       |                 |        |             | idle.                                              |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
-| 0x01C  | IRQ_ENABLE   | 5:0   | ENABLE          | RW     | 0           | Enables for the IRQ_STATUS bits.                   |
+|        |              | 6     | FAULT           | R/W1C  | 0           | A partition reported a fault (``STATUS.FAULT``     |
+|        |              |       |                 |        |             | rose).                                             |
++--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
+| 0x01C  | IRQ_ENABLE   | 6:0   | ENABLE          | RW     | 0           | Enables for the IRQ_STATUS bits.                   |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | 0x020  | STAMP_LAST   | 15:0  | DIFF            | R      | 0           | Stamp difference (tx stamp minus fb stamp) of the  |
 |        |              |       |                 |        |             | last accepted capture, signed.                     |
@@ -343,6 +348,46 @@ change only when a capture is accepted.
 A hold is taken by writing ``SNAP_CTRL.HOLD = 1``. It takes the newest complete bank
 that is not being written. If there is none, the hold fails and ``SNAP_CTRL`` reads 0.
 Reading ``SNAP_CTRL`` after the write tells you which happened.
+
+Changes from release 1.0
+========================
+
+Release 1.1 changes the top's logic by a functional ECO on the routed top of release
+1.0. The partition ``chain_group`` and its layout are the same in both releases. The
+ports are unchanged, and the registers differ as follows.
+
++------------------------------------------------+------------------------------+--------------------------------------+
+| Behaviour                                      | Release 1.0                  | Release 1.1                          |
++================================================+==============================+======================================+
+| ``ID``                                         | 0x5343_0001                  | 0x5343_0002                          |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``IRQ_STATUS`` bit 6                           | Reserved, reads 0            | FAULT, set when ``STATUS.FAULT``     |
+|                                                |                              | rises                                |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``IRQ_ENABLE``                                 | Bits 5:0                     | Bits 6:0                             |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``CTRL.START`` during the publish after the    | Starts a capture             | Ignored                              |
+| last pass (``STATUS.BUSY`` is 1)               |                              |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``STATUS.PHASE`` during that publish           | 0                            | 2                                    |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``MATRIX_Q`` or ``COEF_Q`` write during that   | Taken                        | Refused with ``pslverr = 1``         |
+| publish                                        |                              |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``SNAP_CTRL.HOLD = 1`` while a hold is active  | Moves the hold to the newest | No effect                            |
+|                                                | complete bank                |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+
+In the last four rows release 1.1 follows the rules of this document, which release
+1.0 broke. You tell the releases apart by reading ``ID``. Release 1.0 has no fault
+interrupt, so its software learns of a partition fault only by polling
+``STATUS.FAULT``. Apart from the two fixes, software written for release 1.0 behaves
+the same on 1.1 as long as it writes ``IRQ_ENABLE`` bit 6 as 0. It can then read
+``IRQ_STATUS`` bit 6 as 1, and a write of all ones to ``IRQ_STATUS`` clears that bit
+with the others.
+
+The partition still takes error words while no pass runs (*Rules that no test
+covers*), because release 1.1 leaves the partition as it was.
 
 Resets
 ======
@@ -436,6 +481,15 @@ Where the order is free, a testbench must accept either result.
 +--------------------------------------+--------------------------------------------------------------------+
 | W1C write to ``IRQ_STATUS`` in the   | The event wins and the bit stays set.                              |
 | cycle in which the same bit is set   |                                                                    |
++--------------------------------------+--------------------------------------------------------------------+
+| W1C of ``IRQ_STATUS`` bit 6 in the   | The rise wins and bit 6 stays set, as for the other bits.          |
+| cycle in which ``STATUS.FAULT``      |                                                                    |
+| rises                                |                                                                    |
++--------------------------------------+--------------------------------------------------------------------+
+| A partition fault while              | ``STATUS.FAULT`` stays 1 and ``IRQ_STATUS`` bit 6 keeps its value, |
+| ``STATUS.FAULT`` is 1                | so a bit cleared after the first fault stays clear. Only a new     |
+|                                      | rise of ``STATUS.FAULT``, which follows a ``core_rst_n``, sets it  |
+|                                      | again.                                                             |
 +--------------------------------------+--------------------------------------------------------------------+
 | Publish against the streamer and an  | The publish takes the bank that neither holds, preferring the bank |
 | APB hold                             | that is not the newest complete one. With both banks held it is    |
@@ -650,22 +704,24 @@ chains by the scan shift simulation.
 |                                                                  | leaves ``func``.                                 |
 +------------------------------------------------------------------+--------------------------------------------------+
 
-These rules have tests that fail on the design, and are listed as open in
-``signoff/pending``:
+These rules have tests that fail on the design, and their runs are listed as open in
+``signoff/pending``. Release 1.1 fixes the first two at the top. The third is a bug of
+the partition, which release 1.1 leaves as it was, so its test fails on both releases.
+The top sends error words only during a pass, so the top's behaviour is not affected.
 
-+------------------------------------------------------------------+--------------------------------------------------+
-| Rule                                                             | What the test shows                              |
-+==================================================================+==================================================+
-| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored, and        | During the publish after the last pass, BUSY is  |
-| ``STATUS.PHASE`` reads 2 until the last publish has ended.       | 1 but PHASE reads 0, and a START written there   |
-|                                                                  | starts a capture (run ``busy_writes`` with       |
-|                                                                  | ``+start_in_last_publish``).                     |
-+------------------------------------------------------------------+--------------------------------------------------+
-| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no effect.     | The hold moves to the newest complete bank (run  |
-|                                                                  | ``held_banks`` with ``+hold_twice``).            |
-+------------------------------------------------------------------+--------------------------------------------------+
-| The partition ignores ``err_valid`` while no pass runs.          | It ignores error words only in the 9 cycles      |
-|                                                                  | after an ABORT (run ``abort_errors``). Words     |
-|                                                                  | sent later while idle enter its error queue, and |
-|                                                                  | the next pass uses them (run ``idle_errors``).   |
-+------------------------------------------------------------------+--------------------------------------------------+
++------------------------------------------------------+-------------+----------------------------------------------------+
+| Rule                                                 | Fails on    | What the test shows                                |
++======================================================+=============+====================================================+
+| ``CTRL.START`` while ``STATUS.BUSY`` is 1 is         | 1.0         | During the publish after the last pass, BUSY is 1  |
+| ignored, and ``STATUS.PHASE`` reads 2 until the last |             | but PHASE reads 0, and a START written there       |
+| publish has ended.                                   |             | starts a capture (run ``busy_writes`` with         |
+|                                                      |             | ``+start_in_last_publish``).                       |
++------------------------------------------------------+-------------+----------------------------------------------------+
+| ``SNAP_CTRL.HOLD = 1`` while a hold is active has no | 1.0         | The hold moves to the newest complete bank (run    |
+| effect.                                              |             | ``held_banks`` with ``+hold_twice``).              |
++------------------------------------------------------+-------------+----------------------------------------------------+
+| The partition ignores ``err_valid`` while no pass    | 1.0 and 1.1 | It ignores error words only in the 9 cycles after  |
+| runs.                                                |             | an ABORT (run ``abort_errors``). Words sent later  |
+|                                                      |             | while idle enter its error queue, and the next     |
+|                                                      |             | pass uses them (run ``idle_errors``).              |
++------------------------------------------------------+-------------+----------------------------------------------------+
