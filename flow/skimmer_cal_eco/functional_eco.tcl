@@ -549,14 +549,16 @@ route_changes $cells_before $nets_before
 define_process_corner -ext_model_index 0 X
 extract
 puts "functional eco: routed, [timing_line]"
+# The margin lies below 1.0's own worst slack, so only paths that the change made worse are
+# taken.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  if {[failing_endpoints max] == 0 && [failing_endpoints min] == 0} {
+  if {[failing_endpoints min] == 0 && [worst_slack max] >= $::env(ECO_SETUP_MARGIN)} {
     break
   }
   set cells [cell_records]
   set nets [net_records]
   global_route -start_incremental
-  repair 0
+  repair $::env(ECO_SETUP_MARGIN)
   route_changes $cells $nets
   extract
   puts "functional eco: after round $round, [timing_line]"

@@ -51,7 +51,7 @@ $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_e
 # ECO stage on 1.0's routed database (after its timing ECO stage)
 ECO_FINAL := $(ECO)/final
 ECO_FINAL_FILES := $(addprefix $(ECO_FINAL)/skimmer_cal_eco,.odb .def .gds .v .spef .sdc)
-ECO_SETTINGS := ECO_ROUNDS=2 ECO_PLACED_SETUP_MARGIN=20 ECO_HOLD_MARGIN=3 ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
+ECO_SETTINGS := ECO_ROUNDS=3 ECO_PLACED_SETUP_MARGIN=20 ECO_SETUP_MARGIN=6 ECO_HOLD_MARGIN=3 ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
 
 $(eval $(call signature,$(ECO)/stage.sha,$(ECO_EDITS) flow/skimmer_cal_eco/functional_eco.tcl tools/eco_hold_repair.tcl \
   flow/common/port_references.tcl flow/common/clock_cells.tcl $(SKIMMER_CAL_PLACE)/eco.odb,$(ECO_SETTINGS)))
