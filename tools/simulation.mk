@@ -7,9 +7,11 @@ SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 # Three benches: the top's, the partition's, and the top's with a forced partition fault
 # $(1) is the folder that holds rtl/, tb/ and the run lists: the repository's own for release
 # 1.0, the patched copy for release 1.1. The SRAM models and the cells are the same for both.
-SIM_RTL_PARTITION = $(1)rtl/skimmer_pkg.sv $(sort $(wildcard $(1)rtl/common/*.sv)) $(sort $(wildcard $(1)rtl/chain_group/*.sv)) \
+# The copy holds the repository's files under the same names, so the lists come from the
+# repository's folders, ahead of the copy being made.
+SIM_RTL_PARTITION = $(addprefix $(1),rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chain_group/*.sv))) \
   $(sort $(wildcard macros/*.sv)) $(SIM_CELL_MODELS)
-SIM_RTL_TOP = $(call SIM_RTL_PARTITION,$(1)) $(sort $(wildcard $(1)rtl/skimmer_cal/*.sv))
+SIM_RTL_TOP = $(call SIM_RTL_PARTITION,$(1)) $(addprefix $(1),$(sort $(wildcard rtl/skimmer_cal/*.sv)))
 SIM_TOP_BENCH = $(addprefix $(1),tb/cal_reference_pkg.sv tb/pass_through_checker.sv tb/coef_monitor.sv tb/skimmer_cal_tb.sv)
 SIM_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) SIM_CACHE=$(SIM_CACHE) bash tools/simulation_regression.sh
 
@@ -31,7 +33,8 @@ sim-regression:
 	$(call sim_regression,,$(BUILD)/sim,sim)
 
 # Release 1.1, on the sources that the ECO's patch gives; its open runs are listed as sim-eco
-sim-regression-eco: $(BUILD)/skimmer_cal_eco/src/applied
+sim-regression-eco:
+	@$(MAKE) --no-print-directory $(BUILD)/skimmer_cal_eco/src/applied
 	$(call sim_regression,$(BUILD)/skimmer_cal_eco/src/,$(BUILD)/sim_eco,sim-eco)
 
 # Four-state reset check
@@ -96,15 +99,16 @@ sim-reset-x-fault:
 # The bench is the patched copy's, so that it reads the patched registers.
 RESET_X_ECO = $(BUILD)/sim_eco/reset_x
 RESET_X_ECO_SRC = $(BUILD)/skimmer_cal_eco/src/
-RESET_X_ECO_PARTITION = $(RESET_X_ECO_SRC)rtl/skimmer_pkg.sv $(sort $(wildcard $(RESET_X_ECO_SRC)rtl/common/*.sv)) \
-  $(sort $(wildcard $(RESET_X_ECO_SRC)rtl/chain_group/*.sv)) $(sort $(wildcard macros/*.sv))
+RESET_X_ECO_PARTITION = $(addprefix $(RESET_X_ECO_SRC),rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/chain_group/*.sv))) $(sort $(wildcard macros/*.sv))
 RESET_X_ECO_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(RESET_X_THREADS) SIM_CACHE=$(abspath $(RESET_X_ECO)/cache) \
   SIM_TOP=reset_xcheck_tb bash tools/reset_xcheck.sh
 
 .PHONY: sim-reset-x-eco sim-reset-x-netlist-eco
-sim-reset-x-eco: $(BUILD)/skimmer_cal_eco/src/applied
+sim-reset-x-eco:
+	@$(MAKE) --no-print-directory $(BUILD)/skimmer_cal_eco/src/applied
 	@mkdir -p $(RESET_X_ECO)
-	@printf '%s\n' $(RESET_X_ECO_PARTITION) $(sort $(wildcard $(RESET_X_ECO_SRC)rtl/skimmer_cal/*.sv)) $(SIM_CELL_MODELS) \
+	@printf '%s\n' $(RESET_X_ECO_PARTITION) $(addprefix $(RESET_X_ECO_SRC),$(sort $(wildcard rtl/skimmer_cal/*.sv))) $(SIM_CELL_MODELS) \
 	  $(RESET_X_ECO_SRC)$(RESET_X_BENCH) > $(RESET_X_ECO)/rtl.f
 	@$(RESET_X_ECO_RUN) rtl $(RESET_X_ECO)/rtl.f pass $(RESET_X_SEEDS)
 
