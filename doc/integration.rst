@@ -9,6 +9,12 @@ if you place the block, route to it, build the chip's clock trees and grid aroun
 or time and test it at the chip level. The function, the ports and the registers are
 given in the specification and the interface specification.
 
+Release 1.1 is a functional ECO of release 1.0's routed top (run 028, *Release 1.1*): the
+partition, the outline, the pins, the clock tree and every placed cell of 1.0 stay, and 157
+cells are added near the register block. The views of 1.1 come from the ECO's files, and the
+figures below that 1.1 changes are given for both releases; the others are release 1.0's and
+hold for 1.1, since run 028 measured them again unchanged or within the stated margins.
+
 Every figure here names the run that produced it. The layout is that of release 1.0: both
 levels rebuilt from a clean checkout of commit ``1fd23ee`` by ``make signoff`` (run 026,
 *Release run*). The partition is that of run 021 (*Partition clock structure*) with the
@@ -20,23 +26,25 @@ hold-cell figures come from ``make check-implementation`` in the release run, wh
 the top flat with its eight partition copies, each on its own parasitics. The file sizes
 under *Views* come from ``make handoff`` in the release run's clone after the run, whose
 manifest names commit ``1fd23ee`` (clean); the read-back is kept in
-``build/handoff/skimmer_cal/readback.txt``. Every figure that includes an SRAM rests on
+``build/handoff/1.0/skimmer_cal/readback.txt``. Every figure that includes an SRAM rests on
 the abstract, typical-only SRAM models and is an estimate.
 
 Views
 =====
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` and a
-manifest into ``build/handoff/manifest.txt``. It reads the routed files of each level
-from ``build/LEVEL/final`` and the partition's views from ``build/chain_group/views``,
-and it never starts the layout flow. If one of them is missing, it stops and names the
-target that builds it (``make final-chain_group views-chain_group final-skimmer_cal``).
+``make handoff`` writes the views of both levels into ``build/handoff/RELEASE/LEVEL/`` and
+a manifest into ``build/handoff/RELEASE/manifest.txt``, for ``RELEASE=1.1`` (the default)
+or ``RELEASE=1.0``. It reads the routed files of each level from ``build/LEVEL/final``
+(for 1.1, the top's from ``build/skimmer_cal_eco/final``) and the partition's views from
+``build/chain_group/views``, and it never starts the layout flow. If one of them is
+missing, it stops and names the target that builds it (``make final-chain_group
+views-chain_group final-skimmer_cal final-skimmer_cal_eco``).
 The routed files in ``build/LEVEL/final`` are those of the ECO stage (``make eco-LEVEL``),
 which ends each level's flow. A routed file that is replaced in place makes the views
 again on the next call. On the layouts of runs 015 and 017 the whole target takes about
 two minutes at three threads.
 
-.. list-table:: Files of the top, in ``build/handoff/skimmer_cal/``
+.. list-table:: Files of the top, in ``build/handoff/1.0/skimmer_cal/``
    :header-rows: 1
    :widths: 26 14 60
 
@@ -67,7 +75,7 @@ two minutes at three threads.
      - 2.6 kB
      - The views read back in the timer and the placer
 
-The partition's folder, ``build/handoff/chain_group/``, holds the same set without the
+The partition's folder, ``build/handoff/RELEASE/chain_group/``, holds the same set without the
 read-back.
 
 The manifest lists each file with its size, a checksum, the stage that made it and the
@@ -238,7 +246,7 @@ the north edge. Its reset ``smp_rst_n`` stays on the west edge. The reason for e
 clock port's place is given in the interface specification (*Clock ports*). The views of
 run 017 have ``smp_clk`` on the west edge.
 
-The partition's abstract (``build/handoff/chain_group/chain_group.lef``) is 143.64 x
+The partition's abstract (``build/handoff/RELEASE/chain_group/chain_group.lef``) is 143.64 x
 122.04 um, with all signal pins on its south edge on M5 and its supply pins on M6. You
 need it only to read the top's netlist and parasitics flat.
 

@@ -740,3 +740,23 @@ index df843d3..91c766b 100644
  +test=fault +seed=13 +load_pclk_ns=1
 ++test=fault_irq +seed=16 +load_pclk_ns=1
 ++test=fault_irq_race +seed=17 +load_pclk_ns=1
+--- a/tb/reset_xcheck_tb.sv
++++ b/tb/reset_xcheck_tb.sv
+@@ -37,7 +37,7 @@
+   localparam logic [11:0] REG_SNAP_CTRL = 12'h060;
+   localparam logic [11:0] REG_SNAP_ADDR = 12'h064;
+   localparam logic [11:0] REG_LAST = 12'h06C;
+-  localparam logic [31:0] ID_VALUE = 32'h5343_0001;
++  localparam logic [31:0] ID_VALUE = 32'h5343_0002;
+ 
+   // ports
+   logic [BUS_BITS-1:0] pt_in;
+@@ -460,7 +460,7 @@
+     wait (apb_released);
+     @(negedge pclk);
+     read_all();
+-    write_reg(REG_IRQ_ENABLE, 32'h3F);
++    write_reg(REG_IRQ_ENABLE, 32'h7F);
+     write_reg(REG_CONFIG, $urandom);
+     write_reg(REG_FB_OFFSET, $urandom);
+     write_reg(REG_STAMP_THRESH, $urandom);
