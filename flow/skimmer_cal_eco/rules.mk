@@ -84,3 +84,13 @@ check-routed-skimmer_cal_eco:
 check-floorplan-skimmer_cal_eco: $(BUILD)/chain_group/views/chain_group.lef
 	$(PYTHON) scripts/check_floorplan.py --level skimmer_cal --def $(ECO_FINAL)/skimmer_cal_eco.def --config flow/skimmer_cal/config.mk \
 	  --lef $(BUILD)/chain_group/views/chain_group.lef --chains 16 --first-chain 192
+
+# Picture of the ECO's cells, highlighted in the part of the spine that holds them
+.PHONY: image-skimmer_cal_eco
+image-skimmer_cal_eco: doc/images/skimmer_cal_eco_cells.png
+
+doc/images/skimmer_cal_eco_cells.png: $(ECO_FINAL)/skimmer_cal_eco.def flow/skimmer_cal_eco/eco_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(SKIMMER_CAL_IMAGE_LEFS)' IMAGE_DEF=$(abspath $<) IMAGE_ECO_REPORT=$(abspath $(ECO)/reports/eco.txt) \
+	IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.05 \
+	$(VIEWER) flow/skimmer_cal_eco/eco_image.tcl > $(ECO)/image.log 2>&1 || { tail -20 $(ECO)/image.log; exit 1; }
