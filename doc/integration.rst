@@ -9,11 +9,13 @@ if you place the block, route to it, build the chip's clock trees and grid aroun
 or time and test it at the chip level. The function, the ports and the registers are
 given in the specification and the interface specification.
 
-Release 1.1 is a functional ECO of release 1.0's routed top (run 028, *Release 1.1*): the
-partition, the outline, the pins, the clock tree and every placed cell of 1.0 stay, and 157
-cells are added near the register block. The views of 1.1 come from the ECO's files, and the
-figures below that 1.1 changes are given for both releases; the others are release 1.0's and
-hold for 1.1, since run 028 measured them again unchanged or within the stated margins.
+Release 1.1 is a functional ECO of release 1.0's routed top (run 028, *Release 1.1: top-level
+ECO*): the partition, the outline, the pins, the clock tree and every placed cell of 1.0 stay,
+62 gates are swept and 157 cells are added near the register block. The views of 1.1 come
+from the ECO's files. The figures below are release 1.0's. Run 028 measured the ECO top again
+and found the same flat hold at every corner in both modes, the same clock insertion and skew,
+the same static drop and power, and setup 0.7 ps lower in the sign-off run (+13.9 ps);
+its table gives each figure of both releases.
 
 Every figure here names the run that produced it. The layout is that of release 1.0: both
 levels rebuilt from a clean checkout of commit ``1fd23ee`` by ``make signoff`` (run 026,

@@ -295,6 +295,17 @@ therefore an estimate.
      - not rerun
      - partition mutants 30 of 30 and 20 of 20; three tests fail on the design
      - ``027-survivors-and-rules.rst``
+   * - 028
+     - top
+     - release 1.1: functional ECO on 1.0's routed top, ``make signoff`` from a clean
+       checkout, SIGNOFF PASS at both levels (the ECO top's own configuration)
+     - +13.9 ps (flat +6.6 ps)
+     - 0
+     - +0.6 ps
+     - 0
+     - 0; drc passes (5,949 s)
+     - 6,195.8 um2 of cells; 157 cells added, 62 removed, 0 moved; 481.9 mW (estimate)
+     - ``028-release-1.1-eco.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A

@@ -30,3 +30,19 @@ skimmer_cal,setup_slack_ns,0.014638
 skimmer_cal,synth_cells,19176
 skimmer_cal,timed_endpoints,42976
 skimmer_cal,wire_length_um,1.97297e+06
+skimmer_cal-eco,bench_lanes,2
+skimmer_cal-eco,bench_pass_cycles,20480
+skimmer_cal-eco,cell_area_um2,6195.81
+skimmer_cal-eco,core_area_um2,76136
+skimmer_cal-eco,die_area_um2,236040
+skimmer_cal-eco,excepted_endpoints,1046
+skimmer_cal-eco,exceptions,29
+skimmer_cal-eco,hold_slack_ns,0.000622
+skimmer_cal-eco,max_delays_ns,32.7752
+skimmer_cal-eco,pass_work,40960
+skimmer_cal-eco,period_ns,0.7407
+skimmer_cal-eco,power_mw,481.876
+skimmer_cal-eco,setup_slack_ns,0.013926
+skimmer_cal-eco,synth_cells,19239
+skimmer_cal-eco,timed_endpoints,42984
+skimmer_cal-eco,wire_length_um,1.97428e+06
