@@ -12,7 +12,68 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.0.1; both levels are signed off (SIGNOFF PASS at `chain_group` and at `skimmer_cal`, release run of 1.0, runs/026), and release 1.0.1 adds tests without changing the RTL or the layouts (runs/027).** In 1.0.1 every mutation survivor at the partition is killed by a sign-off bench run, and each of the nine at the top is argued unobservable at the top's ports in runs/027. Every interface rule that a bench run can reach now has a test, and three of them fail on the design: they are listed as open in `signoff/pending` and described below. The layouts, sign-off figures and own checks of 1.0 stand; the release run of 1.0 rebuilt both levels from a clean checkout of commit `1fd23ee` and gave SIGNOFF PASS at both levels (28 and 29 checks, drc included) with every own check passing. RTL freeze: commit `69ac7a1`.
+**Status: release 1.1 (commit `44b2c05`).** Release 1.1 adds the partition fault interrupt (IRQ_STATUS bit 6, FAULT), reads ID as 0x5343_0002 and fixes the two top-level bugs that release 1.0.1's tests found, as a functional ECO on release 1.0's routed top; the partition is 1.0's. Both levels are signed off for 1.1: `make signoff` from a clean checkout of commit `8fd5305` (the same RTL, patch, flow and layouts as `44b2c05`) gave SIGNOFF PASS at `chain_group` (28 checks) and at the ECO top `skimmer_cal-eco` (30 checks, drc and `[frozen]` included) with every own check passing (runs/028). The ECO added 157 cells, swept 62 and moved none. Release 1.0 stays as recorded in runs/026.
+
+## Release 1.1
+
+Release 1.1 is commit `44b2c05`; the commits after it change the README only. Its run record
+is runs/028, and its figures come from `make signoff` in a clean clone of commit `8fd5305`,
+whose RTL, patch, flow and layouts `44b2c05` keeps unchanged.
+
+What changed, from the software's side (`doc/interface.rst`, *Changes from release 1.0*):
+- IRQ_STATUS bit 6, FAULT (R/W1C): set in the cycle in which STATUS.FAULT rises, cleared by
+  writing 1, set again only by a new rise. IRQ_ENABLE is bits 6:0, and `irq` follows.
+- ID reads 0x5343_0002 (1.0: 0x5343_0001), which is how software tells the releases apart.
+- CTRL.START written during the publish after the last pass is ignored, and STATUS.PHASE
+  reads 2 until that publish has ended (1.0 started a capture and read 0).
+- SNAP_CTRL.HOLD = 1 while a hold is active has no effect (1.0 moved the hold).
+- Not changed: the partition takes `err_valid` words while no pass runs (release 1.0.1's
+  third bug). It lies inside the partition, whose layout 1.1 keeps; the top never sends
+  error words then. It stays listed in `signoff/pending`.
+
+How it is built: `rtl/`, the constraints and the flow of 1.0 are unchanged, so `make`
+still rebuilds 1.0's databases. The RTL and bench change is `eco/release_1_1.patch`, which
+make applies to a copy of the sources. `make final-skimmer_cal_eco` synthesizes the patched
+top, compares its cone ends with 1.0's netlist (structure, random patterns and a SAT solver),
+copies the 15 changed cones into 1.0's routed top where the layout does not already compute
+them, sweeps the 62 gates they replace, places the new cells with every cell of 1.0 locked,
+clocks the two new registers from their bank's leaf buffer, stitches them into the shortest
+`core_clk` chains, repairs only the new logic, and routes only the changed nets.
+`signoff/skimmer_cal_eco.toml` signs the result off with a `[frozen]` table against 1.0's
+routed top and goals on the frozen figures.
+
+<img src="doc/images/skimmer_cal_eco_cells.png" alt="The ECO's 157 cells highlighted in the spine around the register block" width="500">
+
+(The ECO's added cells highlighted on the routed top, drawn by `make image-skimmer_cal_eco`.)
+
+| target | limit | 1.0 (runs/026) | 1.1 (runs/028) | source |
+|---|---|---|---|---|
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS `skimmer_cal-eco`, 30 checks | sign-off whole run |
+| cells added / removed / moved | goals 198 / 174 / 0 | | 157 / 62 / 0 (0 resized) | sign-off `frozen`, `goals` |
+| nets routed again | goal 2,376 | | 647 | sign-off `frozen` |
+| frozen ports, pins, outline, placement, clock tree | unchanged but the listed cells | | pass; 62 swept gates and 2 new registers listed | sign-off `frozen` |
+| setup, SS func, sign-off / flat | slack >= 0 | +14.6 / +6.9 ps | +13.9 / +6.6 ps | sign-off `slack`; check-flat-timing |
+| hold, worst, sign-off | slack >= 0 | +0.6 ps | +0.6 ps | sign-off `slack` |
+| flat hold at SS / TT / FF, func | slack >= 0 | +28.7 / +18.6 / +10.0 ps | +28.7 / +18.6 / +10.0 ps | check-flat-timing |
+| flat hold at SS / TT / FF, shift | slack >= 0 | +8.0 / +6.5 / +3.2 ps | +8.0 / +6.5 / +3.2 ps | check-flat-timing |
+| static IR drop, VDD / VSS (est.) | 2.25% | 2.20% / 2.17% | 2.20% / 2.17% | sign-off `ir` |
+| router DRC / kit deck | none | 0 / pass | 0 / pass | check-routed; sign-off `routing`, `drc` |
+| power on the workload (est.) | none set | 481.9 mW | 481.9 mW | sign-off `power` |
+| hold cells / SLVT share | < 7% / <= 28% | 2.80% / 1.34% | 2.80% / 1.34% | check-hold-share, check-slvt-share |
+| scan chains | <= 600 flops | 16 own, longest 572; 208 shifted | 16 own, longest 572 (chains 194 and 195 now 572); 208 shifted | check-floorplan, scan-shift |
+| cells, synthesized / placed | 50,000 synthesized | 19,176 / 45,618 | 19,239 / 45,713 | sign-off `size`, `placement` |
+| mutants, all / control | | 26 of 30 / 15 of 20 | 26 of 30 / 15 of 20, the same nine survivors | sign-off `mutants` |
+| RTL coverage, lines / branches | | 99.0% / 96.6% | 99.0% / 96.6% | sign-off `coverage` |
+| bench regression, four-state | listed runs only open | top 16 + 2 open, partition 5 + 1 open, fault 1 | top 18, partition 5 + 1 open, fault 3 | `make sim-regression`, `make sim-regression-eco` |
+| reset check, RTL / netlist | pass | 4 / 4 seeds | 4 / 4 seeds | `sim-reset-x(-netlist)(-eco)` |
+| equivalence | proved | RTL = synthesized = routed | patched RTL = patched netlist = ECO netlist | own equivalence checks, sign-off `equiv`, `rtl` |
+
+Not signed off, or weaker than it looks:
+- The sign-off bench's three runs raise no partition fault, so the FAULT logic is tested only
+  by the project's regression, under the wrapper that forces a fault from outside the design
+  (`fault_irq`, `fault_irq_race`, each seen to fail on 1.0's RTL and on a mutant, runs/028).
+- The partition's idle error words stay open in 1.1 (no partition ECO).
+- IR, power and paths through the feedback SRAMs rest on the abstract SRAM models, as in 1.0.
 
 ## Release 1.0
 
@@ -116,6 +177,9 @@ on the abstract, typical-only SRAM models are estimates, marked (est.).
 ## What is closed and what is open
 
 Closed, each by the release run (runs/026) unless a run is named:
+- Release 1.1 (runs/028): the fault interrupt, the new ID and the two top-level fixes, as a
+  functional ECO on 1.0's routed top, signed off by its own configuration with a `[frozen]`
+  table against 1.0 (runs/028): `make signoff` from a clean checkout, SIGNOFF PASS at the partition and the ECO top, every own check of the ECO layout passing.
 - Release 1.0.1 (runs/027): every mutation survivor at the partition killed by a sign-off
   bench run; a test for every interface rule that a bench run can reach; the partition's own
   testbench; `bench`, `mutants`, `coverage` and `gatesim` passing at both levels with the new
@@ -143,8 +207,10 @@ Closed, each by the release run (runs/026) unless a run is named:
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
 Open:
-- The three design bugs that the tests of release 1.0.1 show (*Release 1.0.1*, runs/027),
-  each listed in `signoff/pending`; their fixes need a functional ECO.
+- Release 1.1 fixes two of the three design bugs that release 1.0.1's tests show; the third,
+  the partition taking `err_valid` words while no pass runs, needs a partition ECO and stays
+  listed in `signoff/pending` for both releases (runs/027, runs/028). Release 1.0's layouts
+  keep all three, listed as `sim.*` rows.
 - The nine mutation survivors at the top, each argued unobservable at the top's ports
   (*Release 1.0.1*); survivor 12 changes `pslverr` while `pready` is low.
 - The rules that `doc/interface.rst` lists as untested: a publish skipped at the top because
@@ -156,8 +222,9 @@ Open:
 - The sign-off bench runs three of the top's 18 bench runs, since its cycle-based simulator
   runs the design at about 3,400 core cycles a second; `make sim-regression` runs all of them.
 
-`signoff/pending` holds only the three failing bench runs, under keys that the project's own
-regression reads: nothing that the sign-off command judges is failing.
+`signoff/pending` holds only failing bench runs, under keys that the project's own
+regression reads (`sim.*` for release 1.0's sources, `sim-eco.*` for 1.1's): nothing that the
+sign-off command judges is failing.
 
 ## Using the repository
 
@@ -167,8 +234,11 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | command | what it does |
 |---|---|
 | `make check` | the test command: everything that continuous integration runs, ending in `check: N passed, M failed` |
-| `make signoff` | both levels to GDS, the sign-off command at each level (figures into `runs/signoff.csv`) and every own check; fails if any part fails or cannot run |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/`, from the routed files |
+| `make signoff` | release 1.1: both levels of 1.0 to GDS, then the ECO of the top, the sign-off command on the partition and on the ECO top (figures into `runs/signoff.csv`) and every own check of those layouts; fails if any part fails or cannot run. `RELEASE=1.0` signs off 1.0's top instead |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/1.1/` (or `RELEASE=1.0`, `build/handoff/1.0/`), from the routed files |
+| `make final-skimmer_cal_eco` | release 1.1: the patched sources, their synthesis, the cone comparison and the ECO stage on 1.0's routed top, into `build/skimmer_cal_eco/` |
+| `make sim-regression-eco`, `make sim-reset-x-eco`, `make sim-reset-x-netlist-eco` | the bench regression and the four-state reset check on release 1.1's patched sources and netlist |
+| `make check-implementation-skimmer_cal_eco`, `make check-routed-skimmer_cal_eco`, `make check-floorplan-skimmer_cal_eco`, `make scan-shift-skimmer_cal_eco`, `make equivalence-routed-skimmer_cal_eco` | the own checks of the ECO's layout |
 | `make synth-chain_group`, `make place-chain_group`, `make final-chain_group` | synthesis, placement and the routed partition with its GDS, netlist, SPEF and SDC, into `build/` |
 | `make views-chain_group` | the partition's LEF and one timing view for each of SS, TT and FF, for the top |
 | `make synth-skimmer_cal`, `make place-skimmer_cal`, `make final-skimmer_cal` | the same for the top |
@@ -189,8 +259,9 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | `tb/`, `tests/cases/` | the top's testbench, the partition's testbench (`chain_group_tb`), the forced-fault wrapper, their generated inputs and run lists |
 | `model/` | the reference model (`python3 -m pytest model`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels |
+| `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels; `flow/skimmer_cal_eco` holds release 1.1's ECO |
 | `tools/` | everything that names a particular tool, with their versions |
-| `signoff/` | the specification's limits, the configurations and the pending list |
+| `signoff/` | the specification's limits, the configurations (`skimmer_cal_eco.toml` for release 1.1) and the pending list |
+| `eco/` | release 1.1's patch of the RTL and the benches |
 | `scripts/` | the project's own checks, the IR diagnosis and the pictures |
 | `doc/`, `runs/` | specification, interface, integration guide, design review; run records |
