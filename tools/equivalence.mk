@@ -4,7 +4,8 @@ EQUIVALENCE_CHECK := tools/equivalence_check.sh
 EQUIVALENCE_FAULT := tools/equivalence_fault.py
 EQUIVALENCE_WRITE_NETLIST := tools/equivalence_write_netlist.tcl
 EQUIVALENCE_THREADS ?= 4
-EQUIVALENCE_BUDGET ?= 900
+# A proof takes a minute or two alone; beside the layout flow one took over 900 s once.
+EQUIVALENCE_BUDGET ?= 1800
 
 # Standard cells at the slow corner
 # The same families and Vts that tools/synth.tcl reads; the lists must move together.
