@@ -140,6 +140,11 @@ top_netlist_checks() {
   step reset-x-netlist make "${TOP_SYNTH_BUILT[@]}" sim-reset-x-netlist
   step equivalence-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-skimmer_cal
   step equivalence-fault-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal
+}
+
+# Release 1.1's netlist checks wait for the top's flow, so that they do not share the machine
+# with the partition's proofs
+eco_netlist_checks() {
   step reset-x-netlist-eco make "${ECO_SYNTH_BUILT[@]}" sim-reset-x-netlist-eco
   step equivalence-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-skimmer_cal_eco
   step equivalence-fault-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal_eco
@@ -175,6 +180,7 @@ top_implementation() {
 
 # Release 1.1's functional ECO on the routed top, and the checks of its layout
 eco_layout() {
+  eco_netlist_checks
   step flow-skimmer_cal_eco make "${PARTITION_BUILT[@]}" "${TOP_BUILT[@]}" "${ECO_SYNTH_BUILT[@]}" final-skimmer_cal_eco
   if ! passed flow-skimmer_cal_eco; then
     not_run flow-skimmer_cal_eco routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco \
@@ -194,7 +200,9 @@ top_layout() {
   if ! passed flow-placed-skimmer_cal; then
     not_run flow-placed-skimmer_cal early-skimmer_cal flow-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal \
       routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal \
-      implementation-skimmer_cal
+      implementation-skimmer_cal reset-x-netlist-eco equivalence-skimmer_cal_eco equivalence-fault-skimmer_cal_eco \
+      flow-skimmer_cal_eco routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco \
+      equivalence-routed-skimmer_cal_eco equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
     return
   fi
   start_group top-early top_early
@@ -207,7 +215,8 @@ top_layout() {
   else
     top_placement_checks
     not_run flow-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal \
-      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal flow-skimmer_cal_eco routed-skimmer_cal_eco \
+      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal reset-x-netlist-eco equivalence-skimmer_cal_eco \
+      equivalence-fault-skimmer_cal_eco flow-skimmer_cal_eco routed-skimmer_cal_eco \
       floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco equivalence-routed-skimmer_cal_eco \
       equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
   fi
