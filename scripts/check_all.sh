@@ -128,11 +128,21 @@ partition_checks() {
   step routed-chain_group make check-routed-chain_group
   step scan-shift-chain_group make scan-shift-chain_group
   step scan-shift-tests python3 -m pytest -q -p no:cacheprovider -m layout scripts/test_scan_shift.py
+  step implementation-chain_group make check-implementation-chain_group
+}
+
+# The partition's proofs run last, on a machine that the other steps have left. One of them
+# takes about a minute alone, and ran out of its budget twice beside the flows.
+partition_proofs() {
+  if ! passed flow-chain_group; then
+    not_run flow-chain_group equivalence-chain_group equivalence-placed-chain_group equivalence-routed-chain_group \
+      equivalence-routed-fault-chain_group
+    return
+  fi
   step equivalence-chain_group make equivalence-chain_group
   step equivalence-placed-chain_group make equivalence-placed-chain_group
   step equivalence-routed-chain_group make "${PARTITION_BUILT[@]}" equivalence-routed-chain_group
   step equivalence-routed-fault-chain_group make "${PARTITION_BUILT[@]}" equivalence-routed-fault-chain_group
-  step implementation-chain_group make check-implementation-chain_group
 }
 
 # Netlist checks of the top, beside its flow
@@ -234,8 +244,7 @@ layout_checks() {
     start_group partition-checks partition_checks
   else
     not_run flow-chain_group early-chain_group floorplan-chain_group slack-chain_group routed-chain_group \
-      scan-shift-chain_group scan-shift-tests equivalence-chain_group equivalence-placed-chain_group \
-      equivalence-routed-chain_group equivalence-routed-fault-chain_group implementation-chain_group
+      scan-shift-chain_group scan-shift-tests implementation-chain_group
   fi
   if passed synth-skimmer_cal && passed synth-skimmer_cal_eco; then
     start_group top-netlist top_netlist_checks
@@ -266,6 +275,7 @@ groups=()
 start_group function function_checks
 start_group layout layout_checks
 join_groups
+partition_proofs
 
 # Count the results
 passed=$(grep -l '^pass$' "$LOGS"/*.result 2>/dev/null | wc -l)
