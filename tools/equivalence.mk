@@ -33,13 +33,18 @@ equivalence_skimmer_cal_eco_SOURCES = $(skimmer_cal_eco_SOURCES) rtl/chain_group
 equivalence_skimmer_cal_eco_LIBS = $(equivalence_skimmer_cal_LIBS)
 equivalence_skimmer_cal_eco_BOXES := chain_group
 
+# The partition's proof of its synthesized netlist took 41 to 55 s in some runs and found no
+# answer in 1,800 s in others, so it gets shorter runs, tried again while they end with no
+# answer.
+equivalence_chain_group_RUN := --budget 300 --attempts 4
+
 # $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
 define equivalence_run
 @SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) bash $(EQUIVALENCE_CHECK) \
 	  --level $(1) --top $($(1)_TOP) --netlist $(2) --work $(3) --expect $(4) \
 	  --clocks '$(equivalence_$(1)_CLOCKS)' --boxes '$(equivalence_$(1)_BOXES)' \
 	  --libraries '$(equivalence_$(1)_LIBS)' --sources '$(equivalence_$(1)_SOURCES)' \
-	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) $(equivalence_$(1)_RUN)
 endef
 
 # Check of one level, and of a copy with one gate swapped

@@ -7,7 +7,7 @@ usage() {
   echo "usage: $0 --level NAME --top MODULE --netlist FILE --work DIR --clocks 'A B' --libraries 'L..'"
   echo "          (--sources 'S..' [--boxes 'M..'] | --golden-netlist FILE [--boxes-file FILE])"
   echo "          [--remove-ports 'P..'] [--drop-cells 'C..'] [--constants 'NAME=0 ..']"
-  echo "          [--threads N] [--budget SECONDS] [--expect pass|fail] [--label TEXT]"
+  echo "          [--threads N] [--budget SECONDS] [--attempts N] [--expect pass|fail] [--label TEXT]"
   exit 4
 }
 
@@ -26,6 +26,7 @@ drop_cells=""
 constants=""
 threads=4
 budget=900
+attempts=1
 expect=pass
 label=""
 while [[ $# -gt 0 ]]; do
@@ -46,6 +47,7 @@ while [[ $# -gt 0 ]]; do
     --constants) constants=$2 ;;
     --threads) threads=$2 ;;
     --budget) budget=$2 ;;
+    --attempts) attempts=$2 ;;
     --expect) expect=$2 ;;
     --label) label=$2 ;;
     *) usage ;;
@@ -207,11 +209,23 @@ constant_map() {
 } > "$work/job.yaml"
 
 # Run the check
-echo "$label: check running with $threads threads, at most $budget s, output in $work/reports/check.log"
-start=$(date +%s)
-status=0
-(cd "$work" && "$checker" --config job.yaml) > "$work/reports/check.log" 2>&1 || status=$?
-seconds=$(( $(date +%s) - start ))
+# A run that ends with no answer (exit 2) may be tried again, up to --attempts runs in all:
+# the checker's threads find some points quickly in one run and not at all in another. Only a
+# run that ends in a proof passes, and each run's log is kept.
+attempt=1
+while true; do
+  echo "$label: check running with $threads threads, at most $budget s, output in $work/reports/check.log (run $attempt of $attempts)"
+  start=$(date +%s)
+  status=0
+  (cd "$work" && "$checker" --config job.yaml) > "$work/reports/check.log" 2>&1 || status=$?
+  seconds=$(( $(date +%s) - start ))
+  cp -f "$work/reports/check.log" "$work/reports/check.run$attempt.log"
+  if [[ $expect != pass || $status != 2 || $attempt -ge $attempts ]]; then
+    break
+  fi
+  echo "$label: run $attempt ended with no answer after $seconds s: $(grep -o "Verdict: .*" "$work/reports/check.log" | tail -1 || true)"
+  attempt=$((attempt + 1))
+done
 verdict=$(grep -o "Verdict: .*" "$work/reports/check.log" | tail -1 || true)
 [[ -n $verdict ]] || verdict="no verdict line (exit $status)"
 echo "$verdict" > "$work/verdict.txt"
