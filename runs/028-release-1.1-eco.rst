@@ -308,9 +308,18 @@ What failed on the way
 - The reset check's bench still expected ID 0x5343_0001 on the patched sources; the patch
   now updates it.
 - A continuous-integration trial started beside the sign-off run's ``drc`` failed the
-  partition's equivalence check on its 900 s budget (the machine at a load of 40, where the
-  check takes a minute or two alone), and was stopped; it was run again once the machine was
-  free (README).
+  partition's equivalence check on its 900 s budget (the machine at a load of 40), and was
+  stopped. The next trial, alone on the machine, passed 45 of 46 steps in 1,876 s and failed
+  the same check again (one compare point, ``_3891_[45]``, undecided after 891 s); the same
+  proof passed in 41 s and 55 s alone, and again later in that trial when another step ran
+  it. With the budget at 1800 s and 1.1's netlist checks moved after the top's flow, a third
+  trial passed 45 of 46 in 2,586 s and failed it once more, undecided after 1,791 s. A run
+  with one thread instead of four was undecided after 30 minutes, so the proof leans on its
+  threads finding the point early. CI now runs the partition's four proofs after every other
+  step: a fourth trial (commit ``4fec459``) passed 46 of 46 steps in 3,856 s, though that
+  proof took 1,039 s there. The proof now runs 300 s at a time, up to four runs while a run
+  ends with no answer (commit ``d17620c``); only a proof passes. It passed on its first run
+  (124 s) in the working tree; no whole CI trial of that commit was run.
 
 Not run or not judged
 =====================

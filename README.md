@@ -16,7 +16,8 @@ M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.
 
 ## Release 1.1
 
-Release 1.1 is commit `44b2c05`; the commits after it change the README only. Its run record
+Release 1.1 is commit `44b2c05`; the commits after it change the README, the run record,
+the equivalence budget (900 to 1800 s) and the order of the CI steps only. Its run record
 is runs/028, and its figures come from `make signoff` in a clean clone of commit `8fd5305`,
 whose RTL, patch, flow and layouts `44b2c05` keeps unchanged.
 
@@ -197,12 +198,15 @@ Closed, each by the release run (runs/026) unless a run is named:
   routed slack and router DRC, and the equivalence of every netlist with the RTL.
 - The specification, interface, integration guide and design review (`doc/`), the reference
   model (`model/`), the RTL of both levels and the self-checking testbench.
-- `make check` (continuous integration): 32 steps, all passing on a clean clone of commit
-  `fd641dc` (release 1.0.1 with its README) with an empty home directory in 1,318 s, the
-  machine to itself, within the specification's 30 minutes. Release 1.0's last run (commit
-  `b1da27e`) took 827 s; 1.0.1 adds the partition's testbench to its function checks and 13
-  runs to the simulator regression. Its steps run side by side (function checks beside the
-  partition's flow, the partition's checks beside the top's flow) at 8 layout threads.
+- `make check` (continuous integration): 46 steps, all passing on a clean clone of commit `4fec459` with an empty home directory in 3,856 s, the machine to itself. Release 1.1 adds its ECO stage and the
+  checks of its layout, the regression and reset check on the patched sources, and the
+  patched top's proofs, which took CI from 1,318 s (1.0.1, commit `fd641dc`) to 3,856 s, over
+  the specification's aim of 30 minutes. Its steps run side by side (function checks beside
+  the partition's flow, the partition's checks beside the top's flow, the ECO after the top)
+  at 8 layout threads, and the partition's four proofs run last: one of them, about a minute
+  alone, ran out of its budget in CI trials (runs/028). Since commit `d17620c` that proof runs
+300 s at a time, up to four runs while a run ends with no answer; it passed on its first run
+in the working tree, and no whole CI trial of that commit was run.
 - `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
