@@ -98,6 +98,7 @@ $(BUILD)/$(1)/place/$(2).def: $(BUILD)/$(1)/place/$(2).sha $(6)
 	@echo "stage $(2) of $(1) written: $$@"
 endef
 
+include flow/common/eco.mk
 -include flow/*/rules.mk
 
 .PHONY: levels

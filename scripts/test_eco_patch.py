@@ -11,9 +11,9 @@ CASES = ROOT / "tests" / "cases" / "eco_patch"
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
 
-def run_patch(tmp_path, new="new.v"):
-    command = [sys.executable, str(ROOT / "flow" / "skimmer_cal_eco" / "eco_patch.py"),
-               "--old", str(CASES / "old.v"), "--new", str(CASES / new), "--layout", str(CASES / "layout.v"),
+def run_patch(tmp_path, new="new.v", layout="layout.v"):
+    command = [sys.executable, str(ROOT / "flow" / "common" / "eco_patch.py"),
+               "--old", str(CASES / "old.v"), "--new", str(CASES / new), "--layout", str(CASES / layout),
                "--tcl", str(tmp_path / "edits.tcl"), "--report", str(tmp_path / "patch.json"), "--patterns", "256"]
     for flavour in ("R", "L", "SL"):
         command += ["--lef", str(PLATFORM / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")]
@@ -50,3 +50,18 @@ def test_removed_register_is_refused(tmp_path):
     result = run_patch(tmp_path, "removed_register.v")
     assert result.returncode != 0
     assert "registers removed by the change are not handled" in result.stdout + result.stderr
+
+
+def test_layout_port_alias_is_read(tmp_path):
+    # The routed netlist writes an output port as an alias of the net that drives it
+    result = run_patch(tmp_path, layout="layout_assign.v")
+    assert result.returncode == 0, result.stdout + result.stderr
+    report = json.loads((tmp_path / "patch.json").read_text())
+    assert sorted(report["changed_ends"]) == ["c_reg/D", "e_reg[1]/CLK", "e_reg[1]/D"]
+    assert report["new_cells"] == 3
+
+
+def test_assign_to_a_net_is_refused(tmp_path):
+    result = run_patch(tmp_path, layout="layout_bad_assign.v")
+    assert result.returncode != 0
+    assert "no output port" in result.stdout + result.stderr

@@ -125,20 +125,29 @@ CHAIN_GROUP_VIEW_CORNERS := SS TT FF
 CHAIN_GROUP_LIBERTY_SS = $(foreach group,AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz,$(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group))))
 CHAIN_GROUP_LIBERTY_TT = $(subst _SS_,_TT_,$(CHAIN_GROUP_LIBERTY_SS))
 CHAIN_GROUP_LIBERTY_FF = $(subst _SS_,_FF_,$(CHAIN_GROUP_LIBERTY_SS))
-views-chain_group: $(foreach corner,$(CHAIN_GROUP_VIEW_CORNERS),$(CHAIN_GROUP_VIEWS)/chain_group_$(corner).lib)
 
+# $(call partition_views,FOLDER,DATABASE,SPEF,DEF) writes chain_group.lef and chain_group_CORNER.lib
+# of a routed partition into FOLDER; the DEF stands for the routed files, which it is written with.
+define partition_views
 # The slow corner's session writes the LEF too
-$(CHAIN_GROUP_VIEWS)/chain_group.lef: $(CHAIN_GROUP_VIEWS)/chain_group_SS.lib ;
+$(1)/chain_group.lef: $(1)/chain_group_SS.lib ;
 
-$(CHAIN_GROUP_VIEWS)/chain_group_%.lib: $(CHAIN_GROUP_FINAL)/chain_group.def flow/chain_group/write_views.tcl flow/common/clock_cells.tcl $(chain_group_SDC)
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_LIBERTY='$(CHAIN_GROUP_LIBERTY_$*) $(chain_group_MACRO_LIBS)' \
-	DATABASE=$(abspath $(CHAIN_GROUP_RESULTS)/6_eco.odb) SPEF=$(abspath $(CHAIN_GROUP_FINAL)/chain_group.spef) \
-	LEVEL_SDC=$(abspath $(chain_group_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB=$(abspath $@.new) \
-	VIEW_LATENCY=$(abspath $(@D)/chain_group_$*.latency) \
-	$(if $(filter SS,$*),VIEW_LEF=$(abspath $(@D)/chain_group.lef)) \
-	$(PNR) flow/chain_group/write_views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
-	mv -f $@.new $@
+# Each corner's session writes the clock latency from the pins too
+$(1)/chain_group_%.latency: $(1)/chain_group_%.lib ;
+
+$(1)/chain_group_%.lib: $(4) flow/chain_group/write_views.tcl flow/common/clock_cells.tcl $$(chain_group_SDC)
+	@mkdir -p $$(@D)
+	VIEW_CORNER=$$* VIEW_LIBERTY='$$(CHAIN_GROUP_LIBERTY_$$*) $$(chain_group_MACRO_LIBS)' \
+	DATABASE=$$(abspath $(2)) SPEF=$$(abspath $(3)) \
+	LEVEL_SDC=$$(abspath $$(chain_group_SDC)) PLATFORM_DIR=$$(PLATFORM_DIR) VIEW_LIB=$$(abspath $$@.new) \
+	VIEW_LATENCY=$$(abspath $$(@D)/chain_group_$$*.latency) \
+	$$(if $$(filter SS,$$*),VIEW_LEF=$$(abspath $$(@D)/chain_group.lef)) \
+	$$(PNR) flow/chain_group/write_views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -30 $$(@D)/views_$$*.log; exit 1; }
+	mv -f $$@.new $$@
+endef
+
+views-chain_group: $(foreach corner,$(CHAIN_GROUP_VIEW_CORNERS),$(CHAIN_GROUP_VIEWS)/chain_group_$(corner).lib)
+$(eval $(call partition_views,$(CHAIN_GROUP_VIEWS),$(CHAIN_GROUP_RESULTS)/6_eco.odb,$(CHAIN_GROUP_FINAL)/chain_group.spef,$(CHAIN_GROUP_FINAL)/chain_group.def))
 
 .PHONY: place-chain_group early-def-chain_group
 place-chain_group: $(CHAIN_GROUP_PLACE)/placed.def
@@ -179,8 +188,6 @@ doc/images/chain_group_routed.png: $(CHAIN_GROUP_FINAL)/chain_group.def flow/com
 	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.1 \
 	$(VIEWER) flow/common/save_image.tcl > $(CHAIN_GROUP_FINAL)/image.log 2>&1 || { tail -20 $(CHAIN_GROUP_FINAL)/image.log; exit 1; }
 
-# Each corner's session writes the clock latency from the pins too
-$(CHAIN_GROUP_VIEWS)/chain_group_%.latency: $(CHAIN_GROUP_VIEWS)/chain_group_%.lib ;
 
 # ------------------------------------------------------------------------------------------------
 # ECO stage

@@ -4,18 +4,9 @@
 # are. The partition is 1.0's: its GDS, LEF and views.
 
 ECO := $(BUILD)/skimmer_cal_eco
-ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/release_1_1.patch
-ECO_COPIED := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tests/cases/*.txt))
-
-# Patched sources
-$(eval $(call signature,$(ECO)/src.sha,$(ECO_PATCH) $(ECO_COPIED),))
-
-$(ECO_SRC)/applied: $(ECO)/src.sha
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch --forward --quiet < $(ECO_PATCH)
-	@touch $@
+ECO_SRC := $(RELEASE_1_1_SRC)
+ECO_FINAL := $(ECO)/final
+ECO_FINAL_FILES := $(addprefix $(ECO_FINAL)/skimmer_cal_eco,.odb .def .gds .v .spef .sdc)
 
 # Synthesis of the patched top
 skimmer_cal_eco_TOP := skimmer_cal
@@ -30,43 +21,12 @@ $(skimmer_cal_eco_SOURCES): $(ECO_SRC)/applied ;
 
 $(eval $(call synthesis,skimmer_cal_eco))
 
-# Edits of the routed database
-# The changed cones are found by comparing the netlist of 1.0 with the patched one, cone end by
-# cone end, and built from the patched netlist where the layout does not compute them already.
-ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-ECO_EDITS := $(ECO)/patch/edits.tcl
-ECO_PATCH_REPORT := $(ECO)/patch/patch.json
-
-$(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_eco.v $(BUILD)/skimmer_cal/synth/skimmer_cal.v \
-  $(SKIMMER_CAL_FINAL)/skimmer_cal.v flow/skimmer_cal_eco/eco_patch.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/skimmer_cal_eco/eco_patch.py --old $(BUILD)/skimmer_cal/synth/skimmer_cal.v \
-	  --new $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_eco.v --layout $(SKIMMER_CAL_FINAL)/skimmer_cal.v \
-	  $(addprefix --lef ,$(SKIMMER_CAL_CELL_LEFS) $(skimmer_cal_MACRO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --tcl $(ECO_EDITS).new --report $(ECO_PATCH_REPORT) > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
-	@grep -v "changed u_" $(@D)/patch.log
-	@mv -f $(ECO_EDITS).new $(ECO_EDITS)
-
-# ECO stage on 1.0's routed database (after its timing ECO stage)
-ECO_FINAL := $(ECO)/final
-ECO_FINAL_FILES := $(addprefix $(ECO_FINAL)/skimmer_cal_eco,.odb .def .gds .v .spef .sdc)
+# Edits and ECO stage on 1.0's routed top (after its timing ECO stage)
 ECO_SETTINGS := ECO_ROUNDS=3 ECO_PLACED_SETUP_MARGIN=20 ECO_SETUP_MARGIN=6 ECO_HOLD_MARGIN=3 ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl)
+$(eval $(call functional_eco,skimmer_cal_eco,skimmer_cal,$(SKIMMER_CAL_CELL_LEFS) $(skimmer_cal_MACRO_LEFS),$(ECO_SETTINGS),eco11))
 
-$(eval $(call signature,$(ECO)/stage.sha,$(ECO_EDITS) flow/skimmer_cal_eco/functional_eco.tcl tools/eco_hold_repair.tcl \
-  flow/common/port_references.tcl flow/common/clock_cells.tcl $(SKIMMER_CAL_PLACE)/eco.odb,$(ECO_SETTINGS)))
-
-$(ECO_FINAL_FILES) &: $(ECO)/stage.sha $(SKIMMER_CAL_FINAL_FILES)
-	@mkdir -p $(ECO_FINAL) $(ECO)/reports
-	@echo "functional ECO of skimmer_cal, log in $(ECO)/eco.log"
-	$(call ORFS,skimmer_cal) run RUN_SCRIPT=$(abspath flow/skimmer_cal_eco/functional_eco.tcl) RUN_LOG_NAME_STEM=7_functional_eco \
-	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_RESULTS=$(abspath $(ECO_FINAL)) ECO_REPORTS=$(abspath $(ECO)/reports) \
-	  $(ECO_SETTINGS) > $(ECO)/eco.log 2>&1 || { tail -40 $(ECO)/eco.log; exit 1; }
-	@grep "^functional eco:" $(ECO)/reports/eco.txt
-
-.PHONY: synth-skimmer_cal_eco eco-patch-skimmer_cal final-skimmer_cal_eco
-eco-patch-skimmer_cal: $(ECO_EDITS)
-final-skimmer_cal_eco: $(ECO_FINAL_FILES)
+.PHONY: synth-skimmer_cal_eco eco-patch-skimmer_cal
+eco-patch-skimmer_cal: eco-patch-skimmer_cal_eco
 
 # Own checks of the ECO's layout
 # The top's checks run on the ECO's files, with reports of their own.
@@ -89,8 +49,8 @@ check-floorplan-skimmer_cal_eco: $(BUILD)/chain_group/views/chain_group.lef
 .PHONY: image-skimmer_cal_eco
 image-skimmer_cal_eco: doc/images/skimmer_cal_eco_cells.png
 
-doc/images/skimmer_cal_eco_cells.png: $(ECO_FINAL)/skimmer_cal_eco.def flow/skimmer_cal_eco/eco_image.tcl
+doc/images/skimmer_cal_eco_cells.png: $(ECO_FINAL)/skimmer_cal_eco.def flow/common/eco_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_LEFS='$(SKIMMER_CAL_IMAGE_LEFS)' IMAGE_DEF=$(abspath $<) IMAGE_ECO_REPORT=$(abspath $(ECO)/reports/eco.txt) \
 	IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.05 \
-	$(VIEWER) flow/skimmer_cal_eco/eco_image.tcl > $(ECO)/image.log 2>&1 || { tail -20 $(ECO)/image.log; exit 1; }
+	$(VIEWER) flow/common/eco_image.tcl > $(ECO)/image.log 2>&1 || { tail -20 $(ECO)/image.log; exit 1; }

@@ -1,4 +1,5 @@
-# Functional ECO on the routed top
+# Functional ECO on a routed level
+# ECO_NAME names the files that it writes; the level's flow settings give the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco.odb 6_eco.sdc
@@ -413,7 +414,10 @@ foreach inst [$block getInsts] {
 }
 
 # Legalize the new cells only
-proc legalize {} {
+# With ECO_LOCK_REPAIRS = 1 the cells of the start stay locked through the repairs too, since
+# the repair's own legalizer shifted five of them by a site or two on the partition's dense
+# rows. Release 1.1's top was built without it and moved none.
+proc lock_start {} {
   set locked {}
   foreach inst [$::block getInsts] {
     if {[dict exists $::cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -421,22 +425,36 @@ proc legalize {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  return $locked
+}
+
+proc unlock {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+proc legalize {} {
+  set locked [lock_start]
+  detailed_placement
+  unlock $locked
   check_placement
 }
 
 # Repair the new logic
 # Hold is repaired first, and its buffers are kept from the setup repair.
 proc repair {margin} {
+  set locked {}
+  if {[info exists ::env(ECO_LOCK_REPAIRS)] && $::env(ECO_LOCK_REPAIRS)} {
+    set locked [lock_start]
+  }
   if {[failing_endpoints min] > 0} {
     source $::env(ECO_HOLD_REPAIR_TCL)
   }
   if {[failing_endpoints max] > 0 || [worst_slack max] < $margin} {
     repair_timing -setup -setup_margin $margin -verbose
   }
+  unlock $locked
   legalize
 }
 
@@ -526,8 +544,8 @@ proc route_changes {cells nets} {
 
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::out/skimmer_cal_eco.spef
-  read_parasitics $::out/skimmer_cal_eco.spef
+  write_spef $::out/$::env(ECO_NAME).spef
+  read_parasitics $::out/$::env(ECO_NAME).spef
 }
 
 legalize
@@ -606,13 +624,13 @@ dict for {index clock} $chain_clocks {
 close $handle
 
 # Write the database, DEF, netlist and constraints
-write_db $out/skimmer_cal_eco.odb
+write_db $out/$::env(ECO_NAME).odb
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
-write_def $out/skimmer_cal_eco.def
-write_verilog $out/skimmer_cal_eco.v -remove_cells [find_physical_only_masters]
+write_def $out/$::env(ECO_NAME).def
+write_verilog $out/$::env(ECO_NAME).v -remove_cells [find_physical_only_masters]
 set_mode func
-write_sdc -no_timestamp $out/skimmer_cal_eco.sdc
+write_sdc -no_timestamp $out/$::env(ECO_NAME).sdc
 
 # Report the change
 report_wns -max -digits 1 > $reports/final_wns.txt
@@ -667,6 +685,6 @@ set handle [open $reports/klayout.lyt w]
 puts -nonewline $handle $absolute
 close $handle
 exec $::env(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$::env(DESIGN_NAME) \
-  -rd in_def=$out/skimmer_cal_eco.def -rd in_files=$::env(GDS_FILES) -rd seal_file= \
-  -rd out_file=$out/skimmer_cal_eco.gds -rd tech_file=$reports/klayout.lyt -rd layer_map= \
+  -rd in_def=$out/$::env(ECO_NAME).def -rd in_files=$::env(GDS_FILES) -rd seal_file= \
+  -rd out_file=$out/$::env(ECO_NAME).gds -rd tech_file=$reports/klayout.lyt -rd layer_map= \
   -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr

@@ -1,0 +1,22 @@
+module top(clock, in_a, out_c, scan_out);
+  input clock;
+  input in_a;
+  output out_c;
+  output scan_out;
+  wire a_q;
+  wire a_q_buffered;
+  wire b_q;
+  wire c_d;
+  wire d_d;
+  wire e0_d;
+  wire scan_enable;
+  SDFHx1_ASAP7_75t_R \a_reg  (.CLK(clock), .D(in_a), .SE(scan_enable), .SI(in_a), .QN(a_q));
+  BUFx2_ASAP7_75t_R hold1 (.A(a_q), .Y(a_q_buffered));
+  SDFHx1_ASAP7_75t_R \b_reg  (.CLK(clock), .D(a_q_buffered), .SE(scan_enable), .SI(a_q), .QN(b_q));
+  NAND2xp5_ASAP7_75t_L _1_ (.A(a_q), .B(b_q), .Y(c_d));
+  SDFHx1_ASAP7_75t_R \c_reg  (.CLK(clock), .D(c_d), .SE(scan_enable), .SI(b_q), .QN(out_c));
+  INVx2_ASAP7_75t_R _2_ (.A(a_q), .Y(d_d));
+  SDFHx1_ASAP7_75t_R \d_reg  (.CLK(clock), .D(d_d), .SE(scan_enable), .SI(out_c), .QN(e0_d));
+  SDFHx1_ASAP7_75t_R \e_reg[0]  (.CLK(clock), .D(e0_d), .SE(scan_enable), .SI(e0_d), .QN());
+  assign d_d = e0_d;
+endmodule
