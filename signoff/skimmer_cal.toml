@@ -8,3 +8,11 @@ design = "designs/skimmer_cal.json"
 synth = "build/skimmer_cal/synth/skimmer_cal.v"
 def = "build/skimmer_cal/final/skimmer_cal.def"
 gds = "build/skimmer_cal/final/skimmer_cal.gds"
+
+# Hardened partition, release 1.0's from its own run
+[[macro]]
+name = "chain_group"
+lef = "build/chain_group/views/chain_group.lef"
+gds = "build/chain_group/final/chain_group.gds"
+lib = { slow = "build/chain_group/views/chain_group_SS.lib", typical = "build/chain_group/views/chain_group_TT.lib", fast = "build/chain_group/views/chain_group_FF.lib" }
+report = "build/signoff/chain_group/report.json"

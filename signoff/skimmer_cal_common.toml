@@ -1,5 +1,6 @@
-# Settings of the top that both releases share: release 1.0's layout (skimmer_cal.toml) and
-# release 1.1's functional ECO of it (skimmer_cal_eco.toml)
+# Settings of the top that every release shares: release 1.0's layout (skimmer_cal.toml),
+# release 1.1's functional ECO of it (skimmer_cal_eco.toml) and release 1.2's top on the
+# partition's ECO (skimmer_cal_1_2.toml). Each names its own partition views.
 patience = 4
 
 # The workload for power runs pclk at the specification's 100 MHz; the bench's runs load the
@@ -13,14 +14,6 @@ sdc = ["constraints/skimmer_cal_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/skimmer_cal_shift.sdc"]
-
-# hardened partition, from its own run
-[[macro]]
-name = "chain_group"
-lef = "build/chain_group/views/chain_group.lef"
-gds = "build/chain_group/final/chain_group.gds"
-lib = { slow = "build/chain_group/views/chain_group_SS.lib", typical = "build/chain_group/views/chain_group_TT.lib", fast = "build/chain_group/views/chain_group_FF.lib" }
-report = "build/signoff/chain_group/report.json"
 
 [[macro]]
 name = "fakeram7_256x32"

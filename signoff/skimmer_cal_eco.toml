@@ -9,6 +9,14 @@ synth = "build/skimmer_cal_eco/synth/skimmer_cal_eco.v"
 def = "build/skimmer_cal_eco/final/skimmer_cal_eco.def"
 gds = "build/skimmer_cal_eco/final/skimmer_cal_eco.gds"
 
+# Hardened partition, release 1.0's from its own run
+[[macro]]
+name = "chain_group"
+lef = "build/chain_group/views/chain_group.lef"
+gds = "build/chain_group/final/chain_group.gds"
+lib = { slow = "build/chain_group/views/chain_group_SS.lib", typical = "build/chain_group/views/chain_group_TT.lib", fast = "build/chain_group/views/chain_group_FF.lib" }
+report = "build/signoff/chain_group/report.json"
+
 # What the ECO keeps from 1.0's routed top
 [frozen]
 start = "build/skimmer_cal/final/skimmer_cal.def"

@@ -2,6 +2,7 @@
 # Hand-off GDS of one level
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -64,6 +65,7 @@ def main():
     parser.add_argument("--partition-gds", nargs="*", default=[], help="hardened partitions to merge in")
     parser.add_argument("--sram-lef", nargs="*", default=[], help="LEF abstracts of the SRAMs")
     parser.add_argument("--top", required=True, help="top cell")
+    parser.add_argument("--allow-empty", default="", help="pattern of cells that may stay empty, such as fake.*")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -99,7 +101,8 @@ def main():
     # Check that no empty cell is left under the top
     top = layout.cell(arguments.top)
     empty = sorted({layout.cell(index).name for index in top.called_cells()
-                    if layout.cell(index).bbox().empty()})
+                    if layout.cell(index).bbox().empty()
+                    and not (arguments.allow_empty and re.fullmatch(arguments.allow_empty, layout.cell(index).name))})
     if empty:
         sys.exit(f"handoff_gds: empty cells under {arguments.top}: {' '.join(empty)}")
 

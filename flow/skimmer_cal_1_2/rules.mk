@@ -1,0 +1,48 @@
+# Release 1.2: release 1.1's top on the partition's ECO
+# No cell or wire of the top changes. Its DEF, netlist, parasitics and constraints are release
+# 1.1's, and its GDS is 1.1's with the partition's 1.2 GDS in place of 1.0's. The SRAMs stay
+# empty, as in the GDS that the flow streams.
+
+TOP_1_2 := $(BUILD)/skimmer_cal_1_2/final
+TOP_1_2_FILES := $(addprefix $(TOP_1_2)/skimmer_cal_1_2,.def .gds .v .spef .sdc)
+
+$(TOP_1_2)/skimmer_cal_1_2.%: $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.%
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(TOP_1_2)/skimmer_cal_1_2.gds: $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.gds $(BUILD)/chain_group_eco/final/chain_group_eco.gds \
+  flow/common/handoff_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/handoff_gds.py --gds $< --partition-gds $(BUILD)/chain_group_eco/final/chain_group_eco.gds \
+	  --top skimmer_cal --allow-empty 'fake.*' --out $@.new > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv -f $@.new $@
+
+.PHONY: final-skimmer_cal_1_2
+final-skimmer_cal_1_2: $(TOP_1_2_FILES) views-chain_group_eco
+
+# Slack at the partition pins, on 1.1's views and on 1.2's
+# Every pin of the eight copies is timed at each corner in both modes with the top's routed
+# netlist and parasitics; the comparison lists the pins whose slack changed with the new views.
+PIN_SLACK := $(BUILD)/skimmer_cal_1_2/pin_slack
+PIN_SLACK_VIEWS_1.1 := $(BUILD)/chain_group/views
+PIN_SLACK_VIEWS_1.2 := $(BUILD)/chain_group_eco/views
+
+# $(call pin_slack_session,RELEASE,MODE,CORNER)
+define pin_slack_session
+$(PIN_SLACK)/$(1)_$(2)_$(3).txt: scripts/partition_pin_slack.tcl $(PIN_SLACK_VIEWS_$(1))/chain_group_$(3).lib \
+  $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.spef
+	@mkdir -p $$(@D)
+	@echo "partition pin slack on $(1)'s views, $(2) at $(3), log in $$@.log"
+	@LIBERTY='$$(CHECK_LIBERTY_$(3)) $$(CHECK_SRAM_LIBS) $(PIN_SLACK_VIEWS_$(1))/chain_group_$(3).lib' \
+	LEFS='$$(CHECK_LEFS) $(PIN_SLACK_VIEWS_$(1))/chain_group.lef' TOP=skimmer_cal COPIES='u_group*' \
+	NETLIST=$(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v SPEF=$(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.spef \
+	SDC=constraints/skimmer_cal_$(2).sdc MODE=$(2) CORNER=$(3) PLATFORM_DIR=$$(PLATFORM_DIR) REPORT=$$@ \
+	$$(PNR) scripts/partition_pin_slack.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+
+$(foreach release,1.1 1.2,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call pin_slack_session,$(release),$(mode),$(corner))))))
+
+.PHONY: check-partition-pins-1.2
+check-partition-pins-1.2:
+	$(MAKE) --no-print-directory -j3 PNR_THREADS=4 $(foreach release,1.1 1.2,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(PIN_SLACK)/$(release)_$(mode)_$(corner).txt)))
+	$(PYTHON) scripts/compare_pin_slack.py --folder $(PIN_SLACK) --before 1.1 --after 1.2 --table $(PIN_SLACK)/changed.txt

@@ -1,0 +1,48 @@
+# Release 1.2: release 1.1's ECO top, unchanged, on the partition's functional ECO
+# (flow/chain_group_eco). The design names the sources that make copies from rtl/ and tb/
+# with both of eco/'s patches.
+include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml"]
+name = "skimmer_cal-1.2"
+design = "designs/skimmer_cal_1_2.json"
+
+[files]
+synth = "build/skimmer_cal_eco/synth/skimmer_cal_eco.v"
+def = "build/skimmer_cal_1_2/final/skimmer_cal_1_2.def"
+gds = "build/skimmer_cal_1_2/final/skimmer_cal_1_2.gds"
+
+# Hardened partition, release 1.2's from the run of its ECO
+[[macro]]
+name = "chain_group"
+lef = "build/chain_group_eco/views/chain_group.lef"
+gds = "build/chain_group_eco/final/chain_group_eco.gds"
+lib = { slow = "build/chain_group_eco/views/chain_group_SS.lib", typical = "build/chain_group_eco/views/chain_group_TT.lib", fast = "build/chain_group_eco/views/chain_group_FF.lib" }
+report = "build/signoff/chain_group-eco/report.json"
+
+# The top's bench under the wrapper that forces a partition fault, for the FAULT interrupt
+[[extra_bench]]
+top = "skimmer_cal_fault_tb"
+files = ["build/release_1_2/src/tb/skimmer_cal_fault_tb.sv"]
+plusargs = ["+test=fault_irq +seed=16 +load_pclk_ns=1", "+test=fault_irq_race +seed=17 +load_pclk_ns=1"]
+
+# Release 1.1's routed top is kept whole: no cell or wire of the top changes
+[frozen]
+start = "build/skimmer_cal_eco/final/skimmer_cal_eco.def"
+keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+reason = "release 1.2 changes the partition alone, so the top is release 1.1's"
+
+# Targets, set before any run: nothing of the top is added, removed, moved or routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
