@@ -26,7 +26,7 @@ puts $report "pin\tsetup_ps\thold_ps"
 set count 0
 foreach pin [lsort [lmap object [get_pins -of_objects [get_cells $::env(COPIES)]] {get_full_name $object}]] {
   set object [get_pins $pin]
-  if {[get_property $object is_clock] || [get_property [get_property $object lib_pin] is_clock]} {
+  if {[get_property $object is_clock]} {
     continue
   }
   set setup [get_property $object slack_max]

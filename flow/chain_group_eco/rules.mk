@@ -52,3 +52,21 @@ check-lef-chain_group_eco-fault: $(CHAIN_GROUP_ECO_VIEWS)/chain_group.lef
 	@if $(PYTHON) scripts/compare_lef.py --reference $(CHAIN_GROUP_VIEWS)/chain_group.lef \
 	  --candidate $(CHAIN_GROUP_ECO)/lef_fault/chain_group.lef; then echo "check-lef fault: FAIL: the altered copy passed"; exit 1; \
 	else echo "check-lef fault: PASS: the altered copy failed"; fi
+
+# Own checks of the ECO's layout
+# The partition's checks run on the ECO's files, with reports of their own.
+CHAIN_GROUP_ECO_CHECK_FILES := CHECKS=$(BUILD)/checks_1_2 \
+  chain_group_CHECK_NETLISTS=$(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.v \
+  chain_group_CHECK_SPEF=$(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.spef chain_group_CHECK_DATABASE=$(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.odb
+
+.PHONY: check-implementation-chain_group_eco check-routed-chain_group_eco check-floorplan-chain_group_eco
+check-implementation-chain_group_eco:
+	$(MAKE) --no-print-directory $(CHAIN_GROUP_ECO_CHECK_FILES) check-implementation-chain_group
+
+check-routed-chain_group_eco:
+	$(PYTHON) scripts/check_routed.py --level chain_group --report $(CHAIN_GROUP_ECO)/reports/final_wns.txt \
+	  --drc $(CHAIN_GROUP_ECO)/reports/drc.rpt
+
+check-floorplan-chain_group_eco:
+	$(PYTHON) scripts/check_floorplan.py --level chain_group --def $(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.def \
+	  --config flow/chain_group/config.mk

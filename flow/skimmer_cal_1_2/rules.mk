@@ -23,15 +23,18 @@ final-skimmer_cal_1_2: $(TOP_1_2_FILES) views-chain_group_eco
 # Slack at the partition pins, on 1.1's views and on 1.2's
 # Every pin of the eight copies is timed at each corner in both modes with the top's routed
 # netlist and parasitics; the comparison lists the pins whose slack changed with the new views.
+# The sessions have no layout file among their prerequisites, so that their thread count never
+# reaches a layout stage's signature.
 PIN_SLACK := $(BUILD)/skimmer_cal_1_2/pin_slack
 PIN_SLACK_VIEWS_1.1 := $(BUILD)/chain_group/views
 PIN_SLACK_VIEWS_1.2 := $(BUILD)/chain_group_eco/views
 
 # $(call pin_slack_session,RELEASE,MODE,CORNER)
 define pin_slack_session
-$(PIN_SLACK)/$(1)_$(2)_$(3).txt: scripts/partition_pin_slack.tcl $(PIN_SLACK_VIEWS_$(1))/chain_group_$(3).lib \
-  $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.spef
+$(PIN_SLACK)/$(1)_$(2)_$(3).txt: scripts/partition_pin_slack.tcl
 	@mkdir -p $$(@D)
+	@for file in $(PIN_SLACK_VIEWS_$(1))/chain_group_$(3).lib $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v \
+	  $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.spef; do test -f $$$$file || { echo "missing input $$$$file"; exit 1; }; done
 	@echo "partition pin slack on $(1)'s views, $(2) at $(3), log in $$@.log"
 	@LIBERTY='$$(CHECK_LIBERTY_$(3)) $$(CHECK_SRAM_LIBS) $(PIN_SLACK_VIEWS_$(1))/chain_group_$(3).lib' \
 	LEFS='$$(CHECK_LEFS) $(PIN_SLACK_VIEWS_$(1))/chain_group.lef' TOP=skimmer_cal COPIES='u_group*' \
@@ -44,5 +47,25 @@ $(foreach release,1.1 1.2,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(
 
 .PHONY: check-partition-pins-1.2
 check-partition-pins-1.2:
+	@rm -f $(PIN_SLACK)/*.txt
 	$(MAKE) --no-print-directory -j3 PNR_THREADS=4 $(foreach release,1.1 1.2,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(PIN_SLACK)/$(release)_$(mode)_$(corner).txt)))
 	$(PYTHON) scripts/compare_pin_slack.py --folder $(PIN_SLACK) --before 1.1 --after 1.2 --table $(PIN_SLACK)/changed.txt
+
+# Own checks of the top on the partition's ECO
+# The top's checks run on 1.1's routed top with the partition's 1.2 netlist, parasitics and
+# views, with reports of their own. Routed slack and DRC of the top are 1.1's
+# (check-routed-skimmer_cal_eco), since no cell or wire of it changed.
+TOP_1_2_CHECK_FILES := CHECKS=$(BUILD)/checks_1_2 \
+  skimmer_cal_CHECK_NETLISTS='$(TOP_1_2)/skimmer_cal_1_2.v $(BUILD)/chain_group_eco/final/chain_group_eco.v' \
+  skimmer_cal_CHECK_SPEF=$(TOP_1_2)/skimmer_cal_1_2.spef \
+  skimmer_cal_CHECK_PARTITION_SPEF=$(BUILD)/chain_group_eco/final/chain_group_eco.spef \
+  skimmer_cal_CHECK_DATABASE=$(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.odb \
+  skimmer_cal_CHECK_VIEWS=$(BUILD)/chain_group_eco/views
+
+.PHONY: check-implementation-skimmer_cal_1_2 check-floorplan-skimmer_cal_1_2
+check-implementation-skimmer_cal_1_2:
+	$(MAKE) --no-print-directory $(TOP_1_2_CHECK_FILES) check-implementation-skimmer_cal
+
+check-floorplan-skimmer_cal_1_2:
+	$(PYTHON) scripts/check_floorplan.py --level skimmer_cal --def $(TOP_1_2)/skimmer_cal_1_2.def --config flow/skimmer_cal/config.mk \
+	  --lef $(BUILD)/chain_group_eco/views/chain_group.lef --chains 16 --first-chain 192
