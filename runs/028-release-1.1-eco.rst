@@ -118,7 +118,7 @@ Sign-off
 ========
 
 ``make signoff`` (release 1.1, the default) ran once in a clean clone of commit
-``8fd5305`` with an empty build folder, ``../shared`` beside it and an empty home, at the
+``8fd5305`` with an empty build folder, the locked limits present and an empty home, at the
 pinned 8 layout threads. It rebuilt both levels of 1.0 from synthesis to GDS, ran the ECO,
 ran the sign-off command's whole run on the partition and on the ECO top with ``--record``,
 and every own check of the two layouts beside the top's run. Its make exited 0 with

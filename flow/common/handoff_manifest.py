@@ -54,13 +54,22 @@ def stage_inputs(build, level, commit):
 
 
 # Name the stage that made a file
-# Release 1.1's top comes from the functional ECO of 1.0's routed top.
+# Release 1.1's top comes from the functional ECO of 1.0's routed top. Release 1.2's top is
+# 1.1's with the partition's GDS and views from the functional ECO of 1.0's routed partition.
+FINAL_STAGES = {
+    ("skimmer_cal", "1.1"): "final-skimmer_cal_eco",
+    ("skimmer_cal", "1.2"): "final-skimmer_cal_1_2",
+    ("chain_group", "1.2"): "final-chain_group_eco",
+}
+
+
 def stage_of(level, name, release):
-    final = "final-skimmer_cal_eco" if level == "skimmer_cal" and release == "1.1" else f"final-{level}"
+    final = FINAL_STAGES.get((level, release), f"final-{level}")
+    views = "views-chain_group_eco" if release == "1.2" else "views-chain_group"
     if name == f"{level}.gds":
         if level == "skimmer_cal":
             return f"{final}, chain_group's final GDS and the SRAM abstracts merged in by handoff"
-        return "final-chain_group, SRAM abstracts drawn in by handoff"
+        return f"{final}, SRAM abstracts drawn in by handoff"
     if name == f"{level}.v":
         return f"{final}, routed netlist with the scan chains"
     if name == f"{level}.spef":
@@ -69,10 +78,10 @@ def stage_of(level, name, release):
     if match:
         return f"constraints/{name}, mode {match.group(1)}"
     if level == "chain_group" and name == "chain_group.lef":
-        return "views-chain_group, abstract"
+        return f"{views}, abstract"
     match = re.fullmatch(rf"{level}_(SS|TT|FF)\.lib", name)
     if match and level == "chain_group":
-        return f"views-chain_group, timing view at {match.group(1)}"
+        return f"{views}, timing view at {match.group(1)}"
     if match:
         return f"handoff, timing view at {match.group(1)}"
     if name == f"{level}.lef":
@@ -88,10 +97,13 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
+    parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.2")
     arguments = parser.parse_args()
     if arguments.release == "1.1":
         DEPENDS["skimmer_cal"] = ["chain_group", "skimmer_cal_eco"]
+    if arguments.release == "1.2":
+        DEPENDS["chain_group"] = ["chain_group_eco"]
+        DEPENDS["skimmer_cal"] = ["chain_group", "chain_group_eco", "skimmer_cal_eco"]
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
