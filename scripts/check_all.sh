@@ -81,6 +81,7 @@ for file in build/skimmer_cal/final/skimmer_cal.{def,gds,v,spef,sdc}; do
   TOP_BUILT+=(-o "$file")
 done
 ECO_SYNTH_BUILT=(-o build/skimmer_cal_eco/synth/skimmer_cal_eco.v -o build/skimmer_cal_eco/synth/synth.done)
+SOURCES_1_2_BUILT=(-o build/release_1_2/src.sha -o build/release_1_2/src/applied)
 
 # Function checks
 # The top's sign-off run is the longest step of all, so it starts first and the others run
@@ -129,6 +130,19 @@ partition_checks() {
   step scan-shift-chain_group make scan-shift-chain_group
   step scan-shift-tests python3 -m pytest -q -p no:cacheprovider -m layout scripts/test_scan_shift.py
   step implementation-chain_group make check-implementation-chain_group
+  partition_eco
+}
+
+# Release 1.2's functional ECO on the routed partition, its views and the checks of its layout
+partition_eco() {
+  step flow-chain_group_eco make "${PARTITION_BUILT[@]}" "${SOURCES_1_2_BUILT[@]}" final-chain_group_eco views-chain_group_eco
+  if ! passed flow-chain_group_eco; then
+    not_run flow-chain_group_eco lef-chain_group_eco routed-chain_group_eco floorplan-chain_group_eco
+    return
+  fi
+  step lef-chain_group_eco make "${PARTITION_BUILT[@]}" "${SOURCES_1_2_BUILT[@]}" check-lef-chain_group_eco check-lef-chain_group_eco-fault
+  step routed-chain_group_eco make check-routed-chain_group_eco
+  step floorplan-chain_group_eco make check-floorplan-chain_group_eco
 }
 
 # The partition's proofs run last, on a machine that the other steps have left. One of them
@@ -244,7 +258,8 @@ layout_checks() {
     start_group partition-checks partition_checks
   else
     not_run flow-chain_group early-chain_group floorplan-chain_group slack-chain_group routed-chain_group \
-      scan-shift-chain_group scan-shift-tests implementation-chain_group
+      scan-shift-chain_group scan-shift-tests implementation-chain_group flow-chain_group_eco lef-chain_group_eco \
+      routed-chain_group_eco floorplan-chain_group_eco
   fi
   if passed synth-skimmer_cal && passed synth-skimmer_cal_eco; then
     start_group top-netlist top_netlist_checks
@@ -270,7 +285,9 @@ for command in signoff make python3 verilator; do
 done
 
 # Run both groups side by side
+# Release 1.2's patched sources are made first, since steps of both groups read them.
 started=$SECONDS
+step sources-1.2 make build/release_1_2/src/applied
 groups=()
 start_group function function_checks
 start_group layout layout_checks

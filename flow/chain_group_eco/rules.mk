@@ -67,6 +67,9 @@ check-routed-chain_group_eco:
 	$(PYTHON) scripts/check_routed.py --level chain_group --report $(CHAIN_GROUP_ECO)/reports/final_wns.txt \
 	  --drc $(CHAIN_GROUP_ECO)/reports/drc.rpt
 
+# The partition's utilization target (62% +- 3) is its placed database's, which 1.0's check reads.
+# Routed, with the tree and the repairs, 1.0 holds 65.7%, so the ECO is held to that within half
+# a point.
 check-floorplan-chain_group_eco:
 	$(PYTHON) scripts/check_floorplan.py --level chain_group --def $(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.def \
-	  --config flow/chain_group/config.mk
+	  --config flow/chain_group/config.mk --utilization 65.7 --tolerance 0.5
