@@ -6,8 +6,8 @@ Skimmer-CAL interface specification
 coefficient port, APB and scan. Every signal is active high except the four resets,
 and every timed port is sampled or launched on the rising edge of its clock. The
 function, the number formats, the capture, the offset procedure and the reset lengths
-are given in the specification. This document describes release 1.1 (*Changes
-from release 1.0*).
+are given in the specification. This document describes release 1.2 (*Changes
+from release 1.0* and *Changes in release 1.2*).
 
 Top ports
 =========
@@ -386,8 +386,19 @@ the same on 1.1 as long as it writes ``IRQ_ENABLE`` bit 6 as 0. It can then read
 ``IRQ_STATUS`` bit 6 as 1, and a write of all ones to ``IRQ_STATUS`` clears that bit
 with the others.
 
-The partition still takes error words while no pass runs (*Rules that no test
-covers*), because release 1.1 leaves the partition as it was.
+Release 1.1 still takes error words in the partition while no pass runs, because it
+leaves the partition as it was. Release 1.2 fixes that (*Changes in release 1.2*).
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes the partition alone, by a functional ECO on the routed partition
+of release 1.0. ``chain_group`` ignores ``err_valid`` while no pass runs, as the
+partition interface says. The top is release 1.1's, cell for cell and wire for wire,
+and only the partition's layout and views inside it are new. The ports and the
+register map are those of release 1.1, and ``ID`` still reads 0x5343_0002, because
+software sees no difference: the top sends error words only while a pass runs. You
+can't tell release 1.2 from 1.1 by a register.
 
 Resets
 ======
@@ -707,6 +718,7 @@ chains by the scan shift simulation.
 These rules have tests that fail on the design, and their runs are listed as open in
 ``signoff/pending``. Release 1.1 fixes the first two at the top. The third is a bug of
 the partition, which release 1.1 leaves as it was, so its test fails on both releases.
+Release 1.2 fixes it in the partition, and every test passes on it.
 The top sends error words only during a pass, so the top's behaviour is not affected.
 
 +------------------------------------------------------+-------------+----------------------------------------------------+

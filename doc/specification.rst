@@ -14,12 +14,15 @@ holds eight copies (``u_group0`` to ``u_group7``) of one hardened partition,
 of partition ``p``. The ports, the register map and the partition's interface are
 given in the interface specification.
 
-This document describes release 1.1. Release 1.0 is the signed-off design, and
+This document describes release 1.2. Release 1.0 is the signed-off design, and
 release 1.0.1 added tests to it without changing the design. Release 1.1 adds an
-interrupt for partition faults and fixes two bugs of the top's control logic. It is
-made by a functional ECO on the routed top of release 1.0, and the partition is
-unchanged. The synthesis and layout figures in this document are those of release
-1.0. The interface specification lists the changes (*Changes from release 1.0*).
+interrupt for partition faults and fixes two bugs of the top's control logic, by a
+functional ECO on the routed top of release 1.0. Release 1.2 fixes a bug of the
+partition, which took error words while no pass ran, by a functional ECO on the
+routed partition of release 1.0, and keeps release 1.1's top. The synthesis and
+layout figures in this document are those of release 1.0. The interface
+specification lists the changes (*Changes from release 1.0* and *Changes in release
+1.2*).
 
 Function
 ========
