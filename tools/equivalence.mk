@@ -33,10 +33,18 @@ equivalence_skimmer_cal_eco_SOURCES = $(skimmer_cal_eco_SOURCES) rtl/chain_group
 equivalence_skimmer_cal_eco_LIBS = $(equivalence_skimmer_cal_LIBS)
 equivalence_skimmer_cal_eco_BOXES := chain_group
 
+# Release 1.2's partition, from the patched sources, against its own synthesized netlist
+equivalence_chain_group_eco_CLOCKS := $(equivalence_chain_group_CLOCKS)
+equivalence_chain_group_eco_SOURCES = $(chain_group_eco_SOURCES)
+equivalence_chain_group_eco_LIBS = $(equivalence_chain_group_LIBS)
+equivalence_chain_group_eco_BOXES :=
+
 # The partition's proof of its synthesized netlist took 41 to 55 s in some runs and found no
 # answer in 1,800 s in others, so it gets shorter runs, tried again while they end with no
-# answer.
+# answer. The 1.2 partition's proofs, of the synthesized and the routed netlist, run the same way.
 equivalence_chain_group_RUN := --budget 300 --attempts 4
+equivalence_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
+equivalence_routed_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
 
 # $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
 define equivalence_run
@@ -63,6 +71,7 @@ endef
 $(eval $(call equivalence,chain_group))
 $(eval $(call equivalence,skimmer_cal))
 $(eval $(call equivalence,skimmer_cal_eco))
+$(eval $(call equivalence,chain_group_eco))
 
 # Placed partition against its synthesized netlist
 # Together with the check above this carries the proof to the layout. The placed netlist is
@@ -93,6 +102,7 @@ equivalence-placed-chain_group: equivalence-chain_group
 # rebuilt here: run final-LEVEL first.
 EQUIVALENCE_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 equivalence_routed_chain_group_BOXES_FILE :=
+equivalence_routed_chain_group_eco_BOXES_FILE :=
 equivalence_routed_skimmer_cal_BOXES_FILE = $(BUILD)/skimmer_cal/equivalence/inputs/reference.v.boxes
 equivalence_routed_skimmer_cal_eco_BOXES_FILE = $(BUILD)/skimmer_cal_eco/equivalence/inputs/reference.v.boxes
 
@@ -104,7 +114,7 @@ define equivalence_routed_run
 	  $(if $(equivalence_routed_$(1)_BOXES_FILE),--boxes-file $(equivalence_routed_$(1)_BOXES_FILE)) \
 	  --clocks '$(equivalence_$(1)_CLOCKS)' --libraries '$(equivalence_$(1)_LIBS)' \
 	  --remove-ports scan_out --drop-cells '$(EQUIVALENCE_PHYSICAL_CELLS)' --constants scan_en=0 \
-	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) $(equivalence_routed_$(1)_RUN)
 endef
 
 # Check of one level's routed netlist, and of a copy with one gate swapped
@@ -125,3 +135,4 @@ endef
 $(eval $(call equivalence_routed,chain_group))
 $(eval $(call equivalence_routed,skimmer_cal))
 $(eval $(call equivalence_routed,skimmer_cal_eco))
+$(eval $(call equivalence_routed,chain_group_eco))

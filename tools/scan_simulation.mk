@@ -56,16 +56,38 @@ scan-shift-skimmer_cal:
 	  --partition chain_group --partition-netlist $(call scan_shift_netlist,chain_group) \
 	  --partition-report $(call REPORTS,chain_group)/scan_chains.txt)
 
-# Release 1.1's top, from its functional ECO, with the chain report that the ECO writes
+# Top of a later release
+# $(call scan_shift_top,TOP NETLIST,TOP REPORT,PARTITION NETLIST,PARTITION REPORT,WORK)
+# The netlists and chain reports are those of the release's ECOs, which are not rebuilt here.
+define scan_shift_top
+	@for file in $(1) $(2) $(3) $(4); do \
+	  test -f $$file || { echo "scan shift of skimmer_cal: FAIL: no $$file"; exit 1; }; \
+	done
+	$(call scan_shift_run,skimmer_cal,$(5),--partition chain_group --partition-netlist $(3) --partition-report $(4),$(1),$(2))
+endef
+
+# Release 1.1: its ECO top with release 1.0's partition
 .PHONY: scan-shift-skimmer_cal_eco
 scan-shift-skimmer_cal_eco:
 	$(call scan_shift_write_netlist,chain_group)
-	@test -f $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v \
-	  || { echo "scan shift of skimmer_cal_eco: FAIL: no $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v"; exit 1; }
-	$(call scan_shift_run,skimmer_cal,$(BUILD)/skimmer_cal_eco/scan_shift/run,\
-	  --partition chain_group --partition-netlist $(call scan_shift_netlist,chain_group) \
-	  --partition-report $(call REPORTS,chain_group)/scan_chains.txt,\
-	  $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v,$(BUILD)/skimmer_cal_eco/reports/scan_chains.txt)
+	$(call scan_shift_top,$(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v,$(BUILD)/skimmer_cal_eco/reports/scan_chains.txt,\
+	  $(call scan_shift_netlist,chain_group),$(call REPORTS,chain_group)/scan_chains.txt,$(BUILD)/skimmer_cal_eco/scan_shift/run)
+
+# Release 1.2: the same top with the partition's ECO, and that partition alone
+SCAN_SHIFT_1_2 = $(BUILD)/checks_1_2/scan
+SCAN_SHIFT_PARTITION_1_2 = $(BUILD)/chain_group_eco/final/chain_group_eco.v
+SCAN_SHIFT_PARTITION_REPORT_1_2 = $(BUILD)/chain_group_eco/reports/scan_chains.txt
+
+.PHONY: scan-shift-skimmer_cal_1_2 scan-shift-chain_group_eco
+scan-shift-skimmer_cal_1_2:
+	$(call scan_shift_top,$(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.v,$(BUILD)/skimmer_cal_eco/reports/scan_chains.txt,\
+	  $(SCAN_SHIFT_PARTITION_1_2),$(SCAN_SHIFT_PARTITION_REPORT_1_2),$(SCAN_SHIFT_1_2)/skimmer_cal)
+
+scan-shift-chain_group_eco:
+	@for file in $(SCAN_SHIFT_PARTITION_1_2) $(SCAN_SHIFT_PARTITION_REPORT_1_2); do \
+	  test -f $$file || { echo "scan shift of chain_group_eco: FAIL: no $$file"; exit 1; }; \
+	done
+	$(call scan_shift_run,chain_group,$(SCAN_SHIFT_1_2)/chain_group,,$(SCAN_SHIFT_PARTITION_1_2),$(SCAN_SHIFT_PARTITION_REPORT_1_2))
 
 # Copy of the partition with one link of chain SCAN_SHIFT_BROKEN_CHAIN broken
 # This target is expected to fail on that chain alone, which scripts/test_scan_shift.py checks.

@@ -6,13 +6,14 @@ SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 
 # Three benches: the top's, the partition's, and the top's with a forced partition fault
 # $(1) is the folder that holds rtl/, tb/ and the run lists: the repository's own for release
-# 1.0, the patched copy for release 1.1. The SRAM models and the cells are the same for both.
+# 1.0, a patched copy for later releases. The SRAM models and the cells are the same for all.
 # The copy holds the repository's files under the same names, so the lists come from the
 # repository's folders, ahead of the copy being made.
 SIM_RTL_PARTITION = $(addprefix $(1),rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chain_group/*.sv))) \
   $(sort $(wildcard macros/*.sv)) $(SIM_CELL_MODELS)
 SIM_RTL_TOP = $(call SIM_RTL_PARTITION,$(1)) $(addprefix $(1),$(sort $(wildcard rtl/skimmer_cal/*.sv)))
 SIM_TOP_BENCH = $(addprefix $(1),tb/cal_reference_pkg.sv tb/pass_through_checker.sv tb/coef_monitor.sv tb/skimmer_cal_tb.sv)
+SIM_1_2 = $(BUILD)/sim_1_2
 SIM_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) SIM_CACHE=$(SIM_CACHE) bash tools/simulation_regression.sh
 
 # $(call sim_regression,SOURCE FOLDER,OUTPUT FOLDER,PENDING KEY)
@@ -37,6 +38,12 @@ sim-regression-eco:
 	@$(MAKE) --no-print-directory $(BUILD)/skimmer_cal_eco/src/applied
 	$(call sim_regression,$(BUILD)/skimmer_cal_eco/src/,$(BUILD)/sim_eco,sim-eco)
 
+# Release 1.2, on release 1.1's sources with the partition's patch; no run of it is open
+.PHONY: sim-regression-1.2
+sim-regression-1.2:
+	@$(MAKE) --no-print-directory $(RELEASE_1_2_SRC)/applied
+	$(call sim_regression,$(RELEASE_1_2_SRC)/,$(SIM_1_2),sim-1.2)
+
 # Four-state reset check
 # The bench starts the top from X, holds every reset for its minimum length and checks the
 # control outputs on every clock edge, once a seed. sim-reset-x runs it on the RTL,
@@ -49,8 +56,9 @@ RESET_X_BENCH := tb/reset_xcheck_tb.sv
 RESET_X_PARTITION = rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chain_group/*.sv)) \
   $(sort $(wildcard macros/*.sv))
 RESET_X_RTL = $(RESET_X_PARTITION) $(sort $(wildcard rtl/skimmer_cal/*.sv)) $(SIM_CELL_MODELS)
-RESET_X_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(RESET_X_THREADS) SIM_CACHE=$(abspath $(RESET_X)/cache) \
+reset_x_run = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(RESET_X_THREADS) SIM_CACHE=$(abspath $(1)/cache) \
   SIM_TOP=reset_xcheck_tb bash tools/reset_xcheck.sh
+RESET_X_RUN = $(call reset_x_run,$(RESET_X))
 
 # The PDK has models of its RVT cells at TT only. LVT and SLVT cells have the same functions, so
 # the netlist runs on copies of the RVT models renamed to each. The copies leave out the UDPs,
@@ -95,25 +103,118 @@ sim-reset-x-fault:
 	  $(RESET_X_BENCH) > $(RESET_X)/fault/fault.f
 	@$(RESET_X_RUN) fault $(RESET_X)/fault/fault.f fail 1
 
-# Release 1.1: the reset check on the patched RTL and on its synthesized top
-# The bench is the patched copy's, so that it reads the patched registers.
-RESET_X_ECO = $(BUILD)/sim_eco/reset_x
-RESET_X_ECO_SRC = $(BUILD)/skimmer_cal_eco/src/
-RESET_X_ECO_PARTITION = $(addprefix $(RESET_X_ECO_SRC),rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+# Reset check of a later release
+# SOURCES is the release's patched copy, whose bench reads the patched registers.
+RESET_X_RELEASE_PARTITION = $(addprefix $(1),rtl/skimmer_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/chain_group/*.sv))) $(sort $(wildcard macros/*.sv))
-RESET_X_ECO_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(RESET_X_THREADS) SIM_CACHE=$(abspath $(RESET_X_ECO)/cache) \
-  SIM_TOP=reset_xcheck_tb bash tools/reset_xcheck.sh
 
+# $(call reset_x_release_rtl,SOURCES,WORK)
+define reset_x_release_rtl
+	@$(MAKE) --no-print-directory $(1)applied
+	@mkdir -p $(2)
+	@printf '%s\n' $(call RESET_X_RELEASE_PARTITION,$(1)) $(addprefix $(1),$(sort $(wildcard rtl/skimmer_cal/*.sv))) \
+	  $(SIM_CELL_MODELS) $(1)$(RESET_X_BENCH) > $(2)/rtl.f
+	@$(call reset_x_run,$(2)) rtl $(2)/rtl.f pass $(RESET_X_SEEDS)
+endef
+
+# $(call reset_x_release_netlist,SOURCES,WORK,DESIGN FILES)
+# DESIGN FILES hold the synthesized top and the partition, as RTL or as a netlist.
+define reset_x_release_netlist
+	@$(MAKE) --no-print-directory $(1)applied
+	@for file in $(3); do test -f $$file || { echo "reset-x netlist: FAIL: no $$file"; exit 1; }; done
+	@mkdir -p $(2)
+	@printf '%s\n' $(3) $(RESET_X_CELL_MODELS) $(RESET_X_RENAMED_MODELS) $(1)$(RESET_X_BENCH) > $(2)/netlist.f
+	@SIM_OPTIONS=-nospecify $(call reset_x_run,$(2)) netlist $(2)/netlist.f pass $(RESET_X_SEEDS)
+endef
+
+# Release 1.1: the patched RTL and its synthesized top, with the partition in RTL
 .PHONY: sim-reset-x-eco sim-reset-x-netlist-eco
 sim-reset-x-eco:
-	@$(MAKE) --no-print-directory $(BUILD)/skimmer_cal_eco/src/applied
-	@mkdir -p $(RESET_X_ECO)
-	@printf '%s\n' $(RESET_X_ECO_PARTITION) $(addprefix $(RESET_X_ECO_SRC),$(sort $(wildcard rtl/skimmer_cal/*.sv))) $(SIM_CELL_MODELS) \
-	  $(RESET_X_ECO_SRC)$(RESET_X_BENCH) > $(RESET_X_ECO)/rtl.f
-	@$(RESET_X_ECO_RUN) rtl $(RESET_X_ECO)/rtl.f pass $(RESET_X_SEEDS)
+	$(call reset_x_release_rtl,$(BUILD)/skimmer_cal_eco/src/,$(BUILD)/sim_eco/reset_x)
 
 sim-reset-x-netlist-eco: synth-skimmer_cal_eco sim-reset-x-netlist-models
-	@mkdir -p $(RESET_X_ECO)
-	@printf '%s\n' $(RESET_X_ECO_PARTITION) $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_eco.v $(RESET_X_CELL_MODELS) \
-	  $(RESET_X_RENAMED_MODELS) $(RESET_X_ECO_SRC)$(RESET_X_BENCH) > $(RESET_X_ECO)/netlist.f
-	@SIM_OPTIONS=-nospecify $(RESET_X_ECO_RUN) netlist $(RESET_X_ECO)/netlist.f pass $(RESET_X_SEEDS)
+	$(call reset_x_release_netlist,$(BUILD)/skimmer_cal_eco/src/,$(BUILD)/sim_eco/reset_x,\
+	  $(call RESET_X_RELEASE_PARTITION,$(BUILD)/skimmer_cal_eco/src/) $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_eco.v)
+
+# Release 1.2: release 1.1's synthesized top with the synthesized 1.2 partition in all eight places
+.PHONY: sim-reset-x-1.2 sim-reset-x-netlist-1.2
+sim-reset-x-1.2:
+	$(call reset_x_release_rtl,$(RELEASE_1_2_SRC)/,$(SIM_1_2)/reset_x)
+
+sim-reset-x-netlist-1.2: synth-skimmer_cal_eco synth-chain_group_eco sim-reset-x-netlist-models
+	$(call reset_x_release_netlist,$(RELEASE_1_2_SRC)/,$(SIM_1_2)/reset_x,$(RELEASE_1_2_SRC)/rtl/skimmer_pkg.sv \
+	  $(sort $(wildcard macros/*.sv)) $(BUILD)/chain_group_eco/synth/chain_group_eco.v $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_eco.v)
+
+# Partition bench on a routed partition netlist
+# The run idle_errors sends err_valid words while no pass runs. The 1.2 netlist must pass it, and
+# release 1.0's must fail it with the bench's own message, which shows that the gate run sees the
+# bug. The cells start from X as in the reset check, without timing checks.
+SIM_IDLE_ERRORS_RUN := +test=idle_errors +seed=5
+SIM_IDLE_ERRORS_REASON := pass after errors sent while idle
+SIM_GATE_THREADS ?= 4
+
+# $(call sim_partition_netlist,LABEL,SOURCES,NETLIST,WORK,EXPECT)
+define sim_partition_netlist
+	@for file in $(3) $(RESET_X_CELL_MODELS); do test -f $$file || { echo "$(1): FAIL: no $$file"; exit 1; }; done
+	@mkdir -p $(4)
+	@printf '%s\n' $(2)rtl/skimmer_pkg.sv $(sort $(wildcard macros/*.sv)) $(3) $(RESET_X_CELL_MODELS) $(RESET_X_RENAMED_MODELS) \
+	  $(2)tb/chain_group_tb.sv > $(4)/files.f
+	@echo "$(1): chain_group_tb $(SIM_IDLE_ERRORS_RUN) on $(strip $(3)), expected to $(5)"
+	@$(SIM) -f $(4)/files.f --top chain_group_tb -nospecify --seed 5 --threads $(SIM_GATE_THREADS) \
+	  --build-threads $(SIM_GATE_THREADS) --cache $(abspath $(4)/cache) $(SIM_IDLE_ERRORS_RUN) +period_ns=0.7407 \
+	  > $(4)/run.log 2>&1; \
+	code=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(4)/run.log | tail -1); \
+	grep -m3 -E 'BENCH ERROR|%Error' $(4)/run.log | sed 's/^/    /'; \
+	if [ "$(5)" = pass ] && [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH ERROR\|%Error' $(4)/run.log; then \
+	  echo "$(1): PASS (exit $$code, $$verdict)"; \
+	elif [ "$(5)" = fail ] && [ $$code -ne 0 ] && [ "$$verdict" = "BENCH FAIL" ] \
+	  && grep -q "^BENCH ERROR .*$(SIM_IDLE_ERRORS_REASON)" $(4)/run.log; then \
+	  echo "$(1): PASS, the run fails as expected (exit $$code, $$verdict)"; \
+	else \
+	  echo "$(1): FAIL (exit $$code, $${verdict:-no verdict}, expected to $(5), log $(4)/run.log)"; \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: sim-idle-errors-netlist-1.2 sim-idle-errors-netlist-1.0
+sim-idle-errors-netlist-1.2: sim-reset-x-netlist-models
+	@$(MAKE) --no-print-directory $(RELEASE_1_2_SRC)/applied
+	$(call sim_partition_netlist,idle errors on the 1.2 partition netlist,$(RELEASE_1_2_SRC)/,\
+	  $(BUILD)/chain_group_eco/final/chain_group_eco.v,$(SIM_1_2)/idle_errors_netlist,pass)
+
+sim-idle-errors-netlist-1.0: sim-reset-x-netlist-models
+	$(call sim_partition_netlist,idle errors on the 1.0 partition netlist,,\
+	  $(BUILD)/chain_group/final/chain_group.v,$(SIM_1_2)/idle_errors_netlist_1_0,fail)
+
+# Mutant of the 1.2 guard on err_valid
+# The partition's runs go on a copy of the 1.2 sources with the guard edited. The target passes
+# only when idle_errors fails with the bench's message; the other runs are reported.
+SIM_GUARD_MUTANT = $(SIM_1_2)/guard_mutant
+SIM_GUARD_SOURCE := rtl/chain_group/chain_group.sv
+SIM_GUARD_EDIT ?= s/error_valid \&\& pass_active/error_valid/
+
+.PHONY: sim-guard-mutant-1.2
+sim-guard-mutant-1.2:
+	@$(MAKE) --no-print-directory $(RELEASE_1_2_SRC)/applied
+	@rm -rf $(SIM_GUARD_MUTANT) && mkdir -p $(SIM_GUARD_MUTANT)
+	@cp -r $(RELEASE_1_2_SRC) $(SIM_GUARD_MUTANT)/src
+	@sed -i "$(SIM_GUARD_EDIT)" $(SIM_GUARD_MUTANT)/src/$(SIM_GUARD_SOURCE)
+	@! cmp -s $(RELEASE_1_2_SRC)/$(SIM_GUARD_SOURCE) $(SIM_GUARD_MUTANT)/src/$(SIM_GUARD_SOURCE) \
+	  || { echo "guard mutant: FAIL: the edit did not change $(SIM_GUARD_SOURCE)"; exit 1; }
+	@diff $(RELEASE_1_2_SRC)/$(SIM_GUARD_SOURCE) $(SIM_GUARD_MUTANT)/src/$(SIM_GUARD_SOURCE) | sed 's/^/    /' || true
+	@mkdir -p $(SIM_GUARD_MUTANT)/partition
+	@printf '%s\n' $(call SIM_RTL_PARTITION,$(SIM_GUARD_MUTANT)/src/) $(SIM_GUARD_MUTANT)/src/tb/chain_group_tb.sv \
+	  > $(SIM_GUARD_MUTANT)/partition/files.f
+	@SIM_KEY=sim-guard-mutant $(SIM_RUN) chain_group_tb $(SIM_GUARD_MUTANT)/src/tests/cases/partition_bench_runs.txt \
+	  $(SIM_GUARD_MUTANT)/partition/files.f $(SIM_GUARD_MUTANT)/partition || true
+	@echo "guard mutant: caught by$$(cat $(SIM_GUARD_MUTANT)/partition/run*.result 2> /dev/null \
+	  | awk '/^FAIL run/ {names = names " " substr($$4, 7)} END {print (names == "" ? " no run" : names)}')"
+	@result=$$(grep -l -- '$(firstword $(SIM_IDLE_ERRORS_RUN))' $(SIM_GUARD_MUTANT)/partition/run*.result 2> /dev/null | head -1); \
+	log=$${result%.result}.log; \
+	if [ -n "$$result" ] && grep -q '^FAIL' $$result && grep -q "^BENCH ERROR .*$(SIM_IDLE_ERRORS_REASON)" $$log; then \
+	  echo "guard mutant: PASS, idle_errors fails on the mutant"; \
+	else \
+	  echo "guard mutant: FAIL: idle_errors did not fail with its own message ($${log:-no run})"; \
+	  exit 1; \
+	fi
