@@ -113,9 +113,17 @@ function_checks() {
   join_groups
 }
 
+# Release 1.2 on its patched sources, after 1.1's
+function_1_2() {
+  step simulation-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-regression-1.2
+  step reset-x-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-reset-x-1.2
+  step guard-mutant-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-guard-mutant-1.2
+}
+
 function_rest_then_eco() {
   function_rest
   function_eco
+  function_1_2
 }
 
 # Partition checks, beside the top's flow
@@ -137,12 +145,28 @@ partition_checks() {
 partition_eco() {
   step flow-chain_group_eco make "${PARTITION_BUILT[@]}" "${SOURCES_1_2_BUILT[@]}" final-chain_group_eco views-chain_group_eco
   if ! passed flow-chain_group_eco; then
-    not_run flow-chain_group_eco lef-chain_group_eco routed-chain_group_eco floorplan-chain_group_eco
+    not_run flow-chain_group_eco lef-chain_group_eco routed-chain_group_eco floorplan-chain_group_eco \
+      scan-shift-chain_group_eco idle-errors-netlist-1.2 idle-errors-netlist-1.0
     return
   fi
   step lef-chain_group_eco make "${PARTITION_BUILT[@]}" "${SOURCES_1_2_BUILT[@]}" check-lef-chain_group_eco check-lef-chain_group_eco-fault
   step routed-chain_group_eco make check-routed-chain_group_eco
   step floorplan-chain_group_eco make check-floorplan-chain_group_eco
+  step scan-shift-chain_group_eco make scan-shift-chain_group_eco
+  step idle-errors-netlist-1.2 make sim-idle-errors-netlist-1.2
+  step idle-errors-netlist-1.0 make sim-idle-errors-netlist-1.0
+}
+
+# Release 1.2's top and netlist checks, once both levels' ECOs are built
+release_1_2_checks() {
+  if ! passed flow-chain_group_eco || ! passed flow-skimmer_cal_eco; then
+    not_run "flow-chain_group_eco or flow-skimmer_cal_eco" scan-shift-skimmer_cal_1_2 reset-x-netlist-1.2 \
+      equivalence-routed-chain_group_eco
+    return
+  fi
+  step scan-shift-skimmer_cal_1_2 make scan-shift-skimmer_cal_1_2
+  step reset-x-netlist-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-reset-x-netlist-1.2
+  step equivalence-routed-chain_group_eco make "${SOURCES_1_2_BUILT[@]}" equivalence-routed-chain_group_eco
 }
 
 # The partition's proofs run last, on a machine that the other steps have left. One of them
@@ -259,7 +283,8 @@ layout_checks() {
   else
     not_run flow-chain_group early-chain_group floorplan-chain_group slack-chain_group routed-chain_group \
       scan-shift-chain_group scan-shift-tests implementation-chain_group flow-chain_group_eco lef-chain_group_eco \
-      routed-chain_group_eco floorplan-chain_group_eco
+      routed-chain_group_eco floorplan-chain_group_eco scan-shift-chain_group_eco idle-errors-netlist-1.2 \
+      idle-errors-netlist-1.0
   fi
   if passed synth-skimmer_cal && passed synth-skimmer_cal_eco; then
     start_group top-netlist top_netlist_checks
@@ -292,6 +317,7 @@ groups=()
 start_group function function_checks
 start_group layout layout_checks
 join_groups
+release_1_2_checks
 partition_proofs
 
 # Count the results
