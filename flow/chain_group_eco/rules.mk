@@ -73,3 +73,14 @@ check-routed-chain_group_eco:
 check-floorplan-chain_group_eco:
 	$(PYTHON) scripts/check_floorplan.py --level chain_group --def $(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.def \
 	  --config flow/chain_group/config.mk --utilization 65.7 --tolerance 0.5
+
+# Picture of the ECO's cells, highlighted in the part of the partition that holds them
+.PHONY: image-chain_group_eco
+image-chain_group_eco: doc/images/chain_group_eco_cells.png
+
+doc/images/chain_group_eco_cells.png: $(CHAIN_GROUP_ECO_FINAL)/chain_group_eco.def flow/common/eco_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHAIN_GROUP_CELL_LEFS) $(chain_group_MACRO_LEFS)' \
+	IMAGE_DEF=$(abspath $<) IMAGE_ECO_REPORT=$(abspath $(CHAIN_GROUP_ECO)/reports/eco.txt) \
+	IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.05 \
+	$(VIEWER) flow/common/eco_image.tcl > $(CHAIN_GROUP_ECO)/image.log 2>&1 || { tail -20 $(CHAIN_GROUP_ECO)/image.log; exit 1; }
