@@ -157,7 +157,7 @@ SIGNOFF_OWN_CHECKS_1.1 := check-implementation-chain_group check-implementation-
   equivalence-routed-skimmer_cal_eco
 SIGNOFF_OWN_CHECKS_1.2 := check-implementation-chain_group_eco check-implementation-skimmer_cal_1_2 \
   check-routed-chain_group_eco check-routed-skimmer_cal_eco check-floorplan-chain_group_eco check-floorplan-skimmer_cal_1_2 \
-  check-lef-chain_group_eco check-lef-chain_group_eco-fault check-partition-pins-1.2 \
+  check-lef-chain_group_eco check-lef-chain_group_eco-fault check-partition-pins-1.2 check-top-unchanged-1.2 \
   scan-shift-chain_group_eco scan-shift-skimmer_cal_1_2 sim-reset-x-1.2 sim-reset-x-netlist-1.2 \
   sim-idle-errors-netlist-1.2 equivalence-routed-chain_group_eco
 SIGNOFF_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS_$(RELEASE))

@@ -24,7 +24,9 @@ top = "skimmer_cal_fault_tb"
 files = ["build/release_1_2/src/tb/skimmer_cal_fault_tb.sv"]
 plusargs = ["+test=fault_irq +seed=16 +load_pclk_ns=1", "+test=fault_irq_race +seed=17 +load_pclk_ns=1"]
 
-# Release 1.1's routed top is kept whole: no cell or wire of the top changes
+# Release 1.1's routed top is kept whole: no cell or wire of the top changes. The sign-off
+# refuses to compare a layout with itself, so frozen and the goals below stay open in
+# signoff/pending, and make check-top-unchanged-1.2 stands in.
 [frozen]
 start = "build/skimmer_cal_eco/final/skimmer_cal_eco.def"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]

@@ -69,3 +69,24 @@ check-implementation-skimmer_cal_1_2:
 check-floorplan-skimmer_cal_1_2:
 	$(PYTHON) scripts/check_floorplan.py --level skimmer_cal --def $(TOP_1_2)/skimmer_cal_1_2.def --config flow/skimmer_cal/config.mk \
 	  --lef $(BUILD)/chain_group_eco/views/chain_group.lef --chains 16 --first-chain 192
+
+# The top of 1.2 is 1.1's, but for the partition
+# The DEF, netlist, parasitics and constraints must equal 1.1's byte for byte, and every cell of
+# the GDS but chain_group must hold 1.1's geometry. The sign-off command refuses a [frozen]
+# comparison of a layout with itself, so this check stands in for it. Its fault compares 1.0's
+# top GDS with 1.1's, which differ in the ECO's cells, and must fail.
+.PHONY: check-top-unchanged-1.2 check-top-unchanged-1.2-fault
+check-top-unchanged-1.2:
+	@for suffix in def v spef sdc; do \
+	  cmp $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.$$suffix $(TOP_1_2)/skimmer_cal_1_2.$$suffix \
+	    || { echo "top unchanged: FAIL: skimmer_cal_1_2.$$suffix differs from 1.1's"; exit 1; }; \
+	  echo "top unchanged: skimmer_cal_1_2.$$suffix equals 1.1's"; \
+	done
+	$(PYTHON) scripts/compare_top_gds.py --reference $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.gds \
+	  --candidate $(TOP_1_2)/skimmer_cal_1_2.gds --skip chain_group
+
+check-top-unchanged-1.2-fault:
+	@if $(PYTHON) scripts/compare_top_gds.py --reference $(BUILD)/skimmer_cal/final/skimmer_cal.gds \
+	  --candidate $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco.gds --skip chain_group; then \
+	  echo "top unchanged fault: FAIL: 1.0's and 1.1's tops compared equal"; exit 1; \
+	else echo "top unchanged fault: PASS: 1.0's and 1.1's tops differ"; fi
