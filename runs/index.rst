@@ -306,6 +306,17 @@ therefore an estimate.
      - 0; drc passes (5,949 s)
      - 6,195.8 um2 of cells; 157 cells added, 62 removed, 0 moved; 481.9 mW (estimate)
      - ``028-release-1.1-eco.rst``
+   * - 029
+     - partition
+     - release 1.2: functional ECO on 1.0's routed partition; partition whole run passes every
+       check but ``record``; the top's ``frozen`` refused on a layout equal to its start
+     - +9.54 ps (flat +6.44 ps)
+     - 0
+     - +2.36 ps
+     - 0
+     - 0; drc passes
+     - 8,474.3 um2 of cells; 245 cells added, 176 removed, 0 moved; 54.8 mW (estimate)
+     - ``029-release-1.2-partition-eco.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A
