@@ -145,7 +145,8 @@ check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 # Builds both levels to GDS and the ECOs that RELEASE needs: 1.1's of the top, and for 1.2 (the
 # default) the partition's too. Runs the sign-off command on the release's partition and then on
 # its top, writing their figures to runs/signoff.csv, and the project's own checks beside the
-# top's run (its log is printed when it ends). Each part runs even when an earlier one fails,
+# top's run (its log is printed when it ends). A sign-off run counts as passed only with
+# SIGNOFF PASS, so an OPEN verdict is listed too. Each part runs even when an earlier one fails,
 # and the parts that failed are listed in build/signoff/failed. Only the build line names
 # $(MAKE), so that a dry run (make -n signoff) prints the rest instead of running it.
 SIGNOFF_OWN_CHECKS_1.0 := check-implementation check-routed-chain_group check-routed-skimmer_cal \
@@ -183,13 +184,14 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || echo build >> $(SIGNOFF_FAILED)
-	signoff run signoff/$(SIGNOFF_PARTITION).toml --record --out $(SIGNOFF_PARTITION_OUT) || echo $(SIGNOFF_PARTITION) >> $(SIGNOFF_FAILED)
+	signoff run signoff/$(SIGNOFF_PARTITION).toml --record --out $(SIGNOFF_PARTITION_OUT) | tee $(BUILD)/signoff/$(SIGNOFF_PARTITION).log \
+	  && grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(SIGNOFF_PARTITION).log || echo $(SIGNOFF_PARTITION) >> $(SIGNOFF_FAILED)
 	@signoff run signoff/$(SIGNOFF_TOP).toml --record --out $(BUILD)/signoff/$(SIGNOFF_TOP) > $(BUILD)/signoff/$(SIGNOFF_TOP).log 2>&1 & top=$$!; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "own check: $$target"; \
 	  $(OWN_CHECK_MAKE) $$target || { echo $$target >> $(SIGNOFF_FAILED); echo "own check failed: $$target"; }; \
 	done; \
-	wait $$top || echo $(SIGNOFF_TOP) >> $(SIGNOFF_FAILED); \
+	{ wait $$top && grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(SIGNOFF_TOP).log; } || echo $(SIGNOFF_TOP) >> $(SIGNOFF_FAILED); \
 	cat $(BUILD)/signoff/$(SIGNOFF_TOP).log
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: some parts failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; \
 	else echo "signoff: every part of release $(RELEASE) passed"; fi
