@@ -163,8 +163,9 @@ every check but ``record``, since it was started without ``--record`` and
    drc: 0 violations; 0 wires, vias or pins missing from the GDS; 0 cells differ
 
 A second whole run with ``--record`` was started on the same files to write its row in
-``runs/signoff.csv``; its result is given below if it ended before this record was
-committed.
+``runs/signoff.csv``. When this record was committed it had passed 26 checks (``gatesim``
+and ``mutants`` among them) and was simulating the power workload; it was not waited for,
+so the partition ECO has no recorded row yet.
 
 Before and after at the partition, against 1.0's run 026:
 

@@ -12,7 +12,7 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.2 is built and checked, and not yet signed off (figures from commit `5bd35fa` and the working build, runs/029).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. The partition ECO's whole sign-off run passed every check but `record` (it was started without `--record`); a second run with `--record` was under way when these figures were taken. The top of 1.2 has not had a whole sign-off run, and its `frozen` check and the goals on it stay open as `tool:` rows in `signoff/pending`, since the sign-off refuses to compare a layout with itself. `make signoff` from a clean checkout of 1.2 has not been run. Release 1.1 (commit `44b2c05`, runs/028) is signed off at both levels and stays the signed-off release.
+**Status: release 1.2 is built and checked, and not yet signed off (figures from commit `5bd35fa` and the working build, runs/029).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. The partition ECO's whole sign-off run passed every check but `record` (it was started without `--record`); a second run with `--record` had passed 26 checks and was not waited for. The top of 1.2 has not had a whole sign-off run, and its `frozen` check and the goals on it stay open as `tool:` rows in `signoff/pending`, since the sign-off refuses to compare a layout with itself. `make signoff` from a clean checkout of 1.2 has not been run. Release 1.1 (commit `44b2c05`, runs/028) is signed off at both levels and stays the signed-off release.
 
 ## Release 1.2
 
