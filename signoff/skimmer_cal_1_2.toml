@@ -18,11 +18,10 @@ gds = "build/chain_group_eco/final/chain_group_eco.gds"
 lib = { slow = "build/chain_group_eco/views/chain_group_SS.lib", typical = "build/chain_group_eco/views/chain_group_TT.lib", fast = "build/chain_group_eco/views/chain_group_FF.lib" }
 report = "build/signoff/chain_group-eco/report.json"
 
-# The top's bench under the wrapper that forces a partition fault, for the FAULT interrupt
-[[extra_bench]]
-top = "skimmer_cal_fault_tb"
-files = ["build/release_1_2/src/tb/skimmer_cal_fault_tb.sv"]
-plusargs = ["+test=fault_irq +seed=16 +load_pclk_ns=1", "+test=fault_irq_race +seed=17 +load_pclk_ns=1"]
+# The forced-fault wrapper stays in the project's own regression (make sim-regression-1.2):
+# it forces signals inside the design, which a sign-off bench must not do, and the sign-off
+# builds an extra bench again for coverage and on the flattened netlist of each mutant,
+# where those signals do not exist.
 
 # Release 1.1's routed top is kept whole: no cell or wire of the top changes. The sign-off
 # refuses to compare a layout with itself, so frozen and the goals below stay open in
