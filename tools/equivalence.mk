@@ -42,7 +42,8 @@ equivalence_chain_group_eco_BOXES :=
 # The partition's proof of its synthesized netlist took 41 to 55 s in some runs and found no
 # answer in 1,800 s in others, so it gets shorter runs, tried again while they end with no
 # answer. The 1.2 partition's proofs, of the synthesized and the routed netlist, run the same way.
-equivalence_chain_group_RUN := --budget 300 --attempts 4
+# Four runs in a row ended with no answer once while the machine was loaded, so up to eight are made.
+equivalence_chain_group_RUN := --budget 300 --attempts 8
 equivalence_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
 equivalence_routed_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
 
