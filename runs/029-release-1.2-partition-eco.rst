@@ -147,25 +147,22 @@ Sign-off
 The partition's configuration (``signoff/chain_group_eco.toml``, name ``chain_group-eco``)
 includes the locked partition limits unchanged, with a ``[frozen]`` table against 1.0's
 routed partition that lists the 176 swept gates under ``except``, and the partition bench
-with ``idle_errors`` as its extra bench. Its first whole run, in the working build, passed
-every check but ``record``, since it was started without ``--record`` and
-``runs/signoff.csv`` had no row for it:
+with ``idle_errors`` as its extra bench. Its recorded run, in the release run below (a
+clean clone of ``3a81e95``), gave SIGNOFF PASS with the same figures as a first run in the
+working build, which had been started without ``--record`` and failed only ``record``:
 
 .. code-block:: text
 
-   SIGNOFF FAIL chain_group-eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS chain_group-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    figures: synth_cells=42076 die_area_um2=17530 cell_area_um2=8474.3 power_mw=54.826
      setup_slack_ns=0.009536 hold_slack_ns=0.002358 timed_endpoints=46744
-   frozen: ports, pins, outline, placement, clock_tree 0 changes; 0 except names unmatched
+   PASS  frozen       6 of 6 items passed, 445 s
+           note: placement: frozen.except allows 176 changes
    goals: cells_added 245 (at most 346), cells_removed 176 (at most 207), cells_moved 0 (at most 0),
      nets_rerouted 1060 (at most 4152)
    ir: VDD 0.51314 %, VSS 0.49757 % (at most 0.75)
    drc: 0 violations; 0 wires, vias or pins missing from the GDS; 0 cells differ
-
-A second whole run with ``--record`` was started on the same files to write its row in
-``runs/signoff.csv``. When this record was committed it had passed 26 checks (``gatesim``
-and ``mutants`` among them) and was simulating the power workload; it was not waited for,
-so the partition ECO has no recorded row yet.
+   mutants: 100% of the draw, 95% of the control draw (survivor 98, below)
 
 Before and after at the partition, against 1.0's run 026:
 
@@ -215,35 +212,137 @@ Before and after at the partition, against 1.0's run 026:
 The top of release 1.2 (``signoff/skimmer_cal_1_2.toml``, name ``skimmer_cal-1.2``) keeps
 everything of 1.1's ECO top under ``[frozen]``, with goals of 0 cells added, removed and
 moved and 0 nets routed again, set before any run. It names the 1.2 partition's LEF, GDS,
-views and report, and runs the forced-fault wrapper with ``fault_irq`` and
-``fault_irq_race`` as an extra bench, so that the FAULT interrupt is tested inside the
-sign-off. Its whole run was not made. A run of ``frozen``, ``goals``, ``placement``, ``macros``,
-``design`` and ``bench`` passed the other four, with the fault wrapper's two runs passing
-inside the sign-off bench, and refused ``frozen``:
+views and report. Its recorded run (release run below, commit ``790efa3``) passed every
+check but those two:
 
 .. code-block:: text
 
-   ERROR frozen       0 of 1 items passed, 18 s
-           error run: frozen.start is the final layout itself
-   ERROR goals        4 of 8 items passed, 0 s
+   OPEN  frozen       0 of 1 items passed, 41 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 2325 s
+   PASS  ir           2 of 2 items passed, 2025 s
+   PASS  drc          3 of 3 items passed, 3791 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        4 of 8 items passed, 0 s
            error cells_added: this run measured no figure cells_added; ...
-   PASS  bench        10 of 10 items passed, 129 s
+   figures: synth_cells=19239 cell_area_um2=6195.8 power_mw=481.94 setup_slack_ns=0.013926
+     hold_slack_ns=0.000622 timed_endpoints=42984
+   SIGNOFF OPEN skimmer_cal-1.2 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
 
-The top's DEF is 1.1's byte for byte, which is what release 1.2 is, so the sign-off has
-nothing to compare. ``frozen`` and the four goals on its figures are listed in
-``signoff/pending`` as ``tool:`` rows, and ``make check-top-unchanged-1.2`` stands in: the
-DEF, netlist, SPEF and SDC equal 1.1's byte for byte, and 372 of the GDS's 373 cells (all
-but ``chain_group``) hold 1.1's merged geometry and texts. The same comparison of 1.0's top
-GDS with 1.1's reports the top cell as different, as it must. Comparing shape lists first
-reported 341 standard cells as different: the flow's stream of the top draws each cell's
-shapes twice where the partition's GDS brings its own copy of the cell, while the merge of
-1.2 draws them once. The geometry is the same, so the check compares it merged. With these
-rows the top of 1.2 can reach SIGNOFF OPEN at best.
+``levels`` read the partition's recorded run of the same clone (PASS). The top's DEF is
+1.1's byte for byte, which is what release 1.2 is, so the sign-off has nothing to compare
+and refuses. It was tried again on sign-off 1.6d with the same result, and with 1.1's
+database (``.odb``) as start in place of its DEF, which the sign-off's layout reader
+cannot open (schema revision 0.139 against 0.129). ``frozen`` and the four goals on its
+figures are listed in ``signoff/pending`` as ``tool:`` rows, and ``make
+check-top-unchanged-1.2`` stands in: the DEF, netlist, SPEF and SDC equal 1.1's byte for
+byte, and 372 of the GDS's 373 cells (all but ``chain_group``) hold 1.1's merged geometry
+and texts. The same comparison of 1.0's top GDS with 1.1's reports the top cell as
+different, as it must. Comparing shape lists first reported 341 standard cells as
+different: the flow's stream of the top draws each cell's shapes twice where the
+partition's GDS brings its own copy of the cell, while the merge of 1.2 draws them once.
+The geometry is the same, so the check compares it merged.
+
+The forced-fault wrapper (``fault_irq``, ``fault_irq_race``) is not part of the top's
+sign-off bench. It was listed as an extra bench until the first whole run, where
+``coverage`` could not build it (the wrapper names the bench by module, and the sign-off
+compiles an extra bench from its own files) and ``mutants`` could not either: the wrapper
+forces signals inside the design, and each mutant is a flattened netlist where those names
+do not exist. A sign-off bench must not reach inside the design, so the FAULT interrupt
+stays tested by the project's regression (``make sim-regression-1.2``), as in 1.1. An
+earlier ``--only`` run had passed ``bench`` with the wrapper listed; that check runs the
+design's own bench alone, so the wrapper's runs had not been run inside the sign-off.
+
+Before and after at the top, against 1.1's run 028:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 028)
+     - 1.2
+   * - cells added / removed / moved, nets routed again
+     - 157 / 62 / 0, 647 (against 1.0)
+     - none: DEF, netlist, SPEF and SDC equal 1.1's (``check-top-unchanged-1.2``)
+   * - setup, sign-off, SS func
+     - +13.9 ps
+     - +13.9 ps
+   * - hold, sign-off, worst (shift, FF)
+     - +0.62 ps
+     - +0.62 ps
+   * - hold, sign-off, func SS / TT / FF
+     - not in run 028's record
+     - +28.6 / +16.2 / +7.9 ps
+   * - flat setup SS / flat hold shift FF
+     - +6.6 / +3.2 ps
+     - +6.59 / +3.17 ps
+   * - static drop, VDD / VSS (est.)
+     - 2.20% / 2.17%
+     - 2.20% / 2.17% (15.4 mV at u_group2, 15.2 mV at a feedback SRAM)
+   * - router DRC / kit deck
+     - 0 / pass (484 windows)
+     - 0 / pass (484 windows)
+   * - power on the workload (est.)
+     - 481.9 mW
+     - 481.9 mW (each partition at its own run's 54.83 mW)
+   * - mutants, all / control draw
+     - 26 of 30 / 15 of 20
+     - 26 of 30 / 15 of 20, the same nine survivors
+   * - coverage, lines / branches
+     - 99.0% / 96.6%
+     - 99.0% / 96.6%
+
+Release run
+===========
+
+``make signoff`` (release 1.2, the default) ran in a clean clone of commit ``3a81e95`` with
+an empty build folder, the locked limits present and an empty home, at the pinned 8 layout
+threads. It rebuilt both levels of 1.0, 1.1's top ECO and 1.2's partition ECO with its
+views and the 1.2 top, and every file equals the working build's (DEFs of both levels and
+both ECOs, the ECO netlist, SPEF, LEF and FF view, by checksum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended (UTC, 2026-12-24)
+   * - start
+     - 17:31:08
+   * - 1.0 partition routed and its views
+     - 17:40
+   * - 1.0 top routed, 1.1's ECO written
+     - 17:54
+   * - 1.2 partition ECO, its views and the 1.2 top
+     - 18:06
+   * - partition's sign-off run: SIGNOFF PASS ``chain_group-eco``, 29 checks, recorded
+     - 19:09:52
+   * - top's sign-off run: stopped by the kernel's out-of-memory killer after 12 checks
+     - about 19:29
+   * - own checks, beside the top's run: 15 of 16 passed
+     - 19:48
+   * - end of ``make signoff`` (exit 2)
+     - 19:48:46
+
+A continuous-integration trial had been started beside it at 19:05, and with both running
+the kernel ended the top's sign-off process (11 GB) when the trial's layout steps needed
+memory. The own check ``equivalence-routed-chain_group_eco`` failed in the same hour: the
+proof of the synthesized 1.2 partition against its RTL ended four runs of 300 s with no
+answer (32 undecided points in one adder cone). Both were run again in the same clone with
+the machine to themselves:
+
+- the top's sign-off run with ``--record`` at commit ``790efa3`` (the wrapper taken out of
+  its bench, above), 20:07:55 to 21:11:20: SIGNOFF OPEN, 28 passed, open only on the two
+  ``tool:`` rows;
+- ``make equivalence-routed-chain_group_eco``, 20:27 to 20:40: the first proof passed on its
+  third run (150 s), the routed netlist's in 10 s. The same proof in the trial's clone passed
+  on its second run (31 s). Since the check now allows up to eight runs (``4973255``).
 
 Own checks
 ==========
 
-Each was run once in the working build on the files of the sign-off runs:
+Each was run once in the working build on the files of the sign-off runs, and again in the
+release run, where all passed but the equivalence check, which passed when run again
+(above):
 
 .. list-table::
    :header-rows: 1
@@ -326,14 +425,20 @@ What failed on the way
 - The partition's floorplan check on the ECO's routed DEF failed its utilization target
   (65.8% against 62% +- 3), which is the placed database's: 1.0's routed partition reads
   65.7% by the same check. The ECO is held to 65.7% within half a point instead.
-- The first sign-off runs were started without ``--record``, so the partition ECO's figures
-  are in this record and its report, not in ``runs/signoff.csv``.
+- The first sign-off runs were started without ``--record``, so their figures are in this
+  record only; the release run's recorded rows are in ``runs/signoff.csv``.
+- The top's sign-off run in the release run was ended by the kernel's out-of-memory killer,
+  with a continuous-integration trial beside it, and the wrapper listed as an extra bench
+  failed ``coverage`` there (*Sign-off*). Both were answered by a second run alone.
 
 Not run or not judged
 =====================
 
-- ``make signoff`` from a clean checkout of release 1.2 was not run in this session; both
-  sign-off runs above ran in the working build.
+- The top's ``frozen`` check and its four goals (``tool:`` rows), so the top is SIGNOFF OPEN
+  and ``make signoff`` exits 2 by design; ``check-top-unchanged-1.2`` stands in.
+- ``make signoff`` has not passed in one piece: its top run and one own check were run again
+  after the first attempt (above). No single run of it can pass while the ``tool:`` rows stand.
+- The FAULT interrupt is tested by the project's regression only, not inside the sign-off.
 - The comparison rebuilds the 144 error-queue multiplexers instead of moving their select to
   the new enable, which a hand ECO would do with one gate. The ECO is larger than the change
   needs (245 cells added), though within its goals.

@@ -308,13 +308,15 @@ therefore an estimate.
      - ``028-release-1.1-eco.rst``
    * - 029
      - partition
-     - release 1.2: functional ECO on 1.0's routed partition; partition whole run passes every
-       check but ``record``; the top's ``frozen`` refused on a layout equal to its start
+     - release 1.2: functional ECO on 1.0's routed partition, ``make signoff`` from a clean
+       checkout; partition SIGNOFF PASS, top SIGNOFF OPEN on its ``frozen`` check and goals,
+       which the sign-off refuses on a layout equal to its start (top as 1.1's: +13.9 ps,
+       +0.6 ps)
      - +9.54 ps (flat +6.44 ps)
      - 0
      - +2.36 ps
      - 0
-     - 0; drc passes
+     - 0; drc passes (1,207 s)
      - 8,474.3 um2 of cells; 245 cells added, 176 removed, 0 moved; 54.8 mW (estimate)
      - ``029-release-1.2-partition-eco.rst``
 

@@ -14,6 +14,21 @@ chain_group,setup_slack_ns,0.009582
 chain_group,synth_cells,41433
 chain_group,timed_endpoints,46744
 chain_group,wire_length_um,446688
+chain_group-eco,bench_lanes,2
+chain_group-eco,bench_pass_cycles,20480
+chain_group-eco,cell_area_um2,8474.28
+chain_group-eco,core_area_um2,16960.6
+chain_group-eco,die_area_um2,17529.8
+chain_group-eco,excepted_endpoints,552
+chain_group-eco,exceptions,6
+chain_group-eco,hold_slack_ns,0.002358
+chain_group-eco,max_delays_ns,0.7407
+chain_group-eco,period_ns,0.7407
+chain_group-eco,power_mw,54.8263
+chain_group-eco,setup_slack_ns,0.009536
+chain_group-eco,synth_cells,42076
+chain_group-eco,timed_endpoints,46744
+chain_group-eco,wire_length_um,450078
 skimmer_cal,bench_lanes,2
 skimmer_cal,bench_pass_cycles,20480
 skimmer_cal,cell_area_um2,6186
@@ -30,6 +45,22 @@ skimmer_cal,setup_slack_ns,0.014638
 skimmer_cal,synth_cells,19176
 skimmer_cal,timed_endpoints,42976
 skimmer_cal,wire_length_um,1.97297e+06
+skimmer_cal-1.2,bench_lanes,2
+skimmer_cal-1.2,bench_pass_cycles,20480
+skimmer_cal-1.2,cell_area_um2,6195.81
+skimmer_cal-1.2,core_area_um2,76136
+skimmer_cal-1.2,die_area_um2,236040
+skimmer_cal-1.2,excepted_endpoints,1046
+skimmer_cal-1.2,exceptions,29
+skimmer_cal-1.2,hold_slack_ns,0.000622
+skimmer_cal-1.2,max_delays_ns,32.7752
+skimmer_cal-1.2,pass_work,40960
+skimmer_cal-1.2,period_ns,0.7407
+skimmer_cal-1.2,power_mw,481.938
+skimmer_cal-1.2,setup_slack_ns,0.013926
+skimmer_cal-1.2,synth_cells,19239
+skimmer_cal-1.2,timed_endpoints,42984
+skimmer_cal-1.2,wire_length_um,1.97428e+06
 skimmer_cal-eco,bench_lanes,2
 skimmer_cal-eco,bench_pass_cycles,20480
 skimmer_cal-eco,cell_area_um2,6195.81

@@ -12,7 +12,7 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.2 is built and checked, and not yet signed off (figures from commit `5bd35fa` and the working build, runs/029).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. The partition ECO's whole sign-off run passed every check but `record` (it was started without `--record`); a second run with `--record` had passed 26 checks and was not waited for. The top of 1.2 has not had a whole sign-off run, and its `frozen` check and the goals on it stay open as `tool:` rows in `signoff/pending`, since the sign-off refuses to compare a layout with itself. `make signoff` from a clean checkout of 1.2 has not been run. Release 1.1 (commit `44b2c05`, runs/028) is signed off at both levels and stays the signed-off release.
+**Status: release 1.2 is built and checked; its partition is signed off and its top is SIGNOFF OPEN on two `tool:` rows only (figures from the release run of commits `3a81e95` and `790efa3`, runs/029).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. `make signoff` from a clean checkout gave SIGNOFF PASS for the partition ECO (`chain_group-eco`, 29 checks, recorded). The top (`skimmer_cal-1.2`) passed 28 checks in a second run alone, after the first was ended by the kernel's out-of-memory killer, and stays open on `frozen` and the goals on it: the sign-off refuses to compare the top with 1.1's, whose DEF it is byte for byte, so they stand as `tool:` rows in `signoff/pending`, and `check-top-unchanged-1.2` stands in. Release 1.1 (commit `44b2c05`, runs/028) is signed off at both levels and stays the signed-off release.
 
 ## Release 1.2
 
@@ -39,8 +39,10 @@ default, as well as 1.0 and 1.1.
 
 | target | limit | 1.0 (runs/026) | 1.2 (runs/029) | source |
 |---|---|---|---|---|
-| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 passed, `record` failed (run without `--record`); second run pending | sign-off whole run, `chain_group-eco` |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (1.1: `skimmer_cal-eco`) | not run whole; `frozen` and `goals` open (`tool:`) | sign-off `--only` run |
+| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, recorded | `make signoff`, `chain_group-eco` |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (1.1: `skimmer_cal-eco`) | SIGNOFF OPEN, 28 passed; `frozen` and `goals` open (`tool:`) | sign-off whole run, `skimmer_cal-1.2`, recorded |
+| top setup / hold, sign-off | slack >= 0 | +14.6 / +0.58 ps (1.1: +13.9 / +0.62 ps) | +13.9 / +0.62 ps | sign-off `slack` |
+| top static drop, VDD / VSS (est.) | 2.25% | 2.20% / 2.17% | 2.20% / 2.17% | sign-off `ir` |
 | partition cells added / removed / moved | goals 346 / 207 / 0 | | 245 / 176 / 0 (0 resized) | sign-off `frozen`, `goals` |
 | partition nets routed again | goal 4,152 | | 1,060 | sign-off `frozen` |
 | partition setup / hold, sign-off | slack >= 0 | +9.58 / +2.50 ps | +9.54 / +2.36 ps | sign-off `slack` |
@@ -59,8 +61,13 @@ default, as well as 1.0 and 1.1.
 | equivalence | proved | | patched RTL = synthesized partition = ECO netlist | `equivalence-routed-chain_group_eco` |
 
 Open in 1.2:
-- The partition's whole run with `--record`, the top's whole run and `make signoff` from a
-  clean checkout have not completed.
+- `make signoff` has not passed in one piece: in its run the top's sign-off was ended by the
+  kernel's out-of-memory killer (a CI trial ran beside it) and one proof ended with no answer;
+  both passed when run again alone in the same clone. With the two `tool:` rows below, no run
+  of it can pass, since the top stays SIGNOFF OPEN.
+- The forced-fault wrapper forces signals inside the design, which a sign-off bench must not
+  do, so the FAULT interrupt is tested by `make sim-regression-1.2` and not inside the
+  sign-off.
 - The sign-off refuses the top's `[frozen]` comparison against 1.1's top, whose DEF it is
   ("frozen.start is the final layout itself"), so `frozen` and its goals stay as `tool:` rows in
   `signoff/pending` and the top can reach SIGNOFF OPEN at best; `check-top-unchanged-1.2`
@@ -232,10 +239,10 @@ on the abstract, typical-only SRAM models are estimates, marked (est.).
 ## What is closed and what is open
 
 Closed, each by the release run (runs/026) unless a run is named:
-- Release 1.2 (runs/029), built and checked but not signed off: the partition's functional
-  ECO with its views, every own check of both 1.2 layouts, the 1.2 regression with
-  `idle_errors` passing, and the partition's whole sign-off run passing every check but
-  `record`.
+- Release 1.2 (runs/029), not signed off at the top: the partition's functional ECO with its
+  views, SIGNOFF PASS for the partition from `make signoff` in a clean checkout, the top's
+  whole run passing 28 checks and open on two `tool:` rows, every own check of both 1.2
+  layouts, and the 1.2 regression with `idle_errors` passing.
 - Release 1.1 (runs/028): the fault interrupt, the new ID and the two top-level fixes, as a
   functional ECO on 1.0's routed top, signed off by its own configuration with a `[frozen]`
   table against 1.0 (runs/028): `make signoff` from a clean checkout, SIGNOFF PASS at the partition and the ECO top, every own check of the ECO layout passing.
@@ -256,15 +263,16 @@ Closed, each by the release run (runs/026) unless a run is named:
   routed slack and router DRC, and the equivalence of every netlist with the RTL.
 - The specification, interface, integration guide and design review (`doc/`), the reference
   model (`model/`), the RTL of both levels and the self-checking testbench.
-- `make check` (continuous integration): 60 steps, all passing on a clean clone of commit `bedbad8` with an empty home directory in 2,837 s, beside a sign-off run; release 1.2 added its sources, the partition's ECO and views, the LEF comparison, the 1.2 regression, reset checks, gate runs, guard mutant, scan shift and the ECO netlist's proof. Before it, 46 steps passed on a clean clone of commit `4fec459` in 3,856 s, the machine to itself. Release 1.1 adds its ECO stage and the
+- `make check` (continuous integration): 60 steps, all passing on a clean clone of commit `3a81e95` with an empty home directory in 4,261 s, beside the release run (and in 3,113 s on `a023c9d`); release 1.2 added its sources, the partition's ECO and views, the LEF comparison, the 1.2 regression, reset checks, gate runs, guard mutant, scan shift and the ECO netlist's proof. Before it, 46 steps passed on a clean clone of commit `4fec459` in 3,856 s, the machine to itself. Release 1.1 adds its ECO stage and the
   checks of its layout, the regression and reset check on the patched sources, and the
   patched top's proofs, which took CI from 1,318 s (1.0.1, commit `fd641dc`) to 3,856 s, over
   the specification's aim of 30 minutes. Its steps run side by side (function checks beside
   the partition's flow, the partition's checks beside the top's flow, the ECO after the top)
   at 8 layout threads, and the partition's four proofs run last: one of them, about a minute
   alone, ran out of its budget in CI trials (runs/028). Since commit `d17620c` that proof runs
-300 s at a time, up to four runs while a run ends with no answer; it passed on its first run
-in the working tree, and no whole CI trial of that commit was run.
+300 s at a time while a run ends with no answer, up to four runs and since `4973255` up to
+eight, after the 1.2 partition's proof ended four runs with no answer on a loaded machine
+(runs/029); the CI trial of `3a81e95` passed it on its second run.
 - `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
