@@ -445,4 +445,8 @@ Not run or not judged
 - The partition views serve both modes, one view a corner, as 1.0's do.
 - The goals were set after the ECO stage had run, from the patch's figures and 1.1's rule
   for repairs (see *The cone comparison*).
+- The own proof of the synthesized 1.2 partition against its RTL leaves 32 points of one
+  adder cone undecided in most runs of 300 s (2 of about 14 runs found it, in 31 s and
+  150 s; a CI trial of ``4cb578f`` on an idle machine ended its first five runs with no
+  answer), so the CI step can fail by chance even with eight runs.
 - Figures that rest on the SRAM models (IR, power, SRAM paths) are estimates, as in 1.0.
