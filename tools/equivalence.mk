@@ -43,8 +43,10 @@ equivalence_chain_group_eco_BOXES :=
 # answer in 1,800 s in others, so it gets shorter runs, tried again while they end with no
 # answer. The 1.2 partition's proofs, of the synthesized and the routed netlist, run the same way.
 # Four runs in a row ended with no answer once while the machine was loaded, so up to eight are made.
+# The 1.2 partition's proof of its synthesized netlist ended with a proof in 3 of 21 runs (23 to
+# 150 s) and never after that, so it gets many short runs instead.
 equivalence_chain_group_RUN := --budget 300 --attempts 8
-equivalence_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
+equivalence_chain_group_eco_RUN := --budget 90 --attempts 30
 equivalence_routed_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
 
 # $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
