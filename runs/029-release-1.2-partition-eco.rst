@@ -447,6 +447,6 @@ Not run or not judged
   for repairs (see *The cone comparison*).
 - The own proof of the synthesized 1.2 partition against its RTL leaves 32 points of one
   adder cone undecided in most runs of 300 s (2 of about 14 runs found it, in 31 s and
-  150 s; a CI trial of ``4cb578f`` on an idle machine ended its first five runs with no
-  answer), so the CI step can fail by chance even with eight runs.
+  150 s; a CI trial of ``4cb578f`` on an idle machine passed it only on its eighth run), so
+  the CI step can fail by chance; since ``b16cc43`` it gets up to 30 runs of 90 s.
 - Figures that rest on the SRAM models (IR, power, SRAM paths) are estimates, as in 1.0.

@@ -67,8 +67,8 @@ Open in 1.2:
   of it can pass, since the top stays SIGNOFF OPEN.
 - The proof of the synthesized 1.2 partition against its RTL leaves 32 points of one adder
   cone undecided in most 300 s runs: 2 of about 14 runs found the proof (31 s and 150 s), and
-  a CI trial of `4cb578f` on an idle machine ended its first five runs with no answer. CI
-  allows eight runs, so the step can fail by chance. The sign-off's own `equiv` and `rtl`
+  a CI trial of `4cb578f` on an idle machine (60 of 60 in 5,054 s) passed it only on its
+  eighth run. Since `b16cc43` it gets up to 30 runs of 90 s, and can still fail by chance. The sign-off's own `equiv` and `rtl`
   checks of the partition pass.
 - The forced-fault wrapper forces signals inside the design, which a sign-off bench must not
   do, so the FAULT interrupt is tested by `make sim-regression-1.2` and not inside the
