@@ -1,7 +1,9 @@
 # Release 1.2: release 1.1's ECO top, unchanged, on the partition's functional ECO
 # (flow/chain_group_eco). The design names the sources that make copies from rtl/ and tb/
-# with both of eco/'s patches.
-include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml"]
+# with both of eco/'s patches. The top is 1.1's, so it is held against 1.0's routed top with
+# 1.1's exceptions and targets (skimmer_cal_eco_frozen.toml).
+include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml",
+  "signoff/skimmer_cal_eco_frozen.toml"]
 name = "skimmer_cal-1.2"
 design = "designs/skimmer_cal_1_2.json"
 
@@ -22,28 +24,3 @@ report = "build/signoff/chain_group-eco/report.json"
 # it forces signals inside the design, which a sign-off bench must not do, and the sign-off
 # builds an extra bench again for coverage and on the flattened netlist of each mutant,
 # where those signals do not exist.
-
-# Release 1.1's routed top is kept whole: no cell or wire of the top changes. The sign-off
-# refuses to compare a layout with itself, so frozen and the goals below stay open in
-# signoff/pending, and make check-top-unchanged-1.2 stands in.
-[frozen]
-start = "build/skimmer_cal_eco/final/skimmer_cal_eco.def"
-keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-reason = "release 1.2 changes the partition alone, so the top is release 1.1's"
-
-# Targets, set before any run: nothing of the top is added, removed, moved or routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0

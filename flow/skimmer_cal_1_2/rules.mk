@@ -72,8 +72,9 @@ check-floorplan-skimmer_cal_1_2:
 
 # The top of 1.2 is 1.1's, but for the partition
 # The DEF, netlist, parasitics and constraints must equal 1.1's byte for byte, and every cell of
-# the GDS but chain_group must hold 1.1's geometry. The sign-off command refuses a [frozen]
-# comparison of a layout with itself, so this check stands in for it. Its fault compares 1.0's
+# the GDS but chain_group must hold 1.1's geometry. The sign-off's frozen check holds the top
+# against 1.0's routed top within 1.1's allowance, so a top that drifted from 1.1's inside that
+# allowance would still pass there; this check shows that it did not. Its fault compares 1.0's
 # top GDS with 1.1's, which differ in the ECO's cells, and must fail.
 .PHONY: check-top-unchanged-1.2 check-top-unchanged-1.2-fault
 check-top-unchanged-1.2:
