@@ -669,7 +669,12 @@ A command is taken in a cycle in which ``cmd_valid`` is high.
 +-----+----------+------------------------------------------------------------------+
 | 6   | ABORT    | Stops a capture or pass at once. The working taps keep their     |
 |     |          | current values and the error queue is emptied. A publish in      |
-|     |          | progress completes.                                              |
+|     |          | progress completes. Error words with ``err_valid`` high at the   |
+|     |          | edge that takes ABORT or at any of the next 10 edges are dropped |
+|     |          | and never count as an overflow. This holds also when a PASS is   |
+|     |          | taken in those edges, which starts a pass as usual. The first G  |
+|     |          | slot of that pass takes the first word that arrives after the 10 |
+|     |          | edges, normally its own ``e[0]``.                                |
 +-----+----------+------------------------------------------------------------------+
 | 7   |          | Reserved, does nothing.                                          |
 +-----+----------+------------------------------------------------------------------+
@@ -732,8 +737,8 @@ The top sends error words only during a pass, so the top's behaviour is not affe
 | ``SNAP_CTRL.HOLD = 1`` while a hold is active has no | 1.0         | The hold moves to the newest complete bank (run    |
 | effect.                                              |             | ``held_banks`` with ``+hold_twice``).              |
 +------------------------------------------------------+-------------+----------------------------------------------------+
-| The partition ignores ``err_valid`` while no pass    | 1.0 and 1.1 | It ignores error words only in the 9 cycles after  |
-| runs.                                                |             | an ABORT (run ``abort_errors``). Words sent later  |
-|                                                      |             | while idle enter its error queue, and the next     |
-|                                                      |             | pass uses them (run ``idle_errors``).              |
+| The partition ignores ``err_valid`` while no pass    | 1.0 and 1.1 | It ignores error words only just after an ABORT,   |
+| runs.                                                |             | as *Commands* gives (run ``abort_errors``). Words  |
+|                                                      |             | sent later while idle enter its error queue, and   |
+|                                                      |             | the next pass uses them (run ``idle_errors``).     |
 +------------------------------------------------------+-------------+----------------------------------------------------+
