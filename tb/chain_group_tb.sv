@@ -206,6 +206,9 @@ module chain_group_tb;
   logic [47:0] baseline_trace [256];
   bit errors_withheld = 1'b0;
   int extra_errors = 0;
+  bit extra_fixed = 1'b0;
+  logic [35:0] extra_word;
+  longint extra_last_edge = -1;
 
   // readback
   logic [6:0] readback_queue [$];
@@ -302,8 +305,9 @@ module chain_group_tb;
     err_data = error_pipe[3].data;
     if (!err_valid && extra_errors > 0) begin
       err_valid = 1'b1;
-      err_data = {$urandom, $urandom};
+      err_data = extra_fixed ? extra_word : 36'({$urandom, $urandom});
       extra_errors--;
+      extra_last_edge = core_cycle + 1;
     end
     for (int stage = 3; stage > 0; stage--)
       error_pipe[stage] = error_pipe[stage-1];
@@ -1132,6 +1136,158 @@ module chain_group_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // errors just after an ABORT, with a new pass started at once
+
+  // Words with err_valid high at the edge that takes ABORT and at the next 10 edges are
+  // dropped, also once a PASS in that time has started a pass.
+  localparam int DRAIN_EDGES = 10;
+  localparam int WINDOW_PSUMS = 32;
+  localparam int WINDOW_CASES = 16;
+
+  typedef enum {
+    WORDS_DROPPED,
+    WORDS_TAKEN,
+    WORDS_REFERENCE
+  } window_outcome_t;
+
+  logic [47:0] reference_trace [256];
+
+  // Count the partial sums in [first, last] that differ from the baseline or the reference.
+  function automatic int trace_differences(int first, int last, bit against_reference);
+    int count = 0;
+    for (int sample = first; sample <= last; sample++)
+      if (psum_trace[sample] !== (against_reference ? reference_trace[sample] : baseline_trace[sample]))
+        count++;
+    return count;
+  endfunction
+
+  // Each case cuts a pass after its fourth partial sum, while the error queue holds words,
+  // sends PASS a few edges after the ABORT edge and error words at given edges after it, and
+  // keeps the first two blocks of the new pass. A word taken into the queue would be used at
+  // the first G slot in place of the pass's own e[0], so the partial sums of the second block
+  // would change. The reference sends the same word at edge 30, after the window and ahead of
+  // the pass's own errors, so a word taken at edge 11 must give exactly the reference.
+  task automatic test_abort_pass_errors();
+    int pass_offset [WINDOW_CASES];
+    int word_edge [WINDOW_CASES];
+    int word_count [WINDOW_CASES];
+    window_outcome_t outcome [WINDOW_CASES];
+    longint start;
+    longint abort_edge;
+    longint taken;
+    longint psums;
+
+    // cases: PASS edge, first word edge and word count, all after the ABORT edge
+    pass_offset[0] = 1;
+    word_edge[0] = 30;
+    word_count[0] = 1;
+    outcome[0] = WORDS_REFERENCE;
+    for (int edge_index = 0; edge_index <= DRAIN_EDGES; edge_index++) begin
+      pass_offset[edge_index + 1] = 1;
+      word_edge[edge_index + 1] = edge_index;
+      word_count[edge_index + 1] = 1;
+      outcome[edge_index + 1] = WORDS_DROPPED;
+    end
+    pass_offset[12] = 1;
+    word_edge[12] = 0;
+    word_count[12] = DRAIN_EDGES + 1;
+    outcome[12] = WORDS_DROPPED;
+    pass_offset[13] = DRAIN_EDGES;
+    word_edge[13] = DRAIN_EDGES;
+    word_count[13] = 1;
+    outcome[13] = WORDS_DROPPED;
+    pass_offset[14] = 1;
+    word_edge[14] = DRAIN_EDGES + 1;
+    word_count[14] = 1;
+    outcome[14] = WORDS_TAKEN;
+    pass_offset[15] = DRAIN_EDGES;
+    word_edge[15] = DRAIN_EDGES + 1;
+    word_count[15] = 1;
+    outcome[15] = WORDS_TAKEN;
+
+    setup();
+    extra_fixed = 1'b1;
+    extra_word = {18'(signed'($urandom_range(0, 1 << 16)) - (1 << 15)), 18'(signed'($urandom_range(0, 1 << 16)) - (1 << 15))};
+
+    note($sformatf("baseline: the first %0d partial sums of a pass started while idle", WINDOW_PSUMS));
+    psums = psum_total;
+    post(CMD_PASS, 6'd0, pass_word(1));
+    flush(start);
+    wait (psum_total >= psums + WINDOW_PSUMS);
+    send(CMD_ABORT, 6'd0, 48'd0);
+    expect_idle(40, "after the ABORT of the baseline");
+    baseline_trace = psum_trace;
+
+    for (int index = 0; index < WINDOW_CASES; index++) begin
+      string what;
+      int block_0_changes;
+      int block_1_changes;
+      int reference_changes;
+
+      if (word_count[index] == 1)
+        what = $sformatf("PASS at edge %0d, error word at edge %0d", pass_offset[index], word_edge[index]);
+      else
+        what = $sformatf("PASS at edge %0d, error words at edges %0d to %0d", pass_offset[index], word_edge[index],
+                         word_edge[index] + word_count[index] - 1);
+
+      // cut a pass with words in the queue
+      load_taps(START);
+      psums = psum_total;
+      post(CMD_PASS, 6'd0, pass_word(1));
+      flush(start);
+      wait (psum_total >= psums + 4);
+      abort_edge = last_psum_cycle + 24;
+      post(CMD_ABORT, 6'd0, 48'd0, abort_edge);
+      post(CMD_PASS, 6'd0, pass_word(1), abort_edge + pass_offset[index]);
+      psums = psum_total;
+
+      // an error word reaches the pin two negative edges after it is requested
+      wait_until(abort_edge + word_edge[index] - 2);
+      extra_errors = word_count[index];
+      flush(taken);
+      wait (psum_total >= psums + WINDOW_PSUMS || observed_cycle > abort_edge + 3 * BLOCK_CYCLES);
+      if (psum_total - psums < WINDOW_PSUMS) begin
+        fail($sformatf("%s: %0d partial sums, expected %0d", what, psum_total - psums, WINDOW_PSUMS));
+        return;
+      end
+      send(CMD_ABORT, 6'd0, 48'd0);
+      if (extra_errors != 0 || extra_last_edge != abort_edge + word_edge[index] + word_count[index] - 1)
+        fail($sformatf("%s: bench error, the last word went at edge %0d after the ABORT edge", what,
+                       extra_last_edge - abort_edge));
+
+      // compare the two blocks of the new pass
+      block_0_changes = trace_differences(0, 15, 1'b0);
+      block_1_changes = trace_differences(16, WINDOW_PSUMS - 1, 1'b0);
+      case (outcome[index])
+        WORDS_REFERENCE: begin
+          reference_trace = psum_trace;
+          if (block_0_changes != 0 || block_1_changes == 0)
+            fail($sformatf("%s: %0d and %0d partial sums of blocks 0 and 1 differ from the baseline, expected 0 and some",
+                           what, block_0_changes, block_1_changes));
+          else
+            note($sformatf("%s: reference, %0d partial sums of block 1 differ from the baseline", what, block_1_changes));
+        end
+        WORDS_DROPPED: begin
+          if (block_0_changes + block_1_changes != 0)
+            fail($sformatf("%s: %0d of %0d partial sums differ from the baseline, expected the words dropped", what,
+                           block_0_changes + block_1_changes, WINDOW_PSUMS));
+          else
+            note($sformatf("%s: dropped, %0d partial sums as in the baseline", what, WINDOW_PSUMS));
+        end
+        WORDS_TAKEN: begin
+          reference_changes = trace_differences(0, WINDOW_PSUMS - 1, 1'b1);
+          if (block_1_changes == 0 || reference_changes != 0)
+            fail($sformatf("%s: %0d partial sums differ from the baseline and %0d from the reference, expected the word taken",
+                           what, block_1_changes, reference_changes));
+          else
+            note($sformatf("%s: taken, %0d partial sums as with the word at edge 30", what, WINDOW_PSUMS));
+        end
+      endcase
+    end
+    extra_fixed = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
   // status_fault
 
   // These faults are forced by breaking the error loop or the publish timing on purpose, and
@@ -1239,6 +1395,7 @@ module chain_group_tb;
       "abort_end": test_abort_end();
       "idle_errors": test_idle_errors();
       "abort_errors": test_abort_errors();
+      "abort_pass_errors": test_abort_pass_errors();
       "fault": test_fault();
       default: fail($sformatf("unknown test %s", name));
     endcase
