@@ -14,7 +14,7 @@ gds = "build/chain_group_eco/final/chain_group_eco.gds"
 top = "chain_group_tb"
 files = ["build/release_1_2/src/tb/chain_group_tb.sv"]
 plusargs = ["+test=guards +seed=1", "+test=abort +seed=2", "+test=abort_end +seed=3", "+test=abort_errors +seed=6", "+test=fault +seed=4",
-  "+test=idle_errors +seed=5"]
+  "+test=idle_errors +seed=5", "+test=abort_pass_errors +seed=7"]
 
 # What the ECO keeps from 1.0's routed partition
 # The change adds no register, so the clock tree is kept whole. The cells listed are the
