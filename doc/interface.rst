@@ -668,13 +668,14 @@ A command is taken in a cycle in which ``cmd_valid`` is high.
 |     |          | taken, into snapshot bank ``cmd_data[0]``.                       |
 +-----+----------+------------------------------------------------------------------+
 | 6   | ABORT    | Stops a capture or pass at once. The working taps keep their     |
-|     |          | current values and the error queue is emptied. A publish in      |
-|     |          | progress completes. Error words with ``err_valid`` high at the   |
-|     |          | edge that takes ABORT or at any of the next 10 edges are dropped |
-|     |          | and never count as an overflow. This holds also when a PASS is   |
+|     |          | current values. The error queue is emptied, with any word whose  |
+|     |          | ``err_valid`` is high at the edge that takes ABORT, and words    |
+|     |          | with ``err_valid`` high at any of the next 10 edges are dropped  |
+|     |          | without counting as an overflow. This holds also when a PASS is  |
 |     |          | taken in those edges, which starts a pass as usual. The first G  |
 |     |          | slot of that pass takes the first word that arrives after the 10 |
-|     |          | edges, normally its own ``e[0]``.                                |
+|     |          | edges, normally its own ``e[0]``. A publish in progress          |
+|     |          | completes.                                                       |
 +-----+----------+------------------------------------------------------------------+
 | 7   |          | Reserved, does nothing.                                          |
 +-----+----------+------------------------------------------------------------------+
