@@ -65,7 +65,11 @@ if {[llength $gates]} {
 puts "clock gates kept: [llength $gates]"
 
 # Synthesize
-synthesize -effort [setting SYNTH_EFFORT medium]
+# The inner stages go beside the netlist, for the equivalence check, which reads them as hints
+# to match the netlist's adders with the source. Writing them leaves the netlist unchanged.
+set stages [setting SYNTH_STAGES [file dirname $netlist]/stages]
+file delete -force $stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $stages
 
 # Report
 report_results > $reports/results.txt
