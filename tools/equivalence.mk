@@ -39,15 +39,14 @@ equivalence_chain_group_eco_SOURCES = $(chain_group_eco_SOURCES)
 equivalence_chain_group_eco_LIBS = $(equivalence_chain_group_LIBS)
 equivalence_chain_group_eco_BOXES :=
 
-# The partition's proof of its synthesized netlist took 41 to 55 s in some runs and found no
-# answer in 1,800 s in others, so it gets shorter runs, tried again while they end with no
-# answer. The 1.2 partition's proofs, of the synthesized and the routed netlist, run the same way.
-# Four runs in a row ended with no answer once while the machine was loaded, so up to eight are made.
-# The 1.2 partition's proof of its synthesized netlist ended with a proof in 3 of 21 runs (23 to
-# 150 s) and never after that, so it gets many short runs instead.
-equivalence_chain_group_RUN := --budget 300 --attempts 8
-equivalence_chain_group_eco_RUN := --budget 90 --attempts 30
-equivalence_routed_chain_group_eco_RUN := $(equivalence_chain_group_RUN)
+# Stages of synthesis as hints
+# Without hints the partition's proofs were decided in some runs and not in others. The 1.2
+# partition's left the 32 upper bits of g_lane[1]'s sum_imag adder open in most runs of 300 s,
+# and the 1.0 partition's took 41 to 55 s or found nothing in 1,800 s. The stages that synthesis
+# writes beside the netlist give the checker the matching that the netlist already carries, so
+# one run decides. Nothing in them is believed, and the altered copies still fail.
+equivalence_chain_group_HINTS = $(BUILD)/chain_group/synth/stages
+equivalence_chain_group_eco_HINTS = $(BUILD)/chain_group_eco/synth/stages
 
 # $(call equivalence_run,LEVEL,NETLIST,WORK,EXPECT)
 define equivalence_run
@@ -55,7 +54,8 @@ define equivalence_run
 	  --level $(1) --top $($(1)_TOP) --netlist $(2) --work $(3) --expect $(4) \
 	  --clocks '$(equivalence_$(1)_CLOCKS)' --boxes '$(equivalence_$(1)_BOXES)' \
 	  --libraries '$(equivalence_$(1)_LIBS)' --sources '$(equivalence_$(1)_SOURCES)' \
-	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) $(equivalence_$(1)_RUN)
+	  $(if $(equivalence_$(1)_HINTS),--hints $(equivalence_$(1)_HINTS)) \
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 endef
 
 # Check of one level, and of a copy with one gate swapped
@@ -117,7 +117,7 @@ define equivalence_routed_run
 	  $(if $(equivalence_routed_$(1)_BOXES_FILE),--boxes-file $(equivalence_routed_$(1)_BOXES_FILE)) \
 	  --clocks '$(equivalence_$(1)_CLOCKS)' --libraries '$(equivalence_$(1)_LIBS)' \
 	  --remove-ports scan_out --drop-cells '$(EQUIVALENCE_PHYSICAL_CELLS)' --constants scan_en=0 \
-	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) $(equivalence_routed_$(1)_RUN)
+	  --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET)
 endef
 
 # Check of one level's routed netlist, and of a copy with one gate swapped

@@ -6,8 +6,8 @@ set -o errexit -o nounset -o pipefail
 usage() {
   echo "usage: $0 --level NAME --top MODULE --netlist FILE --work DIR --clocks 'A B' --libraries 'L..'"
   echo "          (--sources 'S..' [--boxes 'M..'] | --golden-netlist FILE [--boxes-file FILE])"
-  echo "          [--remove-ports 'P..'] [--drop-cells 'C..'] [--constants 'NAME=0 ..']"
-  echo "          [--threads N] [--budget SECONDS] [--attempts N] [--expect pass|fail] [--label TEXT]"
+  echo "          [--remove-ports 'P..'] [--drop-cells 'C..'] [--constants 'NAME=0 ..'] [--hints DIR]"
+  echo "          [--threads N] [--budget SECONDS] [--expect pass|fail] [--label TEXT]"
   exit 4
 }
 
@@ -24,9 +24,9 @@ boxes_file=""
 remove_ports=""
 drop_cells=""
 constants=""
+hints=""
 threads=4
 budget=900
-attempts=1
 expect=pass
 label=""
 while [[ $# -gt 0 ]]; do
@@ -45,9 +45,9 @@ while [[ $# -gt 0 ]]; do
     --remove-ports) remove_ports=$2 ;;
     --drop-cells) drop_cells=$2 ;;
     --constants) constants=$2 ;;
+    --hints) hints=$2 ;;
     --threads) threads=$2 ;;
     --budget) budget=$2 ;;
-    --attempts) attempts=$2 ;;
     --expect) expect=$2 ;;
     --label) label=$2 ;;
     *) usage ;;
@@ -81,6 +81,10 @@ if [[ -n $golden_netlist ]]; then
 fi
 if [[ -n $boxes_file ]]; then
   boxes_file=$(realpath -e "$boxes_file") || fail "no box file $boxes_file"
+fi
+if [[ -n $hints ]]; then
+  [[ -f $hints/hints.lec ]] || fail "no hints in $hints, synthesize again"
+  hints=$(realpath -e "$hints")
 fi
 real_libraries=()
 for library in $libraries; do
@@ -155,6 +159,12 @@ fi
 echo "$label: netlist $netlist"
 copy_netlist "$netlist" "$work/inputs/netlist.v"
 
+# Copy the stages of synthesis
+if [[ -n $hints ]]; then
+  echo "$label: hints from $hints"
+  cp -r "$hints" "$work/inputs/hints"
+fi
+
 # Write the job
 quote_list() {
   local first=1
@@ -202,6 +212,9 @@ constant_map() {
     echo "constants: $(constant_map $constants)"
   fi
   echo "no_guess: true"
+  if [[ -n $hints ]]; then
+    echo "hints: ['inputs/hints']"
+  fi
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
   echo "report_json: reports/report.json"
@@ -209,23 +222,11 @@ constant_map() {
 } > "$work/job.yaml"
 
 # Run the check
-# A run that ends with no answer (exit 2) may be tried again, up to --attempts runs in all:
-# the checker's threads find some points quickly in one run and not at all in another. Only a
-# run that ends in a proof passes, and each run's log is kept.
-attempt=1
-while true; do
-  echo "$label: check running with $threads threads, at most $budget s, output in $work/reports/check.log (run $attempt of $attempts)"
-  start=$(date +%s)
-  status=0
-  (cd "$work" && "$checker" --config job.yaml) > "$work/reports/check.log" 2>&1 || status=$?
-  seconds=$(( $(date +%s) - start ))
-  cp -f "$work/reports/check.log" "$work/reports/check.run$attempt.log"
-  if [[ $expect != pass || $status != 2 || $attempt -ge $attempts ]]; then
-    break
-  fi
-  echo "$label: run $attempt ended with no answer after $seconds s: $(grep -o "Verdict: .*" "$work/reports/check.log" | tail -1 || true)"
-  attempt=$((attempt + 1))
-done
+echo "$label: check running with $threads threads, at most $budget s, output in $work/reports/check.log"
+start=$(date +%s)
+status=0
+(cd "$work" && "$checker" --config job.yaml) > "$work/reports/check.log" 2>&1 || status=$?
+seconds=$(( $(date +%s) - start ))
 verdict=$(grep -o "Verdict: .*" "$work/reports/check.log" | tail -1 || true)
 [[ -n $verdict ]] || verdict="no verdict line (exit $status)"
 echo "$verdict" > "$work/verdict.txt"
