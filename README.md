@@ -65,11 +65,6 @@ Open in 1.2:
   kernel's out-of-memory killer (a CI trial ran beside it) and one proof ended with no answer;
   both passed when run again alone in the same clone. With the two `tool:` rows below, no run
   of it can pass, since the top stays SIGNOFF OPEN.
-- The proof of the synthesized 1.2 partition against its RTL leaves 32 points of one adder
-  cone undecided in most 300 s runs: 2 of about 14 runs found the proof (31 s and 150 s), and
-  a CI trial of `4cb578f` on an idle machine (60 of 60 in 5,054 s) passed it only on its
-  eighth run. Since `b16cc43` it gets up to 30 runs of 90 s, and can still fail by chance. The sign-off's own `equiv` and `rtl`
-  checks of the partition pass.
 - The forced-fault wrapper forces signals inside the design, which a sign-off bench must not
   do, so the FAULT interrupt is tested by `make sim-regression-1.2` and not inside the
   sign-off.
@@ -274,10 +269,12 @@ Closed, each by the release run (runs/026) unless a run is named:
   the specification's aim of 30 minutes. Its steps run side by side (function checks beside
   the partition's flow, the partition's checks beside the top's flow, the ECO after the top)
   at 8 layout threads, and the partition's four proofs run last: one of them, about a minute
-  alone, ran out of its budget in CI trials (runs/028). Since commit `d17620c` that proof runs
-300 s at a time while a run ends with no answer, up to four runs and since `4973255` up to
-eight, after the 1.2 partition's proof ended four runs with no answer on a loaded machine
-(runs/029); the CI trial of `3a81e95` passed it on its second run.
+  alone, ran out of its budget in CI trials (runs/028). The proofs of both synthesized
+  partitions against their RTL were decided in some runs only, and were tried up to 8 and 30
+  times (runs/029). The 1.2 partition's left the 32 upper bits of one lane's `sum_imag` adder
+  open in most runs. Since commit `bcb1767` both read the stages that synthesis writes beside
+  the netlist as hints and run once (`tools/README.rst`). In three clean clones every
+  partition proof was decided on its first run, in 28 to 33 s against the RTL.
 - `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
