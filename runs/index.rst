@@ -319,6 +319,19 @@ therefore an estimate.
      - 0; drc passes (1,207 s)
      - 8,474.3 um2 of cells; 245 cells added, 176 removed, 0 moved; 54.8 mW (estimate)
      - ``029-release-1.2-partition-eco.rst``
+   * - 030
+     - both
+     - release 1.2.1: ``make signoff`` from a clean checkout of release 1.2's layouts, SIGNOFF
+       PASS at both levels in one piece, the top held against 1.0's routed top (157 cells
+       added, 62 removed, 0 moved, 647 nets); partition proofs decided on their first run
+       (partition +9.54 ps, +2.36 ps)
+     - +13.9 ps (flat +6.59 ps)
+     - 0
+     - +0.6 ps
+     - 0
+     - 0; drc passes at both levels (534 s and 1,910 s)
+     - as run 029; partition mutants 30 of 30 and 20 of 20 with ``abort_pass_errors``
+     - ``030-release-1.2.1.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A

@@ -12,9 +12,9 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.2 is built and checked; its partition is signed off and its top is SIGNOFF OPEN on two `tool:` rows only (figures from the release run of commits `3a81e95` and `790efa3`, runs/029).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. `make signoff` from a clean checkout gave SIGNOFF PASS for the partition ECO (`chain_group-eco`, 29 checks, recorded). The top (`skimmer_cal-1.2`) passed 28 checks in a second run alone, after the first was ended by the kernel's out-of-memory killer, and stays open on `frozen` and the goals on it: the sign-off refuses to compare the top with 1.1's, whose DEF it is byte for byte, so they stand as `tool:` rows in `signoff/pending`, and `check-top-unchanged-1.2` stands in. Release 1.1 (commit `44b2c05`, runs/028) is signed off at both levels and stays the signed-off release.
+**Status: release 1.2.1 is signed off at both levels: commit `1bd0e04`, whose release run (`make signoff` in a clean clone) gave SIGNOFF PASS for the partition ECO and the top with every own check passing, in one piece (runs/030).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. Release 1.2.1 changes no layout: the 1.2 top's `[frozen]` check starts from 1.0's routed top with 1.1's exceptions and goals (157 cells added, 62 removed, 0 moved, 647 nets routed again), the partitions' own proofs read the synthesis stages as hints and run once, `doc/interface.rst` specifies what ABORT does to error words in the 10 cycles after it, and the partition bench's `abort_pass_errors` tests it. The commits after `1bd0e04` change the README and run records only. Release 1.1 (commit `44b2c05`, runs/028) stays signed off as it was.
 
-## Release 1.2
+## Release 1.2 and 1.2.1
 
 What changed (`doc/interface.rst`, *Changes in release 1.2*): the partition ignores
 `err_valid` while no pass runs. The top sends error words only during a pass, so software
@@ -33,47 +33,65 @@ netlist, SPEF and SDC, with the partition's 1.2 GDS merged into 1.1's GDS
 (`make final-skimmer_cal_1_2`). `make signoff` and `make handoff` take `RELEASE=1.2`, now the
 default, as well as 1.0 and 1.1.
 
+Release 1.2.1 (commit `1bd0e04`, runs/030) keeps every 1.2 layout file for file and closes
+what 1.2 left open:
+- The top's sign-off (`skimmer_cal-1.2`) holds the top against 1.0's routed top, the start of
+  every release, with 1.1's `keep`, `except` and goals, read from one file that 1.1's
+  configuration includes too (`signoff/skimmer_cal_eco_frozen.toml`), so the two cannot
+  drift. 1.2 compared the top with 1.1's, whose DEF it is, and the sign-off refused; those two
+  `tool:` rows are gone. `check-top-unchanged-1.2` stays for what the sign-off does not show:
+  that the top's files are 1.1's.
+- The partitions' proofs against their RTL read the stages that synthesis writes beside the
+  netlist as hints and run once. Before, the 1.2 partition's proof left the upper 32 bits of
+  one lane's `sum_imag` adder tree undecided in most runs and was retried up to 30 times.
+- `doc/interface.rst` (*Commands*, ABORT) says what the design does with error words in the
+  cycles after ABORT: the word at the ABORT edge is emptied with the queue, words at the next
+  10 edges are dropped without counting as an overflow, also once a PASS in those edges has
+  started a pass, and that pass's first G slot takes the first later word. The partition
+  bench's `abort_pass_errors` tests it, word by word, and kills the drain counter's mutant that
+  1.2's sign-off left surviving; it runs in the partition's sign-off extra bench.
+
 <img src="doc/images/chain_group_eco_cells.png" alt="The partition ECO's cells highlighted: the error-queue logic at the south edge and the buffers that carry pass_active to it" width="400">
 
 (The partition ECO's added cells on the routed partition, drawn by `make image-chain_group_eco`.)
 
-| target | limit | 1.0 (runs/026) | 1.2 (runs/029) | source |
+| target | limit | 1.0 (runs/026) | 1.2 (run named in each cell) | source |
 |---|---|---|---|---|
-| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, recorded | `make signoff`, `chain_group-eco` |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (1.1: `skimmer_cal-eco`) | SIGNOFF OPEN, 28 passed; `frozen` and `goals` open (`tool:`) | sign-off whole run, `skimmer_cal-1.2`, recorded |
-| top setup / hold, sign-off | slack >= 0 | +14.6 / +0.58 ps (1.1: +13.9 / +0.62 ps) | +13.9 / +0.62 ps | sign-off `slack` |
-| top static drop, VDD / VSS (est.) | 2.25% | 2.20% / 2.17% | 2.20% / 2.17% | sign-off `ir` |
-| partition cells added / removed / moved | goals 346 / 207 / 0 | | 245 / 176 / 0 (0 resized) | sign-off `frozen`, `goals` |
-| partition nets routed again | goal 4,152 | | 1,060 | sign-off `frozen` |
-| partition setup / hold, sign-off | slack >= 0 | +9.58 / +2.50 ps | +9.54 / +2.36 ps | sign-off `slack` |
-| partition flat hold SS / TT / FF, shift | slack >= 0 | +28.7 / +18.6 / +2.5 ps | +28.75 / +18.65 / +2.67 ps | check-flat-timing |
-| partition static drop, VDD / VSS (est.) | 0.75% | 0.51% / 0.50% | 0.51% / 0.50% | sign-off `ir` |
-| partition router DRC / kit deck | none | 0 / pass | 0 / pass | check-routed; sign-off `routing`, `drc` |
-| partition power on the workload (est.) | none set | 54.8 mW | 54.8 mW | sign-off `power` |
-| partition pins and outline | equal to 1.0's | | 519 pins and the outline equal | check-lef-chain_group_eco |
-| top slack through the partition pins, SS / TT / FF, both modes | slack >= 0 | | worst setup +90.4 ps, hold +21.9 ps on 1.2's views | check-partition-pins-1.2 |
-| top flat setup SS / hold worst (shift FF) | slack >= 0 | +6.9 / +3.2 ps | +6.6 / +3.2 ps | check-flat-timing |
-| top unchanged | equal to 1.1 | | DEF, netlist, SPEF, SDC byte for byte; 372 GDS cells equal | check-top-unchanged-1.2 |
-| scan chains | <= 600 flops | 24 + 208 shifted | 24 of 24 and 208 of 208 shifted | scan-shift |
-| bench regression | every run passes | | top 18, partition 6 (`idle_errors` included), fault 3 | `make sim-regression-1.2` |
-| `idle_errors` gate run / guard mutant | pass / caught | fails on 1.0's netlist | passes on the ECO netlist; the mutant is caught | `sim-idle-errors-netlist-1.2`, `sim-guard-mutant-1.2` |
-| reset check, RTL / netlist | pass | 4 / 4 seeds | 4 / 4 seeds | `sim-reset-x-1.2`, `sim-reset-x-netlist-1.2` |
-| equivalence | proved | | patched RTL = synthesized partition = ECO netlist | `equivalence-routed-chain_group_eco` |
+| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, recorded (030) | `make signoff`, `chain_group-eco` |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS (1.1: `skimmer_cal-eco`) | SIGNOFF PASS, 30 checks, recorded (030) | `make signoff`, `skimmer_cal-1.2` |
+| top cells added / removed / moved, nets routed again, against 1.0's top | goals 198 / 174 / 0, 2,376 | | 157 / 62 / 0, 647 (030; 1.1's figures, runs/028) | sign-off `frozen`, `goals` |
+| top setup / hold, sign-off | slack >= 0 | +14.6 / +0.58 ps (1.1: +13.9 / +0.62 ps) | +13.9 / +0.62 ps (030) | sign-off `slack` |
+| top static drop, VDD / VSS (est.) | 2.25% | 2.20% / 2.17% | 2.20% / 2.17% (030) | sign-off `ir` |
+| partition cells added / removed / moved | goals 346 / 207 / 0 | | 245 / 176 / 0 (0 resized) (030) | sign-off `frozen`, `goals` |
+| partition nets routed again | goal 4,152 | | 1,060 (030) | sign-off `frozen` |
+| partition setup / hold, sign-off | slack >= 0 | +9.58 / +2.50 ps | +9.54 / +2.36 ps (030) | sign-off `slack` |
+| partition flat hold SS / TT / FF, shift | slack >= 0 | +28.7 / +18.6 / +2.5 ps | +28.75 / +18.65 / +2.67 ps (030) | check-flat-timing |
+| partition static drop, VDD / VSS (est.) | 0.75% | 0.51% / 0.50% | 0.51% / 0.50% (030) | sign-off `ir` |
+| partition router DRC / kit deck | none | 0 / pass | 0 / pass (030) | check-routed; sign-off `routing`, `drc` |
+| partition power on the workload (est.) | none set | 54.8 mW | 54.8 mW (030) | sign-off `power` |
+| partition mutants, all / control | | 30 of 30 / 20 of 20 (1.0.1, runs/027) | 30 of 30 / 20 of 20; the drain counter's mutant caught by `abort_pass_errors` (030) | sign-off `mutants` |
+| partition pins and outline | equal to 1.0's | | 519 pins and the outline equal (029, 030) | check-lef-chain_group_eco |
+| top slack through the partition pins, SS / TT / FF, both modes | slack >= 0 | | worst setup +90.4 ps, hold +21.9 ps on 1.2's views (029, 030) | check-partition-pins-1.2 |
+| top flat setup SS / hold worst (shift FF) | slack >= 0 | +6.9 / +3.2 ps | +6.6 / +3.2 ps (030) | check-flat-timing |
+| top unchanged | equal to 1.1 | | DEF, netlist, SPEF, SDC byte for byte; 372 GDS cells equal (030) | check-top-unchanged-1.2 |
+| scan chains | <= 600 flops | 24 + 208 shifted | 24 of 24 and 208 of 208 shifted (030) | scan-shift |
+| bench regression | every run passes | | top 18, partition 7 (`idle_errors`, `abort_pass_errors` included), fault 3 (030) | `make sim-regression-1.2` |
+| `idle_errors` gate run / guard mutant | pass / caught | fails on 1.0's netlist | passes on the ECO netlist; the mutant is caught (030) | `sim-idle-errors-netlist-1.2`, `sim-guard-mutant-1.2` |
+| reset check, RTL / netlist | pass | 4 / 4 seeds | 4 / 4 seeds (030) | `sim-reset-x-1.2`, `sim-reset-x-netlist-1.2` |
+| equivalence | proved on the first run | | patched RTL = synthesized partition = ECO netlist, first run, 25 s and 8 s (030) | `equivalence-routed-chain_group_eco` |
 
-Open in 1.2:
-- `make signoff` has not passed in one piece: in its run the top's sign-off was ended by the
-  kernel's out-of-memory killer (a CI trial ran beside it) and one proof ended with no answer;
-  both passed when run again alone in the same clone. With the two `tool:` rows below, no run
-  of it can pass, since the top stays SIGNOFF OPEN.
+Open in 1.2.1:
 - The forced-fault wrapper forces signals inside the design, which a sign-off bench must not
   do, so the FAULT interrupt is tested by `make sim-regression-1.2` and not inside the
   sign-off.
-- The sign-off refuses the top's `[frozen]` comparison against 1.1's top, whose DEF it is
-  ("frozen.start is the final layout itself"), so `frozen` and its goals stay as `tool:` rows in
-  `signoff/pending` and the top can reach SIGNOFF OPEN at best; `check-top-unchanged-1.2`
-  stands in.
 - The ECO rebuilds the error queue's 144 entry multiplexers rather than moving their select,
-  so it adds 245 cells where one gate would do; the goals were set after its first runs.
+  so it adds 245 cells where one gate would do; the partition's goals were set after its
+  first runs (runs/029).
+- `abort_pass_errors` compares passes of the partition with each other (a pass started while
+  idle, and one that takes the same word later), not with the reference model, which the
+  partition bench does not hold.
+- The partition's sign-off counts its extra bench (`chain_group_tb`) outside `--release`; the
+  design's own bench alone kills 18 of 20 of the control draw (90%, limit 70%).
 
 ## Release 1.1
 
@@ -239,10 +257,13 @@ on the abstract, typical-only SRAM models are estimates, marked (est.).
 ## What is closed and what is open
 
 Closed, each by the release run (runs/026) unless a run is named:
-- Release 1.2 (runs/029), not signed off at the top: the partition's functional ECO with its
-  views, SIGNOFF PASS for the partition from `make signoff` in a clean checkout, the top's
-  whole run passing 28 checks and open on two `tool:` rows, every own check of both 1.2
-  layouts, and the 1.2 regression with `idle_errors` passing.
+- Release 1.2.1 (runs/030): release 1.2's partition ECO and top, SIGNOFF PASS at both levels
+  (`chain_group-eco` and `skimmer_cal-1.2`, recorded) and every own check of both 1.2 layouts
+  passing, from one `make signoff` in a clean checkout of `1bd0e04`; the top held against
+  1.0's routed top with 1.1's goals; the partitions' proofs decided on their first run; the
+  ABORT window specified and tested.
+- Release 1.2 (runs/029): the partition's functional ECO for its idle error words, with its
+  views, and the 1.2 regression with `idle_errors` passing.
 - Release 1.1 (runs/028): the fault interrupt, the new ID and the two top-level fixes, as a
   functional ECO on 1.0's routed top, signed off by its own configuration with a `[frozen]`
   table against 1.0 (runs/028): `make signoff` from a clean checkout, SIGNOFF PASS at the partition and the ECO top, every own check of the ECO layout passing.
@@ -263,7 +284,7 @@ Closed, each by the release run (runs/026) unless a run is named:
   routed slack and router DRC, and the equivalence of every netlist with the RTL.
 - The specification, interface, integration guide and design review (`doc/`), the reference
   model (`model/`), the RTL of both levels and the self-checking testbench.
-- `make check` (continuous integration): 60 steps, all passing on a clean clone of commit `3a81e95` with an empty home directory in 4,261 s, beside the release run (and in 3,113 s on `a023c9d`); release 1.2 added its sources, the partition's ECO and views, the LEF comparison, the 1.2 regression, reset checks, gate runs, guard mutant, scan shift and the ECO netlist's proof. Before it, 46 steps passed on a clean clone of commit `4fec459` in 3,856 s, the machine to itself. Release 1.1 adds its ECO stage and the
+- `make check` (continuous integration): 60 steps, all passing on a clean clone of commit `1bd0e04` with an empty home directory in 1,276 s, the machine to itself after the release run (runs/030; 4,261 s on `3a81e95` beside 1.2's release run); release 1.2 added its sources, the partition's ECO and views, the LEF comparison, the 1.2 regression, reset checks, gate runs, guard mutant, scan shift and the ECO netlist's proof. Before it, 46 steps passed on a clean clone of commit `4fec459` in 3,856 s, the machine to itself. Release 1.1 adds its ECO stage and the
   checks of its layout, the regression and reset check on the patched sources, and the
   patched top's proofs, which took CI from 1,318 s (1.0.1, commit `fd641dc`) to 3,856 s, over
   the specification's aim of 30 minutes. Its steps run side by side (function checks beside
@@ -271,10 +292,11 @@ Closed, each by the release run (runs/026) unless a run is named:
   at 8 layout threads, and the partition's four proofs run last: one of them, about a minute
   alone, ran out of its budget in CI trials (runs/028). The proofs of both synthesized
   partitions against their RTL were decided in some runs only, and were tried up to 8 and 30
-  times (runs/029). The 1.2 partition's left the 32 upper bits of one lane's `sum_imag` adder
-  open in most runs. Since commit `bcb1767` both read the stages that synthesis writes beside
-  the netlist as hints and run once (`tools/README.rst`). In three clean clones every
-  partition proof was decided on its first run, in 28 to 33 s against the RTL.
+  times (runs/029); the 1.2 partition's left the 32 upper bits of one lane's `sum_imag` adder
+  tree open in most runs. Since commit `bcb1767` both read the stages that synthesis writes
+  beside the netlist as hints and run once (`tools/README.rst`): in four clean clones, the
+  release run and the CI trial of `1bd0e04`, every partition proof was decided on its first
+  run, in 14 to 34 s against the RTL (runs/030).
 - `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
@@ -283,7 +305,7 @@ Open:
   the partition taking `err_valid` words while no pass runs, is fixed by release 1.2's
   partition ECO and stays listed in `signoff/pending` for releases 1.0 and 1.1 (runs/027,
   runs/028, runs/029). Release 1.0's layouts keep all three, listed as `sim.*` rows.
-- Release 1.2's sign-off (*Release 1.2*).
+- What *Release 1.2 and 1.2.1* lists as open in 1.2.1.
 - The nine mutation survivors at the top, each argued unobservable at the top's ports
   (*Release 1.0.1*); survivor 12 changes `pslverr` while `pready` is low.
 - The rules that `doc/interface.rst` lists as untested: a publish skipped at the top because
@@ -296,9 +318,7 @@ Open:
   runs the design at about 3,400 core cycles a second; `make sim-regression` runs all of them.
 
 `signoff/pending` holds failing bench runs, under keys that the project's own regression
-reads (`sim.*` for release 1.0's sources, `sim-eco.*` for 1.1's), and two `tool:` rows of
-release 1.2's top (`frozen` and its goals), which the sign-off refuses on a layout equal to its
-start.
+reads (`sim.*` for release 1.0's sources, `sim-eco.*` for 1.1's); it holds no `tool:` row.
 
 ## Using the repository
 
@@ -308,8 +328,8 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | command | what it does |
 |---|---|
 | `make check` | the test command: everything that continuous integration runs, ending in `check: N passed, M failed` |
-| `make signoff` | release 1.1: both levels of 1.0 to GDS, then the ECO of the top, the sign-off command on the partition and on the ECO top (figures into `runs/signoff.csv`) and every own check of those layouts; fails if any part fails or cannot run. `RELEASE=1.0` signs off 1.0's top instead |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/1.1/` (or `RELEASE=1.0`, `build/handoff/1.0/`), from the routed files |
+| `make signoff` | release 1.2: both levels of 1.0 to GDS, 1.1's ECO of the top, 1.2's ECO of the partition with its views and the 1.2 top, the sign-off command on the 1.2 partition and top (figures into `runs/signoff.csv`) and every own check of those layouts; fails if any part fails or cannot run. `RELEASE=1.1` or `RELEASE=1.0` signs off an earlier release |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/1.2/` (or `RELEASE=1.1` or `1.0`, into their own folder), from the routed files |
 | `make final-skimmer_cal_eco` | release 1.1: the patched sources, their synthesis, the cone comparison and the ECO stage on 1.0's routed top, into `build/skimmer_cal_eco/` |
 | `make sim-regression-eco`, `make sim-reset-x-eco`, `make sim-reset-x-netlist-eco` | the bench regression and the four-state reset check on release 1.1's patched sources and netlist |
 | `make check-implementation-skimmer_cal_eco`, `make check-routed-skimmer_cal_eco`, `make check-floorplan-skimmer_cal_eco`, `make scan-shift-skimmer_cal_eco`, `make equivalence-routed-skimmer_cal_eco` | the own checks of the ECO's layout |
@@ -319,7 +339,7 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | `make scan-shift-chain_group`, `make scan-shift-skimmer_cal` | scan shift simulation through every chain |
 | `make check-routed-chain_group`, `make check-routed-skimmer_cal` | routed slack in both modes and router DRC against the pending list |
 | `make check-floorplan-chain_group`, `make check-floorplan-skimmer_cal` | floorplan and scan chain targets |
-| `make sim-regression` | every bench run in the four-state simulator: 18 of the top's bench, 6 of the partition's, 1 under the forced-fault wrapper; runs listed in `signoff/pending` count as open |
+| `make sim-regression` | every bench run in the four-state simulator: 18 of the top's bench, 7 of the partition's, 1 under the forced-fault wrapper; runs listed in `signoff/pending` count as open |
 | `make sim-reset-x`, `make sim-reset-x-netlist` | the four-state reset check on the RTL and on the synthesized top |
 | `make equivalence-chain_group`, `make equivalence-skimmer_cal` | netlists against the RTL |
 | `make check-implementation` | flat timing at SS, TT and FF in both modes, clock insertion and skew, and the hold buffer and SLVT shares of the routed levels, into `build/checks/` |
@@ -335,7 +355,7 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels; `flow/skimmer_cal_eco` holds release 1.1's ECO |
 | `tools/` | everything that names a particular tool, with their versions |
-| `signoff/` | the specification's limits, the configurations (`skimmer_cal_eco.toml` for release 1.1) and the pending list |
-| `eco/` | release 1.1's patch of the RTL and the benches |
+| `signoff/` | the specification's limits, the configurations (`skimmer_cal_eco.toml` for release 1.1, `chain_group_eco.toml` and `skimmer_cal_1_2.toml` for 1.2, both tops' frozen table and goals in `skimmer_cal_eco_frozen.toml`) and the pending list |
+| `eco/` | the patches of the RTL and the benches of releases 1.1 and 1.2 |
 | `scripts/` | the project's own checks, the IR diagnosis and the pictures |
 | `doc/`, `runs/` | specification, interface, integration guide, design review; run records |
