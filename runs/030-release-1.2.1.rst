@@ -293,6 +293,10 @@ partition 6 and 1 open, fault 3; 1.2's top 18, partition 7 (``abort_pass_errors`
 ``idle_errors`` included), fault 3, none open. ``guard-mutant-1.2`` caught the guard mutant
 with ``idle_errors``; ``idle-errors-netlist-1.0`` failed as expected and ``-1.2`` passed.
 
+A second trial, of ``cbbf8c6`` (this record and the README on top of ``1bd0e04``), the same
+way from 05:06:24: ``check: 60 passed, 0 failed`` in 1,293 s; the partition proofs against the
+RTL were decided on their first run again (17 s for 1.0, 18 s for 1.2, routed 1.2 in 4 s).
+
 A first start of the trial with the whole environment cleared (``env -i``, so that ``python3``
 was the system's) stopped at once with ``pysat could not be installed``: the system Python
 refuses pip's installs and has no distribution package of the SAT solver. The trial above kept
