@@ -178,10 +178,14 @@ byte address and 32-bit data. ``paddr[1:0]`` are ignored. Every register lives i
 cycle by a request toggle through a two-flop synchronizer, and its acknowledgement
 returns the same way, with ``pready`` low in the meantime.
 
-* A register access completes with 2 to 4 wait states.
-* A ``SNAP_I`` read waits in addition while the streamer uses the partition's
-  readback port. The streamer's pace follows ``coef_ready``, so this wait has no
-  fixed bound while a stream is stalled.
+* A register access completes with 2 to 4 wait states. The bridge leaves reset at
+  the fourth ``pclk`` edge at which ``presetn`` is high, so an access whose setup
+  cycle ends at one of the first three of these edges has up to 7 wait states.
+* A ``SNAP_I`` read waits in addition in every cycle in which the streamer issues a
+  snapshot read, to any partition, because one request path serves the eight
+  readback ports. The streamer issues a read only while its 8-word queue has room,
+  so a stalled stream adds no wait, and a stream at full rate delays the read by at
+  most its remaining words (about 520 core cycles).
 * While the ``pclk`` side sees the core in reset, an access completes with
   ``pslverr = 1``, no effect and ``prdata = 0``, without waiting for the core.
 * While ``presetn`` is low, ``pready``, ``pslverr``, ``prdata`` and ``irq`` are 0 and
@@ -252,9 +256,10 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 |        |              | 7     | HOLD_ACTIVE     | R      | 0           | An APB hold is active.                             |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
-|        |              | 8     | HELD_BANK       | R      | 0           | The bank that the APB hold has.                    |
+|        |              | 8     | HELD_BANK       | R      | 0           | The bank that the APB hold has. 0 without a hold.  |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
-|        |              | 9     | DISCARDED       | R      | 0           | The last capture that ended was discarded.         |
+|        |              | 9     | DISCARDED       | R      | 0           | The last capture that ended was discarded. Free    |
+|        |              |       |                 |        |             | after an ABORT until the next capture ends.        |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 |        |              | 10    | PLUS_ONE        | R      | 0           | The last accepted capture used ``d + 1``.          |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
@@ -273,7 +278,7 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 |        |              |       |                 |        |             | held.                                              |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 |        |              | 5     | PASSES_DONE     | R/W1C  | 0           | The passes of a capture ended and the block is     |
-|        |              |       |                 |        |             | idle.                                              |
+|        |              |       |                 |        |             | idle. Not set when ABORT stops the passes.         |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 |        |              | 6     | FAULT           | R/W1C  | 0           | A partition reported a fault (``STATUS.FAULT``     |
 |        |              |       |                 |        |             | rose).                                             |
@@ -320,7 +325,7 @@ All offsets are from the block's base. Reset values apply after ``core_rst_n``. 
 | 0x060  | SNAP_CTRL    | 0     | HOLD            | RW     | 0           | Write 1 to hold the newest complete bank, 0 to     |
 |        |              |       |                 |        |             | release. Reads 1 while a hold is active.           |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
-|        |              | 1     | HELD_BANK       | R      | 0           | The held bank.                                     |
+|        |              | 1     | HELD_BANK       | R      | 0           | The held bank. 0 without a hold.                   |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
 | 0x064  | SNAP_ADDR    | 5:0   | INDEX           | RW     | 0           | Snapshot tap ``8c + k``.                           |
 +--------+--------------+-------+-----------------+--------+-------------+----------------------------------------------------+
@@ -447,7 +452,8 @@ A reset of one domain alone has these effects.
 
 After ``smp_rst_n`` or ``fb_rst_n`` the sample counters start again, so the feedback
 offset and threshold must be found again (specification, *Setting the offset and the
-threshold*).
+threshold*). Either reset reaches the core side through synchronizers, so a capture
+whose feedback window ends in those cycles can still be accepted.
 
 Where requests meet
 ===================
@@ -515,8 +521,8 @@ Where the order is free, a testbench must accept either result.
 | previous one is still being written  | before the next pass's first update. If it does, the new publish   |
 |                                      | is skipped and counted and the partition reports a fault.          |
 +--------------------------------------+--------------------------------------------------------------------+
-| Streamer and ``SNAP_I`` on one       | The streamer goes first and the APB read waits, adding wait        |
-| partition's readback port            | states.                                                            |
+| Streamer and a ``SNAP_I`` read on    | The streamer goes first, whichever partitions the two read, and    |
+| the readback ports                   | the APB read waits (*APB*).                                        |
 +--------------------------------------+--------------------------------------------------------------------+
 | Snapshot read and publish write in   | The read wins and keeps its fixed 3-cycle latency. The publish     |
 | one partition's SRAM                 | write waits a cycle and retries. Both readers only read complete   |
@@ -536,12 +542,15 @@ Where the order is free, a testbench must accept either result.
 |                                      | the matrix, which the reset does not clear.                        |
 +--------------------------------------+--------------------------------------------------------------------+
 | ``smp_rst_n`` during a capture       | The capture is discarded and counted as soon as the core side sees |
-|                                      | the reset. The pass-through is not affected.                       |
+|                                      | the reset, unless it has already been accepted. It then stays      |
+|                                      | accepted, with complete data and the positions of the counters     |
+|                                      | before the reset. The pass-through is not affected.                |
 +--------------------------------------+--------------------------------------------------------------------+
 | ``fb_rst_n`` during a capture        | The capture is discarded and counted when it completes or at the   |
-|                                      | capture timeout. The pass-through is not affected.                 |
+|                                      | capture timeout, unless it was accepted before the core side saw   |
+|                                      | the reset, as for ``smp_rst_n``. The pass-through is not affected. |
 +--------------------------------------+--------------------------------------------------------------------+
-| APB access in the first ``pclk``     | Completes normally.                                                |
+| APB access in the first ``pclk``     | Completes normally, with the extra wait states that *APB* gives.   |
 | cycle after ``presetn`` rises        |                                                                    |
 +--------------------------------------+--------------------------------------------------------------------+
 | APB access within 4 ``pclk`` cycles  | The order is free. The access completes either normally or with    |

@@ -139,17 +139,20 @@ capture runs as follows:
    as a toggle through one synchronizer.
 2. In ``smp_clk`` the capture controller drives ``tap_capture`` high for 256
    consecutive cycles, through pipelines of equal depth, so every partition takes the
-   same 256 samples. It latches its free-running sample counter at the first captured
-   sample. The counter reads 0 at the third rising edge after the first edge at which
+   same 256 samples, and holds a capture level high for the 256 cycles. It latches its
+   free-running sample counter at the first captured sample (``TX_POSITION``). The
+   counter reads 0 at the third rising edge after the first edge at which
    ``smp_rst_n`` is high, which is the latency of the reset synchronizer, and counts
-   ``smp_clk`` cycles from there
-   (``TX_POSITION``), and holds a capture level high for the 256 cycles.
+   ``smp_clk`` cycles from there. Sample ``s`` is the ``pt_in`` word sampled at the
+   edge at which the counter takes the value ``s``, so sample 0 is the word sampled at
+   that third edge.
 3. Each partition writes the 256 words through its sample FIFO into its capture
    buffer at addresses 0 to 255.
 4. The capture level crosses into ``fb_clk`` through one synchronizer. Its rising
    edge there opens the feedback window, which is the 512 ``fb_clk`` cycles that
-   follow. ``FB_POSITION`` latches the feedback sample counter, which starts from 0
-   in the same way after ``fb_rst_n``, in the window's first cycle.
+   follow. The feedback sample counter starts from 0 after ``fb_rst_n`` and numbers
+   the ``fb_data`` words in the same way. ``FB_POSITION`` latches it in the window's
+   first cycle.
 5. Every cycle of the window pushes ``fb_valid`` and ``fb_data`` into the feedback
    FIFO, and the core side writes the 512 words into the two feedback SRAMs
    (word ``j`` to macro ``j / 256``).
@@ -394,8 +397,9 @@ keeps the state of both banks (complete, being written, held by the streamer, he
 an APB hold, and which is newest) and applies these rules:
 
 * A publish takes a bank that no reader holds and that is not being written, and
-  prefers the bank that is not the newest complete one. If both banks are held, the
-  publish is skipped, counted in ``COUNTS`` and flagged in ``IRQ_STATUS`` bit 4.
+  prefers the bank that is not the newest complete one. When no bank is complete, as
+  after ``core_rst_n``, it takes bank 0. If both banks are held, the publish is
+  skipped, counted in ``COUNTS`` and flagged in ``IRQ_STATUS`` bit 4.
 * A bank stops being complete when its publish starts. The publish owns the bank
   until its 64th word is written in all eight partitions, and the bank then becomes
   complete and newest.
