@@ -33,6 +33,12 @@ equivalence_skimmer_cal_eco_SOURCES = $(skimmer_cal_eco_SOURCES) rtl/chain_group
 equivalence_skimmer_cal_eco_LIBS = $(equivalence_skimmer_cal_LIBS)
 equivalence_skimmer_cal_eco_BOXES := chain_group
 
+# Release 1.3's top, from its patched sources, with the partition boxed as above
+equivalence_skimmer_cal_1_3_CLOCKS := $(equivalence_skimmer_cal_CLOCKS)
+equivalence_skimmer_cal_1_3_SOURCES = $(skimmer_cal_1_3_SOURCES) rtl/chain_group/chain_group.sv
+equivalence_skimmer_cal_1_3_LIBS = $(equivalence_skimmer_cal_LIBS)
+equivalence_skimmer_cal_1_3_BOXES := chain_group
+
 # Release 1.2's partition, from the patched sources, against its own synthesized netlist
 equivalence_chain_group_eco_CLOCKS := $(equivalence_chain_group_CLOCKS)
 equivalence_chain_group_eco_SOURCES = $(chain_group_eco_SOURCES)
@@ -75,6 +81,7 @@ $(eval $(call equivalence,chain_group))
 $(eval $(call equivalence,skimmer_cal))
 $(eval $(call equivalence,skimmer_cal_eco))
 $(eval $(call equivalence,chain_group_eco))
+$(eval $(call equivalence,skimmer_cal_1_3))
 
 # Placed partition against its synthesized netlist
 # Together with the check above this carries the proof to the layout. The placed netlist is
@@ -108,6 +115,7 @@ equivalence_routed_chain_group_BOXES_FILE :=
 equivalence_routed_chain_group_eco_BOXES_FILE :=
 equivalence_routed_skimmer_cal_BOXES_FILE = $(BUILD)/skimmer_cal/equivalence/inputs/reference.v.boxes
 equivalence_routed_skimmer_cal_eco_BOXES_FILE = $(BUILD)/skimmer_cal_eco/equivalence/inputs/reference.v.boxes
+equivalence_routed_skimmer_cal_1_3_BOXES_FILE = $(BUILD)/skimmer_cal_1_3/equivalence/inputs/reference.v.boxes
 
 # $(call equivalence_routed_run,LEVEL,NETLIST,WORK,EXPECT,LABEL)
 define equivalence_routed_run
@@ -139,3 +147,4 @@ $(eval $(call equivalence_routed,chain_group))
 $(eval $(call equivalence_routed,skimmer_cal))
 $(eval $(call equivalence_routed,skimmer_cal_eco))
 $(eval $(call equivalence_routed,chain_group_eco))
+$(eval $(call equivalence_routed,skimmer_cal_1_3))

@@ -89,6 +89,12 @@ scan-shift-chain_group_eco:
 	done
 	$(call scan_shift_run,chain_group,$(SCAN_SHIFT_1_2)/chain_group,,$(SCAN_SHIFT_PARTITION_1_2),$(SCAN_SHIFT_PARTITION_REPORT_1_2))
 
+# Release 1.3: its ECO top with the partition of release 1.2
+.PHONY: scan-shift-skimmer_cal_1_3
+scan-shift-skimmer_cal_1_3:
+	$(call scan_shift_top,$(BUILD)/skimmer_cal_1_3/final/skimmer_cal_1_3.v,$(BUILD)/skimmer_cal_1_3/reports/scan_chains.txt,\
+	  $(SCAN_SHIFT_PARTITION_1_2),$(SCAN_SHIFT_PARTITION_REPORT_1_2),$(BUILD)/checks_1_3/scan/skimmer_cal)
+
 # Copy of the partition with one link of chain SCAN_SHIFT_BROKEN_CHAIN broken
 # This target is expected to fail on that chain alone, which scripts/test_scan_shift.py checks.
 scan-shift-broken-chain_group:

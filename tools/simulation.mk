@@ -14,6 +14,7 @@ SIM_RTL_PARTITION = $(addprefix $(1),rtl/skimmer_pkg.sv $(sort $(wildcard rtl/co
 SIM_RTL_TOP = $(call SIM_RTL_PARTITION,$(1)) $(addprefix $(1),$(sort $(wildcard rtl/skimmer_cal/*.sv)))
 SIM_TOP_BENCH = $(addprefix $(1),tb/cal_reference_pkg.sv tb/pass_through_checker.sv tb/coef_monitor.sv tb/skimmer_cal_tb.sv)
 SIM_1_2 = $(BUILD)/sim_1_2
+SIM_1_3 = $(BUILD)/sim_1_3
 SIM_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) SIM_CACHE=$(SIM_CACHE) bash tools/simulation_regression.sh
 
 # $(call sim_regression,SOURCE FOLDER,OUTPUT FOLDER,PENDING KEY)
@@ -43,6 +44,22 @@ sim-regression-eco:
 sim-regression-1.2:
 	@$(MAKE) --no-print-directory $(RELEASE_1_2_SRC)/applied
 	$(call sim_regression,$(RELEASE_1_2_SRC)/,$(SIM_1_2),sim-1.2)
+
+# Release 1.3, on release 1.2's sources with the top's patch, and the bench of the register
+# block with the APB bridge
+.PHONY: sim-regression-1.3 sim-regression-1.3-benches
+sim-regression-1.3-benches:
+	$(call sim_regression,$(RELEASE_1_3_SRC)/,$(SIM_1_3),sim-1.3)
+
+sim-regression-1.3:
+	@$(MAKE) --no-print-directory $(RELEASE_1_3_SRC)/applied
+	@mkdir -p $(SIM_1_3)/apb_response
+	@printf '%s\n' $(call SIM_RTL_TOP,$(RELEASE_1_3_SRC)/) $(RELEASE_1_3_SRC)/tb/apb_response_tb.sv > $(SIM_1_3)/apb_response/files.f
+	@status=0; \
+	$(MAKE) --no-print-directory sim-regression-1.3-benches || status=1; \
+	SIM_KEY=sim-1.3 $(SIM_RUN) apb_response_tb $(RELEASE_1_3_SRC)/tests/cases/apb_response_runs.txt $(SIM_1_3)/apb_response/files.f \
+	  $(SIM_1_3)/apb_response || status=1; \
+	exit $$status
 
 # Four-state reset check
 # The bench starts the top from X, holds every reset for its minimum length and checks the
@@ -144,6 +161,15 @@ sim-reset-x-1.2:
 sim-reset-x-netlist-1.2: synth-skimmer_cal_eco synth-chain_group_eco sim-reset-x-netlist-models
 	$(call reset_x_release_netlist,$(RELEASE_1_2_SRC)/,$(SIM_1_2)/reset_x,$(RELEASE_1_2_SRC)/rtl/skimmer_pkg.sv \
 	  $(sort $(wildcard macros/*.sv)) $(BUILD)/chain_group_eco/synth/chain_group_eco.v $(BUILD)/skimmer_cal_eco/synth/skimmer_cal_eco.v)
+
+# Release 1.3: its synthesized top with the synthesized 1.2 partition in all eight places
+.PHONY: sim-reset-x-1.3 sim-reset-x-netlist-1.3
+sim-reset-x-1.3:
+	$(call reset_x_release_rtl,$(RELEASE_1_3_SRC)/,$(SIM_1_3)/reset_x)
+
+sim-reset-x-netlist-1.3: synth-skimmer_cal_1_3 synth-chain_group_eco sim-reset-x-netlist-models
+	$(call reset_x_release_netlist,$(RELEASE_1_3_SRC)/,$(SIM_1_3)/reset_x,$(RELEASE_1_3_SRC)/rtl/skimmer_pkg.sv \
+	  $(sort $(wildcard macros/*.sv)) $(BUILD)/chain_group_eco/synth/chain_group_eco.v $(BUILD)/skimmer_cal_1_3/synth/skimmer_cal_1_3.v)
 
 # Partition bench on a routed partition netlist
 # The run idle_errors sends err_valid words while no pass runs. The 1.2 netlist must pass it, and
