@@ -260,6 +260,10 @@ class Netlist:
                 raise SystemExit(f"eco patch: {master} has no pin {pin}")
         self.cells[name] = (master, pins)
 
+    def rename(self, old_name, new_name):
+        self.cells[new_name] = self.cells.pop(old_name)
+        self.index()
+
     def index(self):
         self.driver = {}
         self.loads = defaultdict(list)
@@ -545,6 +549,32 @@ def main():
     old = Netlist(args.old, Netlist.directions)
     new = Netlist(args.new, Netlist.directions)
     layout = Netlist(args.layout, Netlist.directions)
+
+    # A register whose kind changed keeps its cell under the new name
+    # Synthesis names a register after its signal and its kind, so a register whose reset or
+    # enable changed form comes out under a new name. The layout keeps the cell and renames it.
+    edits = []
+    renamed = []
+    old_only = defaultdict(list)
+    for name, (master, _) in old.cells.items():
+        if SEQUENTIAL.match(master) and name not in new.cells and "$_" in name:
+            old_only[name.split("$_")[0]].append(name)
+    for name, (master, _) in sorted(new.cells.items()):
+        if not SEQUENTIAL.match(master) or name in old.cells or "$_" not in name:
+            continue
+        candidates = old_only.get(name.split("$_")[0], [])
+        if len(candidates) != 1:
+            continue
+        if candidates[0] not in layout.cells:
+            raise SystemExit(f"eco patch: register {candidates[0]} is missing from the layout")
+        renamed.append((candidates[0], name))
+    for old_name, new_name in renamed:
+        old.rename(old_name, new_name)
+        layout.rename(old_name, new_name)
+        edits.append(f"eco_rename {tcl_word(database_name(old_name))} {tcl_word(database_name(new_name))}")
+    if renamed:
+        print(f"eco patch: {len(renamed)} registers kept under a new name")
+
     old_hash = Hasher(old)
     new_hash = Hasher(new)
     functions = read_functions(args.liberty)
@@ -612,7 +642,6 @@ def main():
         return None
 
     # Build each changed cone from the new netlist, reusing what the layout computes already
-    edits = []
     created = {}
     counter = [0]
     realized = {}
@@ -632,7 +661,14 @@ def main():
         bank = re.escape(re.sub(r"\[\d+\]", "[*]", register)).replace(r"\[\*\]", r"\[\d+\]")
         neighbours = sorted(name for name in layout.cells if re.fullmatch(bank, name) and name != register)
         if not neighbours:
-            raise SystemExit(f"eco patch: register {register} has no neighbour in its bank")
+            # A register without a bank takes the registers of its module on the same clock net
+            module = register.rsplit(".", 1)[0] + "."
+            clock = new.cells[register][1].get("CLK")
+            neighbours = sorted(name for name, (master, _) in layout.cells.items()
+                                if name.startswith(module) and SEQUENTIAL.match(master) and name in new.cells
+                                and name not in new_registers and new.cells[name][1].get("CLK") == clock)
+        if not neighbours:
+            raise SystemExit(f"eco patch: register {register} has no neighbour in its bank or module")
         banks[register] = neighbours
 
     for register in new_registers:
@@ -731,6 +767,7 @@ def main():
         "changed_ends": [f"{n}/{p}" for n, p in changed],
         "removed_ends": [f"{n}/{p}" for n, p in removed_ends],
         "new_registers": new_registers,
+        "renamed_registers": [f"{a} {b}" for a, b in renamed],
         "reconnected_pins": reconnected,
         "new_cells": len(new_cells),
         "replaced_cells": len(replaced),

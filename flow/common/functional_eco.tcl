@@ -12,12 +12,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Read both modes at every corner, as the final report does
+# scan_en is left free in shift, as in the repair after the tree, so that the gated registers
+# are timed and repaired there too.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(LEVEL_SDC)
 set_mode shift
 foreach corner $::env(CORNERS) {
   define_scene shift_$corner -mode shift -liberty $::env(${corner}_LIB_FILES)
 }
+set ::env(SCAN_EN_FREE) 1
 read_sdc -mode shift $::env(SHIFT_SDC)
 foreach mode {shift func} {
   set_mode $mode
@@ -109,6 +112,7 @@ global_route -start_incremental
 # drives them, since repairs renamed and split the synthesized nets.
 set new_cells {}
 set new_registers {}
+set renamed_cells {}
 set lost_loads {}
 
 proc find_inst {name} {
@@ -138,6 +142,16 @@ proc eco_cell {name master_name} {
 
 proc eco_net {name} {
   odb::dbNet_create $::block $name
+}
+
+proc eco_rename {name new_name} {
+  set inst [find_inst $name]
+  if {![$inst rename $new_name]} {
+    error "functional eco: $name cannot take the name $new_name"
+  }
+  dict set ::cells_before $new_name [dict get $::cells_before $name]
+  dict unset ::cells_before $name
+  lappend ::renamed_cells [list $name $new_name]
 }
 
 proc eco_connect {inst_name pin net_name} {
@@ -211,17 +225,23 @@ while {[llength $queue]} {
   if {$inst eq "NULL" || ![is_logic $inst] || ![drives_nothing $inst]} {
     continue
   }
+
+  # Lift the mark that keeps hold buffers from repairs, since the cell goes
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     if {[$iterm getIoType] eq "OUTPUT"} {
       $iterm disconnect
       odb::dbNet_destroy $net
       continue
     }
     $iterm disconnect
+    $net setDoNotTouch $net_kept
     foreach driver [$net getITerms] {
       if {[$driver getIoType] eq "OUTPUT"} {
         lappend queue [[$driver getInst] getName]
