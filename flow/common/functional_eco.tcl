@@ -330,9 +330,9 @@ foreach entry $new_registers {
   puts "functional eco: [$register getName] clocked by [[[$register findITerm CLK] getNet] getName] beside [$nearest getName]"
 }
 
-# Stitch each new register into the shortest of the top's own chains
-# It goes behind the chain's register nearest to it, so that the hop to the register after
-# it keeps that hop's hold buffers.
+# Stitch each new register into a chain of its clock
+# It goes behind the register of those chains nearest to it, so that the hop to the register
+# after it keeps that hop's hold buffers and no new hop crosses the die.
 proc scan_load {net {depth 0}} {
   if {$net eq "NULL" || $depth > 64} {
     return ""
@@ -378,8 +378,9 @@ for {set index $::env(SCAN_FIRST_CHAIN)} {$index < $::env(SCAN_FIRST_CHAIN) + $:
   dict set chains $index [trace_chain $index]
 }
 
-# Each new register joins the shortest chain of its bank's clock, behind the nearest register
-# of that chain that is no synchronizer stage
+# Each new register joins a chain of its bank's clock with room for it (600 flops at most),
+# behind the register of those chains nearest to it that is no synchronizer stage
+set chain_limit 600
 set stitched {}
 foreach entry $new_registers {
   lassign $entry register neighbours
@@ -389,26 +390,26 @@ foreach entry $new_registers {
       set clock [dict get $chain_clocks $index]
     }
   }
-  set shortest ""
-  dict for {index flops} $chains {
-    if {[dict get $chain_clocks $index] eq $clock
-        && ($shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]])} {
-      set shortest $index
-    }
-  }
-  if {$shortest eq ""} {
-    error "functional eco: no chain of clock '$clock' for [$register getName]"
-  }
-  set flops [dict get $chains $shortest]
+  set chosen ""
   set nearest ""
-  foreach flop [lrange $flops 0 end-1] {
-    if {[string match *_stage* [$flop getName]]} {
+  dict for {index flops} $chains {
+    if {[dict get $chain_clocks $index] ne $clock || [llength $flops] >= $chain_limit} {
       continue
     }
-    if {$nearest eq "" || [distance $register $flop] < [distance $register $nearest]} {
-      set nearest $flop
+    foreach flop [lrange $flops 0 end-1] {
+      if {[string match *_stage* [$flop getName]]} {
+        continue
+      }
+      if {$nearest eq "" || [distance $register $flop] < [distance $register $nearest]} {
+        set nearest $flop
+        set chosen $index
+      }
     }
   }
+  if {$chosen eq ""} {
+    error "functional eco: no chain of clock '$clock' with room for [$register getName]"
+  }
+  set flops [dict get $chains $chosen]
   set load [scan_load [[$nearest findITerm QN] getNet]]
   set hop [$load getNet]
   set kept_mark [$hop isDoNotTouch]
@@ -418,9 +419,9 @@ foreach entry $new_registers {
   connect_kept [$register findITerm SI] $hop
   connect_kept $load [[$register findITerm QN] getNet]
   set position [lsearch -exact $flops $nearest]
-  dict set chains $shortest [linsert $flops [expr {$position + 1}] $register]
-  lappend stitched "[$register getName] into chain $shortest ($clock) after [$nearest getName],\
-    [llength [dict get $chains $shortest]] flops"
+  dict set chains $chosen [linsert $flops [expr {$position + 1}] $register]
+  lappend stitched "[$register getName] into chain $chosen ($clock) after [$nearest getName],\
+    [llength [dict get $chains $chosen]] flops"
   puts "functional eco: [lindex $stitched end]"
 }
 
@@ -463,10 +464,37 @@ proc legalize {} {
 
 # Repair the new logic
 # Hold is repaired first, and its buffers are kept from the setup repair.
-proc repair {margin} {
+proc repair {margin {design 0}} {
   set locked {}
   if {[info exists ::env(ECO_LOCK_REPAIRS)] && $::env(ECO_LOCK_REPAIRS)} {
     set locked [lock_start]
+  }
+
+  # Buffer the nets of the new cells that went over the slew or capacitance limit
+  # With ECO_REPAIR_DESIGN = 1, because the changed cones can load a kept driver far away, and
+  # once, after placement. Every other net is marked for the repair, so that it buffers the
+  # change alone.
+  if {$design && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    set changed_nets [dict create]
+    foreach inst $::new_cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set changed_nets [$net getName] 1
+        }
+      }
+    }
+    set marked {}
+    foreach net [$::block getNets] {
+      if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend marked $net
+      }
+    }
+    repair_design
+    foreach net $marked {
+      $net setDoNotTouch 0
+    }
   }
   if {[failing_endpoints min] > 0} {
     source $::env(ECO_HOLD_REPAIR_TCL)
@@ -576,7 +604,7 @@ estimate_parasitics -placement
 read_parasitics $results/6_eco.spef
 puts "functional eco: placed, [timing_line]"
 puts [scene_lines]
-repair $::env(ECO_PLACED_SETUP_MARGIN)
+repair $::env(ECO_PLACED_SETUP_MARGIN) 1
 set placed [timing_line]
 puts "functional eco: placed and repaired, $placed"
 puts [scene_lines]
