@@ -142,9 +142,10 @@ check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 	  --drc $(call REPORTS,skimmer_cal)/6_eco_drc.rpt
 
 # Sign-off of both levels
-# Builds both levels to GDS and the ECOs that RELEASE needs: 1.1's of the top, and for 1.2 (the
-# default) the partition's too. Runs the sign-off command on the release's partition and then on
-# its top, writing their figures to runs/signoff.csv, and the project's own checks beside the
+# Builds both levels to GDS and, for release 1.3 (the default), the partition's ECO of release
+# 1.2 and the top's ECO of release 1.3. Releases 1.1 and 1.2 are signed off by this target at
+# commit 02ab9b8 (RELEASE=1.1 or 1.2), since the top of 1.3 no longer starts from theirs. Runs
+# the sign-off command on the release's partition and then on its top, writing their figures to runs/signoff.csv, and the project's own checks beside the
 # top's run (its log is printed when it ends). A sign-off run counts as passed only with
 # SIGNOFF PASS, so an OPEN verdict is listed too. Each part runs even when an earlier one fails,
 # and the parts that failed are listed in build/signoff/failed. Only the build line names
@@ -152,25 +153,18 @@ check-routed-skimmer_cal: $(BUILD)/skimmer_cal/final/skimmer_cal.def
 SIGNOFF_OWN_CHECKS_1.0 := check-implementation check-routed-chain_group check-routed-skimmer_cal \
   check-floorplan-chain_group check-floorplan-skimmer_cal \
   scan-shift-chain_group scan-shift-skimmer_cal sim-reset-x sim-reset-x-netlist
-SIGNOFF_OWN_CHECKS_1.1 := check-implementation-chain_group check-implementation-skimmer_cal_eco \
-  check-routed-chain_group check-routed-skimmer_cal_eco check-floorplan-chain_group check-floorplan-skimmer_cal_eco \
-  scan-shift-chain_group scan-shift-skimmer_cal_eco sim-reset-x-eco sim-reset-x-netlist-eco \
-  equivalence-routed-skimmer_cal_eco
-SIGNOFF_OWN_CHECKS_1.2 := check-implementation-chain_group_eco check-implementation-skimmer_cal_1_2 \
-  check-routed-chain_group_eco check-routed-skimmer_cal_eco check-floorplan-chain_group_eco check-floorplan-skimmer_cal_1_2 \
-  check-lef-chain_group_eco check-lef-chain_group_eco-fault check-partition-pins-1.2 check-top-unchanged-1.2 \
-  scan-shift-chain_group_eco scan-shift-skimmer_cal_1_2 sim-reset-x-1.2 sim-reset-x-netlist-1.2 \
-  sim-idle-errors-netlist-1.2 equivalence-routed-chain_group_eco
+SIGNOFF_OWN_CHECKS_1.3 := check-implementation-chain_group_eco check-implementation-skimmer_cal_1_3 \
+  check-routed-chain_group_eco check-routed-skimmer_cal_1_3 check-floorplan-chain_group_eco check-floorplan-skimmer_cal_1_3 \
+  check-lef-chain_group_eco check-lef-chain_group_eco-fault \
+  scan-shift-chain_group_eco scan-shift-skimmer_cal_1_3 sim-regression-1.3 sim-reset-x-1.3 sim-reset-x-netlist-1.3 \
+  sim-idle-errors-netlist-1.2 equivalence-routed-chain_group_eco equivalence-routed-skimmer_cal_1_3
 SIGNOFF_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS_$(RELEASE))
 SIGNOFF_PARTITION_1.0 := chain_group
-SIGNOFF_PARTITION_1.1 := chain_group
-SIGNOFF_PARTITION_1.2 := chain_group_eco
+SIGNOFF_PARTITION_1.3 := chain_group_eco
 SIGNOFF_TOP_1.0 := skimmer_cal
-SIGNOFF_TOP_1.1 := skimmer_cal_eco
-SIGNOFF_TOP_1.2 := skimmer_cal_1_2
+SIGNOFF_TOP_1.3 := skimmer_cal_1_3
 SIGNOFF_BUILD_1.0 := final-chain_group views-chain_group final-skimmer_cal
-SIGNOFF_BUILD_1.1 := $(SIGNOFF_BUILD_1.0) final-skimmer_cal_eco
-SIGNOFF_BUILD_1.2 := $(SIGNOFF_BUILD_1.1) final-chain_group_eco views-chain_group_eco final-skimmer_cal_1_2
+SIGNOFF_BUILD_1.3 := $(SIGNOFF_BUILD_1.0) final-chain_group_eco views-chain_group_eco final-skimmer_cal_1_3
 SIGNOFF_PARTITION = $(SIGNOFF_PARTITION_$(RELEASE))
 SIGNOFF_TOP = $(SIGNOFF_TOP_$(RELEASE))
 SIGNOFF_BUILD = $(SIGNOFF_BUILD_$(RELEASE))
@@ -180,7 +174,7 @@ SIGNOFF_FAILED = $(BUILD)/signoff/failed
 OWN_CHECK_MAKE = $(MAKE) --no-print-directory
 .PHONY: signoff
 signoff:
-	@test -n "$(SIGNOFF_OWN_CHECKS)" || { echo "signoff: RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE)"; exit 1; }
+	@test -n "$(SIGNOFF_OWN_CHECKS)" || { echo "signoff: RELEASE is 1.0 or 1.3 (1.1 and 1.2 at commit 02ab9b8), not $(RELEASE)"; exit 1; }
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || echo build >> $(SIGNOFF_FAILED)

@@ -1,7 +1,8 @@
 # The second file holds the IR check's supply sources (power.sources): each bump as points on
 # its rail's M9 straps under its 16 um pad. flow/skimmer_cal/ir_sources.py writes it from the
 # floorplan (make ir-sources-skimmer_cal). The third holds what release 1.1 shares.
-include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml"]
+include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml",
+  "signoff/skimmer_cal_modes.toml"]
 design = "designs/skimmer_cal.json"
 
 [files]

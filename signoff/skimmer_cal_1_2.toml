@@ -3,6 +3,7 @@
 # with both of eco/'s patches. The top is 1.1's, so it is held against 1.0's routed top with
 # 1.1's exceptions and targets (skimmer_cal_eco_frozen.toml).
 include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml",
+  "signoff/skimmer_cal_modes.toml",
   "signoff/skimmer_cal_eco_frozen.toml"]
 name = "skimmer_cal-1.2"
 design = "designs/skimmer_cal_1_2.json"

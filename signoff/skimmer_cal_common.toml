@@ -1,19 +1,12 @@
 # Settings of the top that every release shares: release 1.0's layout (skimmer_cal.toml),
-# release 1.1's functional ECO of it (skimmer_cal_eco.toml) and release 1.2's top on the
-# partition's ECO (skimmer_cal_1_2.toml). Each names its own partition views.
+# release 1.1's functional ECO of it (skimmer_cal_eco.toml), release 1.2's top on the
+# partition's ECO (skimmer_cal_1_2.toml) and release 1.3's ECO of the top on that partition
+# (skimmer_cal_1_3.toml). Each names its own partition views and its modes' constraints.
 patience = 4
 
 # The workload for power runs pclk at the specification's 100 MHz; the bench's runs load the
 # APB registers at a 1 ns pclk only to shorten the simulation.
 power.workload = "+test=workload +seed=1"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/skimmer_cal_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/skimmer_cal_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"

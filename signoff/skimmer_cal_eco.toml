@@ -1,6 +1,7 @@
 # Release 1.1: the functional ECO of release 1.0's routed top (flow/skimmer_cal_eco). The
 # design names the patched sources that make copies from rtl/ and tb/ with eco/'s patch.
 include = ["signoff/skimmer_cal.limits.toml", "signoff/skimmer_cal_sources.toml", "signoff/skimmer_cal_common.toml",
+  "signoff/skimmer_cal_modes.toml",
   "signoff/skimmer_cal_eco_frozen.toml"]
 name = "skimmer_cal-eco"
 design = "designs/skimmer_cal_eco.json"

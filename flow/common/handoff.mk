@@ -1,8 +1,9 @@
 # Hand-off views of both levels
 
-# RELEASE picks the levels: 1.1 is the functional ECO of 1.0's routed top on 1.0's partition,
-# and 1.2 is 1.1's top on the functional ECO of 1.0's routed partition.
-RELEASE ?= 1.2
+# RELEASE picks the levels: 1.0, or 1.3, a functional ECO of 1.0's routed top on the
+# functional ECO of 1.0's routed partition that release 1.2 made. Releases 1.1 and 1.2 are
+# handed off by this file at commit 02ab9b8.
+RELEASE ?= 1.3
 HANDOFF := $(BUILD)/handoff/$(RELEASE)
 HANDOFF_LEVELS := chain_group skimmer_cal
 HANDOFF_CORNERS := SS TT FF
@@ -22,22 +23,19 @@ HANDOFF_LIBERTY_FF := $(subst _SS_,_FF_,$(HANDOFF_LIBERTY_SS))
 # They are no prerequisites, so that the hand-off never starts the layout flow. A missing one
 # stops it, with the target that makes it.
 HANDOFF_PARTITION_FINAL_1.0 := $(BUILD)/chain_group/final/chain_group
-HANDOFF_PARTITION_FINAL_1.1 := $(HANDOFF_PARTITION_FINAL_1.0)
-HANDOFF_PARTITION_FINAL_1.2 := $(BUILD)/chain_group_eco/final/chain_group_eco
+HANDOFF_PARTITION_FINAL_1.3 := $(BUILD)/chain_group_eco/final/chain_group_eco
 HANDOFF_PARTITION_VIEWS_1.0 := $(BUILD)/chain_group/views
-HANDOFF_PARTITION_VIEWS_1.1 := $(HANDOFF_PARTITION_VIEWS_1.0)
-HANDOFF_PARTITION_VIEWS_1.2 := $(BUILD)/chain_group_eco/views
+HANDOFF_PARTITION_VIEWS_1.3 := $(BUILD)/chain_group_eco/views
 HANDOFF_TOP_FINAL_1.0 := $(BUILD)/skimmer_cal/final/skimmer_cal
-HANDOFF_TOP_FINAL_1.1 := $(BUILD)/skimmer_cal_eco/final/skimmer_cal_eco
-HANDOFF_TOP_FINAL_1.2 := $(BUILD)/skimmer_cal_1_2/final/skimmer_cal_1_2
+HANDOFF_TOP_FINAL_1.3 := $(BUILD)/skimmer_cal_1_3/final/skimmer_cal_1_3
 HANDOFF_PARTITION_FINAL := $(HANDOFF_PARTITION_FINAL_$(RELEASE))
 HANDOFF_PARTITION_VIEWS := $(HANDOFF_PARTITION_VIEWS_$(RELEASE))
 HANDOFF_TOP_FINAL := $(HANDOFF_TOP_FINAL_$(RELEASE))
 chain_group_HANDOFF_INPUTS := $(addprefix $(HANDOFF_PARTITION_FINAL),.gds .v .spef) \
   $(HANDOFF_PARTITION_VIEWS)/chain_group.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_VIEWS)/chain_group_$(corner).lib)
-chain_group_HANDOFF_MAKES := final-chain_group views-chain_group$(if $(filter 1.2,$(RELEASE)), final-chain_group_eco views-chain_group_eco)
+chain_group_HANDOFF_MAKES := final-chain_group views-chain_group$(if $(filter 1.3,$(RELEASE)), final-chain_group_eco views-chain_group_eco)
 skimmer_cal_HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP_FINAL),.def .gds .v .spef) $(chain_group_HANDOFF_INPUTS)
-skimmer_cal_HANDOFF_MAKES := $(chain_group_HANDOFF_MAKES) final-skimmer_cal$(if $(filter 1.0,$(RELEASE)),, final-skimmer_cal_eco)$(if $(filter 1.2,$(RELEASE)), final-skimmer_cal_1_2)
+skimmer_cal_HANDOFF_MAKES := $(chain_group_HANDOFF_MAKES) final-skimmer_cal$(if $(filter 1.3,$(RELEASE)), final-skimmer_cal_1_3)
 
 # Record the routed inputs by size and time stamp
 # The record changes only when an input does, so an ECO that replaces a final file in place
@@ -82,7 +80,10 @@ $(HANDOFF)/chain_group/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp -f $< $@
 
-$(HANDOFF)/skimmer_cal/%.sdc: constraints/%.sdc
+# Release 1.3's top has its own shift constraints, in its patched sources
+HANDOFF_TOP_CONSTRAINTS := $(if $(filter 1.3,$(RELEASE)),$(RELEASE_1_3_SRC)/constraints,constraints)
+
+$(HANDOFF)/skimmer_cal/%.sdc: $(HANDOFF_TOP_CONSTRAINTS)/%.sdc
 	@mkdir -p $(@D)
 	cp -f $< $@
 
