@@ -6,8 +6,8 @@ Skimmer-CAL interface specification
 coefficient port, APB and scan. Every signal is active high except the four resets,
 and every timed port is sampled or launched on the rising edge of its clock. The
 function, the number formats, the capture, the offset procedure and the reset lengths
-are given in the specification. This document describes release 1.2 (*Changes
-from release 1.0* and *Changes in release 1.2*).
+are given in the specification. This document describes release 1.3 (*Changes
+from release 1.0*, *Changes in release 1.2* and *Changes in release 1.3*).
 
 Top ports
 =========
@@ -405,6 +405,31 @@ register map are those of release 1.1, and ``ID`` still reads 0x5343_0002, becau
 software sees no difference: the top sends error words only while a pass runs. You
 can't tell release 1.2 from 1.1 by a register.
 
+Changes in release 1.3
+======================
+
+Release 1.3 changes the top alone, by a functional ECO on the routed top of release
+1.0 that carries the changes of release 1.1 as well. The partition is release 1.2's.
+The ports and the register map are unchanged, and ``ID`` still reads 0x5343_0002.
+Release 1.3 follows the rules of this document and the specification where release
+1.2 did not, as follows.
+
++------------------------------------------------+------------------------------+--------------------------------------+
+| Behaviour                                      | Release 1.2                  | Release 1.3                          |
++================================================+==============================+======================================+
+| ``CTRL.START`` that waits for a sample or      | Waits as long as the reset   | Discarded and counted 2,816 core     |
+| feedback side held in reset or stopped         | or the stop lasts            | cycles after the core took it        |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``CTRL.START`` soon after ``smp_clk`` restarts | Can take the last samples of | Takes the 256 samples from           |
+| on a capture that it cut                       | the cut capture              | ``TX_POSITION``                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+| ``IRQ_STATUS`` bit 5, PASSES_DONE              | Set at the end of the last   | Set when the block is idle after the |
+|                                                | pass, before its publish     | last pass's publish                  |
++------------------------------------------------+------------------------------+--------------------------------------+
+| APB response when ``core_rst_n`` falls after   | Rewritten by the reset while | Kept until ``pclk`` has taken it     |
+| the core has answered                          | ``pclk`` may be taking it    |                                      |
++------------------------------------------------+------------------------------+--------------------------------------+
+
 Resets
 ======
 
@@ -537,9 +562,13 @@ Where the order is free, a testbench must accept either result.
 | ``core_rst_n`` during a stream       | The stream is cut, ``coef_valid`` falls, and the next stream after |
 |                                      | a complete publish starts with FIRST set.                          |
 +--------------------------------------+--------------------------------------------------------------------+
-| ``core_rst_n`` during an APB access  | The access completes with ``pslverr = 1``. A ``MATRIX_Q`` write    |
-|                                      | that had already reached the partition may or may not have written |
-|                                      | the matrix, which the reset does not clear.                        |
+| ``core_rst_n`` during an APB access  | An access that the core side answered before the reset reached it  |
+|                                      | completes normally, up to the fifth ``pclk`` rising edge after     |
+|                                      | ``core_rst_n`` falls, and a ``MATRIX_Q`` or ``COEF_Q`` write       |
+|                                      | answered so has taken effect. Every other access completes with    |
+|                                      | ``pslverr = 1`` and ``prdata = 0``. A ``MATRIX_Q`` or ``COEF_Q``   |
+|                                      | write cut so may or may not have written the partition, which the  |
+|                                      | reset does not clear.                                              |
 +--------------------------------------+--------------------------------------------------------------------+
 | ``smp_rst_n`` during a capture       | The capture is discarded and counted as soon as the core side sees |
 |                                      | the reset, unless it has already been accepted. It then stays      |

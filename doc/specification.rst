@@ -170,12 +170,20 @@ position registers and, if ``CONFIG.PASSES`` is not 0, starts the passes. A
 discarded capture increments the discard count in ``COUNTS``, sets ``STATUS`` bit 9
 and ``IRQ_STATUS`` bit 1, and returns the block to idle.
 
-A capture also ends if it is not complete 2,816 core cycles (1,024 samples) after
-``CTRL.START``. It is then discarded and counted in the same way, and the top sends
+A capture also ends if it is not complete 2,816 core cycles (1,024 samples) after the
+top sends ARM. It is then discarded and counted in the same way, and the top sends
 ABORT to the partitions. This covers a feedback or sample clock that is stopped or
 held in reset. An ordinary capture completes in about 520 samples (the start
 crossing, the synchronizer into ``fb_clk`` and the 512 window samples), or 1,430 core
 cycles, and a window opened late by a reset ends before the timeout.
+
+The top sends ARM only once the previous capture's 256 samples are in the partitions'
+sample FIFOs, its feedback window has ended and neither ``smp_rst_n`` nor ``fb_rst_n``
+is seen in reset, and until then ``CTRL.START`` waits with ``STATUS.BUSY`` at 1. After
+a capture that ended early, by ABORT, a discard or the timeout, a ``CTRL.START``
+therefore waits until the old capture would have completed, about 520 samples after
+its ARM while both clocks run. A ``CTRL.START`` that is still waiting 2,816 core cycles
+after the core took it is discarded and counted in the same way, without ARM.
 
 Feedback offset
 ===============
