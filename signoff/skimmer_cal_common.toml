@@ -70,7 +70,7 @@ reason = "transmit stamp held in smp_clk and taken in core_clk once the synchron
 scheme = "qualified"
 from = ["u_feedback_capture.window_position"]
 to = ["u_feedback_capture.fb_position"]
-reason = "feedback stamp held in fb_clk and taken in core_clk once the synchronized window level falls"
+reason = "feedback stamp held in fb_clk until the next window and taken in core_clk when the window's first word leaves the FIFO (word_loaded and fifo_word[33]), qualified by the FIFO's write pointer, which is written on the same fb_clk edge as the stamp"
 
 [[crossing]]
 scheme = "qualified"
