@@ -9,13 +9,15 @@ set block [ord::get_db_block]
 
 # Read both modes at every corner, as the final report does
 # The shift scenes exist before the shift SDC is read, because its port delays are found from
-# the clock arrivals at each scene.
+# the clock arrivals at each scene. scan_en is left free in shift, as in the repair after the
+# tree, so that the gated registers are timed and repaired there too.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(LEVEL_SDC)
 set_mode shift
 foreach corner $::env(CORNERS) {
   define_scene shift_$corner -mode shift -liberty $::env(${corner}_LIB_FILES)
 }
+set ::env(SCAN_EN_FREE) 1
 read_sdc -mode shift $::env(SHIFT_SDC)
 foreach mode {shift func} {
   set_mode $mode
