@@ -188,3 +188,43 @@ check-implementation:
 	done; \
 	echo "check-implementation: $$failed of $(words $(CHECK_TARGETS)) checks failed"; \
 	[ $$failed -eq 0 ]
+
+# Shift hold to the gated registers
+# A session on a routed database reads both modes as the ECO stages do and reports the shift
+# hold paths to the registers behind the level's clock gates. SHIFT_GATED_FREE = 1 leaves
+# scan_en free, as the layout flow does, and 0 holds it, as sign-off reads the SDC. The
+# session runs at the checks' thread count and has no layout file among its prerequisites, so it
+# never starts the layout flow.
+SHIFT_GATED := $(BUILD)/shift_gated
+SHIFT_GATED_FREE ?= 1
+chain_group_SHIFT_GATES := capture_write *u_capture_buffer.u_data_gate* sample_fifo *u_sample_fifo.g_entry* \
+  tap_register *u_tap_register.u_tap_gate*
+skimmer_cal_SHIFT_GATES := feedback_fifo *u_feedback_capture.u_fifo.g_entry*
+chain_group_SHIFT_VIEWS :=
+skimmer_cal_SHIFT_VIEWS = $(skimmer_cal_CHECK_VIEWS)/chain_group_$(1).lib
+
+# $(call shift_gated,LEVEL)
+define shift_gated
+.PHONY: report-shift-gated-$(1)
+report-shift-gated-$(1): PNR_THREADS = $(CHECK_THREADS)
+report-shift-gated-$(1):
+	@mkdir -p $$(dir $$(SHIFT_GATED_REPORT_$(1)))
+	@echo "shift hold to the gated registers of $(1), log in $$(SHIFT_GATED_REPORT_$(1)).log"
+	@CORNERS='$(CHECK_CORNERS)' $(foreach corner,$(CHECK_CORNERS),LIBERTY_$(corner)='$$(CHECK_LIBERTY_$(corner)) $$(CHECK_SRAM_LIBS) $$(call $(1)_SHIFT_VIEWS,$(corner))') \
+	DATABASE=$$(SHIFT_GATED_DATABASE_$(1)) SPEF=$$(SHIFT_GATED_SPEF_$(1)) LEVEL_SDC=constraints/$(1)_func.sdc \
+	SHIFT_SDC=$$(SHIFT_GATED_SDC_$(1)) SCAN_EN_FREE=$$(SHIFT_GATED_FREE) GATES='$$($(1)_SHIFT_GATES)' \
+	PLATFORM_DIR=$$(PLATFORM_DIR) REPORT=$$(SHIFT_GATED_REPORT_$(1)) \
+	$$(PNR) scripts/shift_gated_hold.tcl > $$(SHIFT_GATED_REPORT_$(1)).log 2>&1 || { tail -20 $$(SHIFT_GATED_REPORT_$(1)).log; exit 1; }
+	@grep "^shift gated hold\|: .* gates with " $$(SHIFT_GATED_REPORT_$(1)).log
+endef
+
+# Inputs of each level, the ECO stages' start unless given
+SHIFT_GATED_DATABASE_chain_group ?= $(call RESULTS,chain_group)/6_eco.odb
+SHIFT_GATED_SPEF_chain_group ?= $(call RESULTS,chain_group)/6_eco.spef
+SHIFT_GATED_SDC_chain_group ?= constraints/chain_group_shift.sdc
+SHIFT_GATED_REPORT_chain_group ?= $(SHIFT_GATED)/chain_group_free$(SHIFT_GATED_FREE).txt
+SHIFT_GATED_DATABASE_skimmer_cal ?= $(call RESULTS,skimmer_cal)/6_eco.odb
+SHIFT_GATED_SPEF_skimmer_cal ?= $(call RESULTS,skimmer_cal)/6_eco.spef
+SHIFT_GATED_SDC_skimmer_cal ?= constraints/skimmer_cal_shift.sdc
+SHIFT_GATED_REPORT_skimmer_cal ?= $(SHIFT_GATED)/skimmer_cal_free$(SHIFT_GATED_FREE).txt
+$(foreach level,$(CHECK_LEVELS),$(eval $(call shift_gated,$(level))))
