@@ -464,6 +464,51 @@ proc legalize {} {
 
 # Repair the new logic
 # Hold is repaired first, and its buffers are kept from the setup repair.
+proc buffer_far_loads {} {
+  set new_names [dict create]
+  foreach inst $::new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  set limit [expr {$::env(ECO_FAR_LOAD_UM) * [$::block getDbUnitsPerMicron]}]
+  set far [dict create]
+  set drivers [dict create]
+  foreach inst $::new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set driver [$other getInst]
+        if {![dict exists $new_names [$driver getName]] && [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]
+            && [distance $driver $inst] > $limit} {
+          dict lappend far [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+          dict set drivers [$net getName] $driver
+        }
+      }
+    }
+  }
+  set micron [$::block getDbUnitsPerMicron]
+  set count 0
+  dict for {name pins} $far {
+    lassign [[dict get $drivers $name] getLocation] x y
+    incr count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name $::env(ECO_NAME)_far$count -net_name $::env(ECO_NAME)_far_net$count
+    lassign [split [lindex $pins 0] /] load pin
+    foreach other [[[[$::block findInst $load] findITerm $pin] getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        lappend ::new_cells [$other getInst]
+      }
+    }
+    puts "functional eco: buffered [llength $pins] far loads of $name beside [[dict get $drivers $name] getName]"
+  }
+}
+
 proc repair {margin {design 0}} {
   set locked {}
   if {[info exists ::env(ECO_LOCK_REPAIRS)] && $::env(ECO_LOCK_REPAIRS)} {
@@ -472,9 +517,11 @@ proc repair {margin {design 0}} {
 
   # Buffer the nets of the new cells that went over the slew or capacitance limit
   # With ECO_REPAIR_DESIGN = 1, because the changed cones can load a kept driver far away, and
-  # once, after placement. Every other net is marked for the repair, so that it buffers the
-  # change alone.
+  # once, after placement. A kept register more than ECO_FAR_LOAD_UM from a new load gets a
+  # buffer beside it for its new loads, since the repair leaves kept drivers as they are. Every
+  # other net is marked for the repair, so that it buffers the change alone.
   if {$design && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+    buffer_far_loads
     set changed_nets [dict create]
     foreach inst $::new_cells {
       foreach iterm [$inst getITerms] {

@@ -32,7 +32,7 @@ $(eval $(call synthesis,skimmer_cal_1_3))
 # streamer far from the register block, so the stage also buffers nets over the slew limit.
 TOP_1_3_INPUTS := $(TOP_1_3_SHIFT_SDC) $(TOP_1_3_VIEWS)/chain_group.lef $(TOP_1_3_PARTITION_GDS) \
   $(foreach corner,$(CHAIN_GROUP_VIEW_CORNERS),$(TOP_1_3_VIEWS)/chain_group_$(corner).lib)
-TOP_1_3_SETTINGS := ECO_ROUNDS=3 ECO_PLACED_SETUP_MARGIN=20 ECO_SETUP_MARGIN=6 ECO_HOLD_MARGIN=3 ECO_REPAIR_DESIGN=1 \
+TOP_1_3_SETTINGS := ECO_ROUNDS=3 ECO_PLACED_SETUP_MARGIN=20 ECO_SETUP_MARGIN=6 ECO_HOLD_MARGIN=3 ECO_REPAIR_DESIGN=1 ECO_FAR_LOAD_UM=30 \
   ECO_HOLD_REPAIR_TCL=$(abspath tools/eco_hold_repair.tcl) SHIFT_SDC=$(abspath $(TOP_1_3_SHIFT_SDC)) \
   PARTITION_VIEWS=$(abspath $(TOP_1_3_VIEWS)) PARTITION_LEF=$(abspath $(TOP_1_3_VIEWS)/chain_group.lef) \
   PARTITION_GDS=$(abspath $(TOP_1_3_PARTITION_GDS))
