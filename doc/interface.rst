@@ -192,7 +192,8 @@ returns the same way, with ``pready`` low in the meantime.
   no access completes.
 
 ``prdata`` is valid, and ``pslverr`` meaningful, in the cycle in which ``pready`` is
-high. ``pslverr = 1`` means that the access had no effect. It is returned in exactly
+high. Between accesses both keep the values of the last completed access, and both are 0
+from the release of ``presetn`` until the first access completes. ``pslverr = 1`` means that the access had no effect. It is returned in exactly
 these cases:
 
 * a write to ``MATRIX_Q`` or ``COEF_Q`` while ``STATUS.BUSY`` is 1,
