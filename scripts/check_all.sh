@@ -83,9 +83,19 @@ done
 ECO_SYNTH_BUILT=(-o build/skimmer_cal_eco/synth/skimmer_cal_eco.v -o build/skimmer_cal_eco/synth/synth.done)
 SOURCES_1_2_BUILT=(-o build/release_1_2/src.sha -o build/release_1_2/src/applied)
 
+# Configurations of the release that ships, each with the layout that its early run reads
+# A release adds one line for each of its levels, once the steps before build its sources and
+# layouts. The 1.2 levels are functional ECOs of routed levels with no placement stage, so their
+# early runs read the routed DEF of the ECO. The 1.2 top is 1.1's ECO top unchanged, and is
+# read with the partition's 1.2 views.
+SHIPPED=(
+  "chain_group_eco build/chain_group_eco/final/chain_group_eco.def"
+  "skimmer_cal_1_2 build/skimmer_cal_eco/final/skimmer_cal_eco.def"
+)
+
 # Function checks
-# The top's sign-off run is the longest step of all, so it starts first and the others run
-# beside it.
+# The sign-off runs of the tops are the longest steps of all, so they start first and the
+# others run beside them.
 function_top() {
   step function-skimmer_cal signoff_step build/check/signoff/function-skimmer_cal signoff/skimmer_cal.toml --only lock,design,bench,coverage,$MUTANTS
 }
@@ -105,10 +115,22 @@ function_eco() {
   step function-skimmer_cal_eco signoff_step build/check/signoff/function-skimmer_cal_eco signoff/skimmer_cal_eco.toml --only lock,design,bench,coverage
 }
 
+# Function checks of the release that ships, with mutants at every level, each level beside
+# the others at 4 cores
+function_shipped() {
+  local entry name
+  for entry in "${SHIPPED[@]}"; do
+    name=${entry%% *}
+    start_group "function-$name" step "function-$name" signoff_step "build/check/signoff/function-$name" \
+      "signoff/$name.toml" -j 4 --only "lock,design,bench,coverage,$MUTANTS"
+  done
+}
+
 function_checks() {
   local groups=()
   step lock signoff lock
   start_group function-top function_top
+  function_shipped
   start_group function-rest function_rest_then_eco
   join_groups
 }
@@ -271,7 +293,18 @@ top_layout() {
   join_groups
 }
 
+# Early runs of the release that ships, each level beside the others at 4 cores
+early_shipped() {
+  local entry name layout
+  for entry in "${SHIPPED[@]}"; do
+    read -r name layout <<< "$entry"
+    start_group "early-$name" step "early-$name" signoff_step "build/check/signoff/early-$name" \
+      "signoff/$name.toml" -j 4 --early "$layout"
+  done
+}
+
 # Partition's layout, then the top's on its views
+# The early runs of the release that ships follow, once every layout and view is built.
 layout_checks() {
   local groups=()
   step flow-chain_group make final-chain_group views-chain_group early-def-chain_group
@@ -297,6 +330,8 @@ layout_checks() {
       routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco equivalence-routed-skimmer_cal_eco \
       equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
   fi
+  join_groups
+  early_shipped
   join_groups
 }
 
