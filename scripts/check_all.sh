@@ -80,17 +80,18 @@ TOP_BUILT=()
 for file in build/skimmer_cal/final/skimmer_cal.{def,gds,v,spef,sdc}; do
   TOP_BUILT+=(-o "$file")
 done
-ECO_SYNTH_BUILT=(-o build/skimmer_cal_eco/synth/skimmer_cal_eco.v -o build/skimmer_cal_eco/synth/synth.done)
+TOP_1_3_SYNTH_BUILT=(-o build/skimmer_cal_1_3/synth/skimmer_cal_1_3.v -o build/skimmer_cal_1_3/synth/synth.done)
 SOURCES_1_2_BUILT=(-o build/release_1_2/src.sha -o build/release_1_2/src/applied)
+SOURCES_1_3_BUILT=(-o build/release_1_3/src.sha -o build/release_1_3/src/applied)
 
 # Configurations of the release that ships, each with the layout that its early run reads
 # A release adds one line for each of its levels, once the steps before build its sources and
-# layouts. The 1.2 levels are functional ECOs of routed levels with no placement stage, so their
-# early runs read the routed DEF of the ECO. The 1.2 top is 1.1's ECO top unchanged, and is
-# read with the partition's 1.2 views.
+# layouts. The levels of 1.3 are functional ECOs of routed levels with no placement stage, so
+# their early runs read the routed DEF of the ECO: the partition is 1.2's ECO, and the top is
+# 1.3's ECO, read with the partition's views.
 SHIPPED=(
   "chain_group_eco build/chain_group_eco/final/chain_group_eco.def"
-  "skimmer_cal_1_2 build/skimmer_cal_eco/final/skimmer_cal_eco.def"
+  "skimmer_cal_1_3 build/skimmer_cal_1_3/final/skimmer_cal_1_3.def"
 )
 
 # Function checks
@@ -107,12 +108,11 @@ function_rest() {
   step function-chain_group signoff_step build/check/signoff/function-chain_group signoff/chain_group.toml --only lock,design,bench,coverage
 }
 
-# Release 1.1 on the patched sources, after the others, so that two regressions never share
+# Release 1.3 on its patched sources, after the others, so that two regressions never share
 # the machine
-function_eco() {
-  step simulation-eco make sim-regression-eco
-  step reset-x-eco make sim-reset-x-eco
-  step function-skimmer_cal_eco signoff_step build/check/signoff/function-skimmer_cal_eco signoff/skimmer_cal_eco.toml --only lock,design,bench,coverage
+function_1_3() {
+  step simulation-1.3 make "${SOURCES_1_3_BUILT[@]}" sim-regression-1.3
+  step reset-x-1.3 make "${SOURCES_1_3_BUILT[@]}" sim-reset-x-1.3
 }
 
 # Function checks of the release that ships, with mutants at every level, each level beside
@@ -131,20 +131,18 @@ function_checks() {
   step lock signoff lock
   start_group function-top function_top
   function_shipped
-  start_group function-rest function_rest_then_eco
+  start_group function-rest function_rest_then_releases
   join_groups
 }
 
-# Release 1.2 on its patched sources, after 1.1's
+# The partition's guard of release 1.2, on its patched sources
 function_1_2() {
-  step simulation-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-regression-1.2
-  step reset-x-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-reset-x-1.2
   step guard-mutant-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-guard-mutant-1.2
 }
 
-function_rest_then_eco() {
+function_rest_then_releases() {
   function_rest
-  function_eco
+  function_1_3
   function_1_2
 }
 
@@ -179,16 +177,36 @@ partition_eco() {
   step idle-errors-netlist-1.0 make sim-idle-errors-netlist-1.0
 }
 
-# Release 1.2's top and netlist checks, once both levels' ECOs are built
-release_1_2_checks() {
-  if ! passed flow-chain_group_eco || ! passed flow-skimmer_cal_eco; then
-    not_run "flow-chain_group_eco or flow-skimmer_cal_eco" scan-shift-skimmer_cal_1_2 reset-x-netlist-1.2 \
-      equivalence-routed-chain_group_eco
+# Release 1.3's functional ECO on the routed top and the checks of its layout, once 1.0's top
+# and the partition's ECO with its views are built, then the early runs of the release that
+# ships
+release_1_3_checks() {
+  local groups=()
+  if ! passed flow-chain_group_eco || ! passed flow-skimmer_cal || ! passed synth-skimmer_cal_1_3; then
+    not_run "flow-chain_group_eco, flow-skimmer_cal or synth-skimmer_cal_1_3" flow-skimmer_cal_1_3 \
+      routed-skimmer_cal_1_3 floorplan-skimmer_cal_1_3 scan-shift-skimmer_cal_1_3 equivalence-routed-skimmer_cal_1_3 \
+      equivalence-routed-fault-skimmer_cal_1_3 implementation-skimmer_cal_1_3 equivalence-routed-chain_group_eco \
+      reset-x-netlist-1.3 $(for entry in "${SHIPPED[@]}"; do echo "early-${entry%% *}"; done)
     return
   fi
-  step scan-shift-skimmer_cal_1_2 make scan-shift-skimmer_cal_1_2
-  step reset-x-netlist-1.2 make "${SOURCES_1_2_BUILT[@]}" sim-reset-x-netlist-1.2
   step equivalence-routed-chain_group_eco make "${SOURCES_1_2_BUILT[@]}" equivalence-routed-chain_group_eco
+  step reset-x-netlist-1.3 make "${TOP_1_3_SYNTH_BUILT[@]}" "${SOURCES_1_3_BUILT[@]}" sim-reset-x-netlist-1.3
+  step flow-skimmer_cal_1_3 make "${PARTITION_BUILT[@]}" "${TOP_BUILT[@]}" "${TOP_1_3_SYNTH_BUILT[@]}" "${SOURCES_1_3_BUILT[@]}" \
+    final-skimmer_cal_1_3
+  if ! passed flow-skimmer_cal_1_3; then
+    not_run flow-skimmer_cal_1_3 routed-skimmer_cal_1_3 floorplan-skimmer_cal_1_3 scan-shift-skimmer_cal_1_3 \
+      equivalence-routed-skimmer_cal_1_3 equivalence-routed-fault-skimmer_cal_1_3 implementation-skimmer_cal_1_3 \
+      $(for entry in "${SHIPPED[@]}"; do echo "early-${entry%% *}"; done)
+    return
+  fi
+  early_shipped
+  start_group implementation-1.3 step implementation-skimmer_cal_1_3 make CHECK_SESSIONS=3 check-implementation-skimmer_cal_1_3
+  step routed-skimmer_cal_1_3 make check-routed-skimmer_cal_1_3
+  step floorplan-skimmer_cal_1_3 make check-floorplan-skimmer_cal_1_3
+  step scan-shift-skimmer_cal_1_3 make scan-shift-skimmer_cal_1_3
+  step equivalence-routed-skimmer_cal_1_3 make "${TOP_1_3_SYNTH_BUILT[@]}" "${SOURCES_1_3_BUILT[@]}" equivalence-routed-skimmer_cal_1_3
+  step equivalence-routed-fault-skimmer_cal_1_3 make equivalence-routed-fault-skimmer_cal_1_3
+  join_groups
 }
 
 # The partition's proofs run last, on a machine that the other steps have left. One of them
@@ -212,12 +230,11 @@ top_netlist_checks() {
   step equivalence-fault-skimmer_cal make "${TOP_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal
 }
 
-# Release 1.1's netlist checks wait for the top's flow, so that they do not share the machine
+# Release 1.3's netlist checks wait for the top's flow, so that they do not share the machine
 # with the partition's proofs
-eco_netlist_checks() {
-  step reset-x-netlist-eco make "${ECO_SYNTH_BUILT[@]}" sim-reset-x-netlist-eco
-  step equivalence-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-skimmer_cal_eco
-  step equivalence-fault-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal_eco
+top_1_3_netlist_checks() {
+  step equivalence-skimmer_cal_1_3 make "${TOP_1_3_SYNTH_BUILT[@]}" "${SOURCES_1_3_BUILT[@]}" equivalence-skimmer_cal_1_3
+  step equivalence-fault-skimmer_cal_1_3 make "${TOP_1_3_SYNTH_BUILT[@]}" equivalence-fault-skimmer_cal_1_3
 }
 
 # Top's layout, with its early sign-off run beside the clock tree and routing
@@ -238,30 +255,9 @@ top_routed_checks() {
 }
 
 # The other groups have ended by the time the top is routed, so its sessions get most of the
-# machine. Each takes about 2 GB. Release 1.1's checks follow 1.0's.
+# machine. Each takes about 2 GB.
 top_implementation() {
   step implementation-skimmer_cal make CHECK_SESSIONS=6 check-implementation-skimmer_cal
-  if passed flow-skimmer_cal_eco; then
-    step implementation-skimmer_cal_eco make CHECK_SESSIONS=6 check-implementation-skimmer_cal_eco
-  else
-    not_run flow-skimmer_cal_eco implementation-skimmer_cal_eco
-  fi
-}
-
-# Release 1.1's functional ECO on the routed top, and the checks of its layout
-eco_layout() {
-  eco_netlist_checks
-  step flow-skimmer_cal_eco make "${PARTITION_BUILT[@]}" "${TOP_BUILT[@]}" "${ECO_SYNTH_BUILT[@]}" final-skimmer_cal_eco
-  if ! passed flow-skimmer_cal_eco; then
-    not_run flow-skimmer_cal_eco routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco \
-      equivalence-routed-skimmer_cal_eco equivalence-routed-fault-skimmer_cal_eco
-    return
-  fi
-  step routed-skimmer_cal_eco make check-routed-skimmer_cal_eco
-  step floorplan-skimmer_cal_eco make "${PARTITION_BUILT[@]}" check-floorplan-skimmer_cal_eco
-  step scan-shift-skimmer_cal_eco make scan-shift-skimmer_cal_eco
-  step equivalence-routed-skimmer_cal_eco make "${ECO_SYNTH_BUILT[@]}" equivalence-routed-skimmer_cal_eco
-  step equivalence-routed-fault-skimmer_cal_eco make equivalence-routed-fault-skimmer_cal_eco
 }
 
 top_layout() {
@@ -270,25 +266,21 @@ top_layout() {
   if ! passed flow-placed-skimmer_cal; then
     not_run flow-placed-skimmer_cal early-skimmer_cal flow-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal \
       routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal \
-      implementation-skimmer_cal reset-x-netlist-eco equivalence-skimmer_cal_eco equivalence-fault-skimmer_cal_eco \
-      flow-skimmer_cal_eco routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco \
-      equivalence-routed-skimmer_cal_eco equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
+      implementation-skimmer_cal equivalence-skimmer_cal_1_3 equivalence-fault-skimmer_cal_1_3
     return
   fi
   start_group top-early top_early
   step flow-skimmer_cal make "${PARTITION_BUILT[@]}" final-skimmer_cal
   if passed flow-skimmer_cal; then
-    eco_layout
+    top_1_3_netlist_checks
     start_group top-implementation top_implementation
     top_placement_checks
     top_routed_checks
   else
     top_placement_checks
     not_run flow-skimmer_cal routed-skimmer_cal scan-shift-skimmer_cal equivalence-routed-skimmer_cal \
-      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal reset-x-netlist-eco equivalence-skimmer_cal_eco \
-      equivalence-fault-skimmer_cal_eco flow-skimmer_cal_eco routed-skimmer_cal_eco \
-      floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco equivalence-routed-skimmer_cal_eco \
-      equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
+      equivalence-routed-fault-skimmer_cal implementation-skimmer_cal equivalence-skimmer_cal_1_3 \
+      equivalence-fault-skimmer_cal_1_3
   fi
   join_groups
 }
@@ -304,12 +296,11 @@ early_shipped() {
 }
 
 # Partition's layout, then the top's on its views
-# The early runs of the release that ships follow, once every layout and view is built.
 layout_checks() {
   local groups=()
   step flow-chain_group make final-chain_group views-chain_group early-def-chain_group
   step synth-skimmer_cal make synth-skimmer_cal
-  step synth-skimmer_cal_eco make synth-skimmer_cal_eco
+  step synth-skimmer_cal_1_3 make "${SOURCES_1_3_BUILT[@]}" synth-skimmer_cal_1_3
   if passed flow-chain_group; then
     start_group partition-early partition_early
     start_group partition-checks partition_checks
@@ -319,19 +310,15 @@ layout_checks() {
       routed-chain_group_eco floorplan-chain_group_eco scan-shift-chain_group_eco idle-errors-netlist-1.2 \
       idle-errors-netlist-1.0
   fi
-  if passed synth-skimmer_cal && passed synth-skimmer_cal_eco; then
+  if passed synth-skimmer_cal && passed synth-skimmer_cal_1_3; then
     start_group top-netlist top_netlist_checks
     start_group top-layout top_layout
   else
-    not_run "synth-skimmer_cal or synth-skimmer_cal_eco" reset-x-netlist equivalence-skimmer_cal equivalence-fault-skimmer_cal \
+    not_run "synth-skimmer_cal or synth-skimmer_cal_1_3" reset-x-netlist equivalence-skimmer_cal equivalence-fault-skimmer_cal \
       flow-placed-skimmer_cal flow-skimmer_cal early-skimmer_cal floorplan-skimmer_cal slack-skimmer_cal routed-skimmer_cal \
       scan-shift-skimmer_cal equivalence-routed-skimmer_cal equivalence-routed-fault-skimmer_cal implementation-skimmer_cal \
-      reset-x-netlist-eco equivalence-skimmer_cal_eco equivalence-fault-skimmer_cal_eco flow-skimmer_cal_eco \
-      routed-skimmer_cal_eco floorplan-skimmer_cal_eco scan-shift-skimmer_cal_eco equivalence-routed-skimmer_cal_eco \
-      equivalence-routed-fault-skimmer_cal_eco implementation-skimmer_cal_eco
+      equivalence-skimmer_cal_1_3 equivalence-fault-skimmer_cal_1_3
   fi
-  join_groups
-  early_shipped
   join_groups
 }
 
@@ -345,14 +332,16 @@ for command in signoff make python3 verilator; do
 done
 
 # Run both groups side by side
-# Release 1.2's patched sources are made first, since steps of both groups read them.
+# The patched sources of releases 1.2 and 1.3 are made first, since steps of both groups read
+# them.
 started=$SECONDS
 step sources-1.2 make build/release_1_2/src/applied
+step sources-1.3 make build/release_1_3/src/applied
 groups=()
 start_group function function_checks
 start_group layout layout_checks
 join_groups
-release_1_2_checks
+release_1_3_checks
 partition_proofs
 
 # Count the results
