@@ -35,12 +35,15 @@ Views
 =====
 
 ``make handoff`` writes the views of both levels into ``build/handoff/RELEASE/LEVEL/`` and
-a manifest into ``build/handoff/RELEASE/manifest.txt``, for ``RELEASE=1.1`` (the default)
+a manifest into ``build/handoff/RELEASE/manifest.txt``, for ``RELEASE=1.3`` (the default)
 or ``RELEASE=1.0``. It reads the routed files of each level from ``build/LEVEL/final``
-(for 1.1, the top's from ``build/skimmer_cal_eco/final``) and the partition's views from
-``build/chain_group/views``, and it never starts the layout flow. If one of them is
-missing, it stops and names the target that builds it (``make final-chain_group
-views-chain_group final-skimmer_cal final-skimmer_cal_eco``).
+and the partition's views from ``build/chain_group/views``; for 1.3 it reads the top's from
+``build/skimmer_cal_1_3/final``, the partition's and its views from
+``build/chain_group_eco``, and the top's constraints from the 1.3 sources
+(``build/release_1_3/src/constraints``). It never starts the layout flow. If a file is
+missing, it stops and names the targets that build it (``make final-chain_group
+views-chain_group final-skimmer_cal final-chain_group_eco views-chain_group_eco
+final-skimmer_cal_1_3``).
 The routed files in ``build/LEVEL/final`` are those of the ECO stage (``make eco-LEVEL``),
 which ends each level's flow. A routed file that is replaced in place makes the views
 again on the next call. On the layouts of runs 015 and 017 the whole target takes about
