@@ -56,16 +56,20 @@ def stage_inputs(build, level, commit):
 # Name the stage that made a file
 # Release 1.1's top comes from the functional ECO of 1.0's routed top. Release 1.2's top is
 # 1.1's with the partition's GDS and views from the functional ECO of 1.0's routed partition.
+# Release 1.3's top is a functional ECO of 1.0's routed top on that partition, and its
+# constraints come from its patched sources.
 FINAL_STAGES = {
     ("skimmer_cal", "1.1"): "final-skimmer_cal_eco",
     ("skimmer_cal", "1.2"): "final-skimmer_cal_1_2",
     ("chain_group", "1.2"): "final-chain_group_eco",
+    ("skimmer_cal", "1.3"): "final-skimmer_cal_1_3",
+    ("chain_group", "1.3"): "final-chain_group_eco",
 }
 
 
 def stage_of(level, name, release):
     final = FINAL_STAGES.get((level, release), f"final-{level}")
-    views = "views-chain_group_eco" if release == "1.2" else "views-chain_group"
+    views = "views-chain_group_eco" if release in ("1.2", "1.3") else "views-chain_group"
     if name == f"{level}.gds":
         if level == "skimmer_cal":
             return f"{final}, chain_group's final GDS and the SRAM abstracts merged in by handoff"
@@ -76,7 +80,8 @@ def stage_of(level, name, release):
         return f"{final}, extraction for SS, TT and FF"
     match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
     if match:
-        return f"constraints/{name}, mode {match.group(1)}"
+        folder = "build/release_1_3/src/constraints" if release == "1.3" and level == "skimmer_cal" else "constraints"
+        return f"{folder}/{name}, mode {match.group(1)}"
     if level == "chain_group" and name == "chain_group.lef":
         return f"{views}, abstract"
     match = re.fullmatch(rf"{level}_(SS|TT|FF)\.lib", name)
@@ -97,13 +102,16 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.2")
+    parser.add_argument("--release", choices=["1.0", "1.1", "1.2", "1.3"], default="1.3")
     arguments = parser.parse_args()
     if arguments.release == "1.1":
         DEPENDS["skimmer_cal"] = ["chain_group", "skimmer_cal_eco"]
     if arguments.release == "1.2":
         DEPENDS["chain_group"] = ["chain_group_eco"]
         DEPENDS["skimmer_cal"] = ["chain_group", "chain_group_eco", "skimmer_cal_eco"]
+    if arguments.release == "1.3":
+        DEPENDS["chain_group"] = ["chain_group_eco"]
+        DEPENDS["skimmer_cal"] = ["chain_group", "chain_group_eco", "skimmer_cal_1_3"]
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
