@@ -332,6 +332,18 @@ therefore an estimate.
      - 0; drc passes at both levels (534 s and 1,910 s)
      - as run 029; partition mutants 30 of 30 and 20 of 20 with ``abort_pass_errors``
      - ``030-release-1.2.1.rst``
+   * - 031
+     - both
+     - release 1.3: functional ECO of 1.0's routed top with 1.1's and 1.3's changes on 1.2's
+       partition, ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels in one
+       piece (852 cells added, 483 removed, 0 moved, 2,506 nets against 1.0's top)
+     - +14.6 ps (flat +6.94 ps)
+     - 0
+     - +0.64 ps
+     - 0
+     - 0; drc passes at both levels (594 s and 2,416 s)
+     - 6,223.0 um2 of cells at the top; 482.0 mW (estimate); top mutants 26 of 30 and 14 of 20
+     - ``031-release-1.3.rst``
 
 The equivalence check proves both synthesized netlists equal to the RTL and the
 placed partition equal to its synthesized netlist, with ``scan_en`` held at 0. A

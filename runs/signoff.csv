@@ -61,6 +61,22 @@ skimmer_cal-1.2,setup_slack_ns,0.013926
 skimmer_cal-1.2,synth_cells,19239
 skimmer_cal-1.2,timed_endpoints,42984
 skimmer_cal-1.2,wire_length_um,1.97428e+06
+skimmer_cal-1.3,bench_lanes,2
+skimmer_cal-1.3,bench_pass_cycles,20480
+skimmer_cal-1.3,cell_area_um2,6222.96
+skimmer_cal-1.3,core_area_um2,76136
+skimmer_cal-1.3,die_area_um2,236040
+skimmer_cal-1.3,excepted_endpoints,1046
+skimmer_cal-1.3,exceptions,29
+skimmer_cal-1.3,hold_slack_ns,0.00064
+skimmer_cal-1.3,max_delays_ns,32.7752
+skimmer_cal-1.3,pass_work,40960
+skimmer_cal-1.3,period_ns,0.7407
+skimmer_cal-1.3,power_mw,481.974
+skimmer_cal-1.3,setup_slack_ns,0.014638
+skimmer_cal-1.3,synth_cells,19457
+skimmer_cal-1.3,timed_endpoints,43004
+skimmer_cal-1.3,wire_length_um,1.97922e+06
 skimmer_cal-eco,bench_lanes,2
 skimmer_cal-eco,bench_pass_cycles,20480
 skimmer_cal-eco,cell_area_um2,6195.81

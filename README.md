@@ -12,9 +12,80 @@ the block with exactly two `smp_clk` cycles of latency.
 (The merged GDS of the top from the release run, drawn by `scripts/gds_image.py`: M1 grey,
 M2 blue, M3 green, the top's M9 straps stippled; the white blocks are the SRAMs.)
 
-**Status: release 1.2.1 is signed off at both levels: commit `1bd0e04`, whose release run (`make signoff` in a clean clone) gave SIGNOFF PASS for the partition ECO and the top with every own check passing, in one piece (runs/030).** Release 1.2 fixes the partition bug that release 1.0.1's tests found (`chain_group` took `err_valid` words while no pass ran) as a functional ECO on release 1.0's routed partition, and keeps release 1.1's top cell for cell and wire for wire; ID stays 0x5343_0002. Release 1.2.1 changes no layout: the 1.2 top's `[frozen]` check starts from 1.0's routed top with 1.1's exceptions and goals (157 cells added, 62 removed, 0 moved, 647 nets routed again), the partitions' own proofs read the synthesis stages as hints and run once, `doc/interface.rst` specifies what ABORT does to error words in the 10 cycles after it, and the partition bench's `abort_pass_errors` tests it. The commits after `1bd0e04` change the README and run records only. Release 1.1 (commit `44b2c05`, runs/028) stays signed off as it was.
+**Status: release 1.3 is signed off at both levels: commit `d677284`, whose sources, patches, flows and sign-off configurations are those of `3c4b779`, whose release run (`make signoff` in a clean clone) gave SIGNOFF PASS for the partition and the top with every own check passing, in one piece (runs/031).** Release 1.3 mends four rules that release 1.2.1 broke at the top (a START that waits never timed out, a START soon after a restarted `smp_clk` took stale samples, PASSES_DONE came before the block was idle, and a core reset could rewrite an APB response that `pclk` was taking), leaves `scan_en` free in the top's shift constraints where the flow asks for it, and names the real qualifier of the `fb_position` waiver. It is one functional ECO of release 1.0's routed top that carries 1.1's changes too, on release 1.2's partition, whose layout is unchanged; ID stays 0x5343_0002. CI runs the sign-off's function checks with mutants and the early runs at both levels of 1.3. The commits between them add release 1.3 to the hand-off manifest and change documents; the commits after `d677284` change the README and run records only. Releases 1.1 and 1.2.1 stay signed off as they were (runs/028, runs/030); their tops are built at commit `02ab9b8`.
+
+## Release 1.3
+
+What changed (`doc/interface.rst`, *Changes in release 1.3*, and `doc/specification.rst`,
+*Capture and feedback window*):
+- The capture timeout counts 2,816 core cycles from ARM, and a START that is still waiting
+  2,816 core cycles after the core took it (for an earlier capture's samples or window, or for
+  `smp_rst_n` or `fb_rst_n`) is discarded and counted.
+- The sample side reports the end of a capture when its last word is written into the
+  partitions' sample FIFOs, so the next ARM reaches the partitions after it.
+- IRQ_STATUS bit 5, PASSES_DONE, is set when the block is idle after the last pass's publish.
+- A core reset loads the APB error response only when the acknowledge changes, and a
+  `MATRIX_Q` or `COEF_Q` write is acknowledged two cycles after its grant, so an access that
+  completes normally under a reset has taken effect. `pslverr` and `prdata` keep the last
+  access's values between accesses and read 0 from `presetn` until the first.
+
+How it is built: `eco/release_1_3.patch` is applied after the patches of 1.1 and 1.2 to a copy
+of `rtl/`, `tb/`, the run lists and `constraints/` (`build/release_1_3/src`); `rtl/`, the
+constraints and the flow of 1.0 stay as they are. `make final-skimmer_cal_1_3` runs the
+functional ECO (`flow/common/eco.mk`, `flow/skimmer_cal_1_3`) on 1.0's routed top with the
+partition's 1.2 views and GDS: 228 changed cone ends, 7 new registers, 33 response registers
+kept under the names that synthesis now gives them, 450 gates of 1.0 swept, 819 cells added
+(35 of them buffers beside kept registers far from their new loads) and none moved.
+`signoff/skimmer_cal_1_3.toml` signs it off with a `[frozen]` table against 1.0's routed top
+(`make frozen-skimmer_cal_1_3` writes it from the ECO's reports) and goals set from the
+patch's synthesized size before the first sign-off run. The partition is 1.2's ECO, rebuilt
+byte for byte by the same scripts. `make signoff` and `make handoff` take `RELEASE=1.3`, the
+default, or 1.0.
+
+| target | limit | 1.2.1 (runs/030) | 1.3 (runs/031) | source |
+|---|---|---|---|---|
+| sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, recorded | `make signoff`, `chain_group-eco` |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, recorded | `make signoff`, `skimmer_cal-1.3` |
+| top cells added / removed / moved, nets routed again, against 1.0's top | 1.3 goals 1,256 / 1,544 / 0, 15,072 | 157 / 62 / 0, 647 | 852 / 483 / 0, 2,506 (the 33 renamed registers counted on both sides) | sign-off `frozen`, `goals` |
+| top setup / hold, sign-off | slack >= 0 | +13.9 / +0.62 ps | +14.6 / +0.64 ps | sign-off `slack` |
+| top slew and capacitance | limits | pass | pass at SS, TT and FF, both modes | sign-off `electrical` |
+| top static drop, VDD / VSS (est.) | 2.25% | 2.20% / 2.17% | 2.20% / 2.17% | sign-off `ir` |
+| top power on the workload (est.) | none set | 481.9 mW | 482.0 mW | sign-off `power` |
+| top mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 15 | 26 / 14 (survivors in *Open in 1.3*) | sign-off `mutants` |
+| partition setup / hold, sign-off | slack >= 0 | +9.54 / +2.36 ps | +9.54 / +2.36 ps (1.2's partition, byte for byte) | sign-off `slack` |
+| partition mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 20 | 30 / 20 | sign-off `mutants` |
+| top flat setup SS / hold worst | slack >= 0 | +6.6 / +3.2 ps | +6.9 / +3.2 ps | check-flat-timing |
+| scan chains | <= 600 flops | 208 shifted | 24 of 24 and 208 of 208 shifted | scan-shift |
+| bench regression | every run passes | top 18, partition 7, fault 3 | top 22, partition 7, fault 3, register block 8 | `make sim-regression-1.3` |
+| reset check, RTL / netlist | pass | 4 / 4 seeds | 4 / 4 seeds | `sim-reset-x-1.3`, `sim-reset-x-netlist-1.3` |
+| equivalence | proved | patched RTL = partition netlists | patched RTL = synthesized top = ECO netlist, and the partition's as 1.2 | `equivalence-routed-skimmer_cal_1_3` |
+
+Open in 1.3:
+- The sign-off bench runs three of the top bench's 22 runs, so the new runs count in
+  `make sim-regression-1.3` and not in the sign-off. The control survivor 102, the old form of
+  the response clear, is caught only by `apb_response_tb`, which is not a bench of the top.
+- The new runs' limits (runs/031): `waiting_starts` times a discard by the `irq` pin, so it
+  cannot tell a timer started at the write from one started when the core takes the START;
+  `smp_restart` restarts `smp_clk` in its old phase only; `passes_done_idle` covers one pass
+  and a publish that completes; `apb_response_tb` sweeps reads only.
+- The top's mutants leave four survivors over all modules (11, 23, 29, 30) and six in control
+  logic (91, 95, 97, 99, 102, 106). Eight are runs/027's survivors, three of them under new
+  numbers, argued unobservable at the top's ports there; run 027's survivor 12 now falls to the
+  bench's check of `pslverr` between accesses; 29 ends the capture at the same count and is
+  unobservable too (runs/031); 102 is the old response clear, which the sign-off bench does
+  not reach.
+- The router's own timer times the gated registers in shift with `scan_en` held, so leaving
+  it free changed no repair here; the open timer loses them (runs/031).
+- IR, power and paths through the feedback SRAMs rest on the abstract, typical-only SRAM
+  models and are estimates.
 
 ## Release 1.2 and 1.2.1
+
+Release 1.2.1's figures below come from its release run at commit `1bd0e04` (runs/030). Its top
+is built by `make signoff RELEASE=1.2` at commit `02ab9b8`; from release 1.3 on, the flows of
+1.1's ECO of the top (`flow/skimmer_cal_eco`) and of the 1.2 top (`flow/skimmer_cal_1_2`) stay in
+the tree outside the build and CI, since 1.3's top starts from 1.0's. The partition ECO below is
+1.3's partition.
 
 What changed (`doc/interface.rst`, *Changes in release 1.2*): the partition ignores
 `err_valid` while no pass runs. The top sends error words only during a pass, so software
@@ -94,6 +165,9 @@ Open in 1.2.1:
   design's own bench alone kills 18 of 20 of the control draw (90%, limit 70%).
 
 ## Release 1.1
+
+Release 1.1's top is built by `make signoff RELEASE=1.1` at commit `02ab9b8`, and release 1.3
+carries its changes in a top ECO of its own.
 
 Release 1.1 is commit `44b2c05`; the commits after it change the README, the run record,
 the equivalence budget (900 to 1800 s) and the order of the CI steps only. Its run record
@@ -257,6 +331,16 @@ on the abstract, typical-only SRAM models are estimates, marked (est.).
 ## What is closed and what is open
 
 Closed, each by the release run (runs/026) unless a run is named:
+- Release 1.3 (runs/031): the four top-level rules mended and tested (a START that waits ends
+  at the capture timeout, no stale samples after a restarted `smp_clk`, PASSES_DONE when idle,
+  an acknowledged APB response kept through a core reset), the top's shift constraints with
+  `scan_en` free where the flow asks for it, set in both ECO stages, and the `fb_position`
+  waiver's reason, as one functional ECO of 1.0's routed top on 1.2's partition: SIGNOFF PASS
+  at both levels and every own check passing, from one `make signoff` in a clean checkout of
+  `3c4b779` (release 1.3 is `d677284`).
+- CI runs the sign-off's function checks with mutants and the early runs at both levels of the
+  release that ships (`SHIPPED` in `scripts/check_all.sh`), each seen to fail with one bench
+  check weakened so that a mutant survives (runs/031).
 - Release 1.2.1 (runs/030): release 1.2's partition ECO and top, SIGNOFF PASS at both levels
   (`chain_group-eco` and `skimmer_cal-1.2`, recorded) and every own check of both 1.2 layouts
   passing, from one `make signoff` in a clean checkout of `1bd0e04`; the top held against
@@ -284,19 +368,24 @@ Closed, each by the release run (runs/026) unless a run is named:
   routed slack and router DRC, and the equivalence of every netlist with the RTL.
 - The specification, interface, integration guide and design review (`doc/`), the reference
   model (`model/`), the RTL of both levels and the self-checking testbench.
-- `make check` (continuous integration): 60 steps, all passing on a clean clone of commit `1bd0e04` with an empty home directory in 1,276 s, the machine to itself after the release run (runs/030; 4,261 s on `3a81e95` beside 1.2's release run); release 1.2 added its sources, the partition's ECO and views, the LEF comparison, the 1.2 regression, reset checks, gate runs, guard mutant, scan shift and the ECO netlist's proof. Before it, 46 steps passed on a clean clone of commit `4fec459` in 3,856 s, the machine to itself. Release 1.1 adds its ECO stage and the
-  checks of its layout, the regression and reset check on the patched sources, and the
-  patched top's proofs, which took CI from 1,318 s (1.0.1, commit `fd641dc`) to 3,856 s, over
-  the specification's aim of 30 minutes. Its steps run side by side (function checks beside
-  the partition's flow, the partition's checks beside the top's flow, the ECO after the top)
-  at 8 layout threads, and the partition's four proofs run last: one of them, about a minute
-  alone, ran out of its budget in CI trials (runs/028). The proofs of both synthesized
-  partitions against their RTL were decided in some runs only, and were tried up to 8 and 30
-  times (runs/029); the 1.2 partition's left the 32 upper bits of one lane's `sum_imag` adder
-  tree open in most runs. Since commit `bcb1767` both read the stages that synthesis writes
-  beside the netlist as hints and run once (`tools/README.rst`): in four clean clones, the
-  release run and the CI trial of `1bd0e04`, every partition proof was decided on its first
-  run, in 14 to 34 s against the RTL (runs/030).
+- `make check` (continuous integration): 60 steps, all passing on a clean clone of
+  commit `d677284` with an empty home directory in 2,309 s, the machine to itself
+  (runs/031). The steps run side by side: the function checks beside the partition's flow,
+  the partition's checks and its ECO beside the top's flow, then the 1.3 ECO of the top and
+  the checks that read it, and the partition's four proofs last. For each configuration of
+  the release that ships (`SHIPPED` in `scripts/check_all.sh`, one line a level:
+  `chain_group_eco` and `skimmer_cal_1_3`), `function-NAME` runs the sign-off's lock, design,
+  bench, coverage and mutants at 4 cores, and `early-NAME` runs `signoff --early` on the
+  routed DEF of its ECO (these levels have no placement stage of their own; on the synthesized
+  netlists the early run judges no taps). The 1.0 levels keep their steps. Each new function
+  step was seen to fail with the bench weakened so that a mutant survives: the top's with the
+  `pslverr` half of the new check between accesses removed (survivor 12, 25 of 30 caught,
+  bar 26), the partition's with both of the top bench's coefficient comparisons weakened (17
+  of 30); with any one of three of its checks weakened it still passed, since the top's bench
+  alone catches 30 of 30 there (runs/031). The 1.3 top's mutants take about 28 minutes at 4
+  cores, so CI stays over the specification's aim of 30 minutes. The proofs of both
+  synthesized partitions read the stages that synthesis writes beside the netlist as hints and
+  run once (`tools/README.rst`, runs/030).
 - `make handoff` from the release layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
   and SDC of both levels, with the read-back of the top's views (`doc/integration.rst`).
 
@@ -305,20 +394,20 @@ Open:
   the partition taking `err_valid` words while no pass runs, is fixed by release 1.2's
   partition ECO and stays listed in `signoff/pending` for releases 1.0 and 1.1 (runs/027,
   runs/028, runs/029). Release 1.0's layouts keep all three, listed as `sim.*` rows.
-- What *Release 1.2 and 1.2.1* lists as open in 1.2.1.
-- The nine mutation survivors at the top, each argued unobservable at the top's ports
-  (*Release 1.0.1*); survivor 12 changes `pslverr` while `pready` is low.
+- What *Release 1.3* lists as open in 1.3, and *Release 1.2 and 1.2.1* in 1.2.1.
 - The rules that `doc/interface.rst` lists as untested: a publish skipped at the top because
   the previous one is still being written, and `test_mode` changing outside reset.
 - The check that the streamer goes before a SNAP_I read assumes that a stream's timing
   depends only on `coef_ready`.
 - The IR check's model of a hardened block (one point a supply pin), which makes the top's
   drop at the partitions a figure of that model; the top meets its share under it.
-- The sign-off bench runs three of the top's 18 bench runs, since its cycle-based simulator
-  runs the design at about 3,400 core cycles a second; `make sim-regression` runs all of them.
+- The sign-off bench runs three of the top's bench runs (22 in release 1.3), since its
+  cycle-based simulator runs the design at about 3,400 core cycles a second;
+  `make sim-regression-1.3` runs all of them.
 
 `signoff/pending` holds failing bench runs, under keys that the project's own regression
-reads (`sim.*` for release 1.0's sources, `sim-eco.*` for 1.1's); it holds no `tool:` row.
+reads (`sim.*` for release 1.0's sources, `sim-eco.*` for 1.1's, whose regression runs at
+commit `02ab9b8`); it holds no `tool:` row.
 
 ## Using the repository
 
@@ -328,11 +417,13 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | command | what it does |
 |---|---|
 | `make check` | the test command: everything that continuous integration runs, ending in `check: N passed, M failed` |
-| `make signoff` | release 1.2: both levels of 1.0 to GDS, 1.1's ECO of the top, 1.2's ECO of the partition with its views and the 1.2 top, the sign-off command on the 1.2 partition and top (figures into `runs/signoff.csv`) and every own check of those layouts; fails if any part fails or cannot run. `RELEASE=1.1` or `RELEASE=1.0` signs off an earlier release |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/1.2/` (or `RELEASE=1.1` or `1.0`, into their own folder), from the routed files |
-| `make final-skimmer_cal_eco` | release 1.1: the patched sources, their synthesis, the cone comparison and the ECO stage on 1.0's routed top, into `build/skimmer_cal_eco/` |
-| `make sim-regression-eco`, `make sim-reset-x-eco`, `make sim-reset-x-netlist-eco` | the bench regression and the four-state reset check on release 1.1's patched sources and netlist |
-| `make check-implementation-skimmer_cal_eco`, `make check-routed-skimmer_cal_eco`, `make check-floorplan-skimmer_cal_eco`, `make scan-shift-skimmer_cal_eco`, `make equivalence-routed-skimmer_cal_eco` | the own checks of the ECO's layout |
+| `make signoff` | release 1.3: both levels of 1.0 to GDS, 1.2's ECO of the partition with its views, 1.3's ECO of the top, the sign-off command on the partition and the 1.3 top (figures into `runs/signoff.csv`) and every own check of those layouts; fails if any part fails or cannot run. `RELEASE=1.0` signs off release 1.0; releases 1.1 and 1.2 are signed off by `RELEASE=1.1` and `1.2` at commit `02ab9b8` |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/1.3/` (or `RELEASE=1.0`, into its own folder), from the routed files |
+| `make final-skimmer_cal_1_3` | release 1.3: the patched sources, their synthesis, the cone comparison and the ECO stage on 1.0's routed top, into `build/skimmer_cal_1_3/`; `make frozen-skimmer_cal_1_3` writes the sign-off's frozen table from its reports |
+| `make final-chain_group_eco`, `make views-chain_group_eco` | release 1.2's ECO of the partition, which 1.3 ships, and its views |
+| `make sim-regression-1.3`, `make sim-reset-x-1.3`, `make sim-reset-x-netlist-1.3` | the bench regression (22 runs of the top's bench, 7 of the partition's, 3 under the forced-fault wrapper, 8 of the register block's `apb_response_tb`) and the four-state reset check on release 1.3's patched sources and netlist |
+| `make check-implementation-skimmer_cal_1_3`, `make check-routed-skimmer_cal_1_3`, `make check-floorplan-skimmer_cal_1_3`, `make scan-shift-skimmer_cal_1_3`, `make equivalence-routed-skimmer_cal_1_3` | the own checks of the 1.3 top's layout |
+| `make report-shift-gated-skimmer_cal`, `make report-shift-gated-chain_group` | shift hold paths to the registers behind the clock gates, with `scan_en` held and free |
 | `make synth-chain_group`, `make place-chain_group`, `make final-chain_group` | synthesis, placement and the routed partition with its GDS, netlist, SPEF and SDC, into `build/` |
 | `make views-chain_group` | the partition's LEF and one timing view for each of SS, TT and FF, for the top |
 | `make synth-skimmer_cal`, `make place-skimmer_cal`, `make final-skimmer_cal` | the same for the top |
@@ -353,9 +444,9 @@ Python 3 with numpy, and the machine's `signoff` command, which is the project's
 | `tb/`, `tests/cases/` | the top's testbench, the partition's testbench (`chain_group_tb`), the forced-fault wrapper, their generated inputs and run lists |
 | `model/` | the reference model (`python3 -m pytest model`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels; `flow/skimmer_cal_eco` holds release 1.1's ECO |
+| `flow/` | floorplans, grids, scan, placement, clock tree, repair and routing scripts of both levels; `flow/common` the functional ECO method, `flow/chain_group_eco` the partition ECO and `flow/skimmer_cal_1_3` the top ECO of 1.3; `flow/skimmer_cal_eco` and `flow/skimmer_cal_1_2` hold the tops of 1.1 and 1.2, which run at commit `02ab9b8` |
 | `tools/` | everything that names a particular tool, with their versions |
-| `signoff/` | the specification's limits, the configurations (`skimmer_cal_eco.toml` for release 1.1, `chain_group_eco.toml` and `skimmer_cal_1_2.toml` for 1.2, both tops' frozen table and goals in `skimmer_cal_eco_frozen.toml`) and the pending list |
-| `eco/` | the patches of the RTL and the benches of releases 1.1 and 1.2 |
+| `signoff/` | the specification's limits, the configurations (`chain_group_eco.toml` and `skimmer_cal_1_3.toml` for release 1.3, with the frozen table in `skimmer_cal_1_3_frozen.toml`; `skimmer_cal_eco.toml` and `skimmer_cal_1_2.toml` for 1.1 and 1.2) and the pending list |
+| `eco/` | the patches of the RTL, the benches and the top's shift constraints of releases 1.1, 1.2 and 1.3 |
 | `scripts/` | the project's own checks, the IR diagnosis and the pictures |
 | `doc/`, `runs/` | specification, interface, integration guide, design review; run records |
