@@ -42,6 +42,10 @@ patch's synthesized size before the first sign-off run. The partition is 1.2's E
 byte for byte by the same scripts. `make signoff` and `make handoff` take `RELEASE=1.3`, the
 default, or 1.0.
 
+<img src="doc/images/skimmer_cal_1_3_cells.png" alt="The 1.3 ECO's added cells highlighted in the spine: most around the register block and the sequencer, a few beside the streamer's read-data registers" width="600">
+
+(The 1.3 ECO's 819 added cells on the routed top, drawn by `make image-skimmer_cal_1_3`.)
+
 | target | limit | 1.2.1 (runs/030) | 1.3 (runs/031) | source |
 |---|---|---|---|---|
 | sign-off verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, recorded | `make signoff`, `chain_group-eco` |
